@@ -155,12 +155,15 @@ After a core reset the unit ignores both streams until the first cycle in which
 either stream presents a first beat. That cycle is frame cycle 0 of the first
 frame. From then on frames follow each other every 504 cycles, whatever the
 streams do, until the next core reset. The event number of a frame is
-``cell_front_tuser[8:1]`` of the front stream's first beat. If that beat is
+``cell_front_tuser[8:1]`` of the front stream's first beat. ``tuser[8:1]`` is
+ignored on every other beat. If that beat is
 missing at frame cycle 0, the back stream's number is used, and if both are
 missing the previous event number plus one (modulo 256).
 
 A frame with any of the following is a stream error, which is flagged in every
-result of the event (bit 61). Its sums and pass bits are then not specified.
+result of the event (bit 61). Its sums, ``saturated`` bits and pass bits are
+then not specified, except that the pass bits are still 0 where ``seed_error``
+or ``no_configuration`` is set.
 
 * a stream without a first beat at frame cycle 0;
 * a first beat in any other frame cycle (it is taken as an ordinary beat, and
@@ -350,6 +353,8 @@ edge the order is free: the copy is applied there or at the next frame cycle
 wins. A load during traffic changes nothing until that frame cycle 16.
 
 Until the core has applied a valid copy, results carry ``no_configuration``.
+The configuration is then all zero, so every annulus is empty and every sum
+is 0.
 
 Resets
 ------
@@ -371,14 +376,15 @@ Core reset alone
   beat, as described under Frames.
 * Stored seeds, engine sums and pending results are cleared. ``result_valid``
   is low.
-* ``seed_ready`` is low from edge ``A + 2`` after the edge ``A`` that samples
-  ``rst_n`` low, up to and including edge ``E + 2``. It is high from edge
-  ``E + 2`` on, so the first seed can be taken at edge ``E + 3``.
+* With ``A`` the edge that first samples ``rst_n`` low, ``seed_ready`` is
+  sampled low at edges ``A + 3`` to ``E + 2`` and high from edge ``E + 3`` on,
+  so the first seed can be taken at edge ``E + 3``.
 * The configuration in use and any pending copy are cleared, so results would
   carry ``no_configuration``. When the reset ends the core asks the ring side
   for its holding register again. If the holding register is valid, its copy
-  reaches the core within about 100 ``clk`` cycles and is applied at the next
-  frame cycle 16.
+  reaches the core within 150 ``clk`` cycles (with ``ring_clk`` at 50 MHz) and
+  is applied at the next frame cycle 16. The ring side may also answer the
+  start of a core reset with a copy, which the reset discards.
 * The ring side is not affected.
 
 Ring reset alone

@@ -1,0 +1,175 @@
+Design review of the isolation unit
+===================================
+
+Each row below is a fault of the plan, shown by a concrete case worked through
+it step by step, with its severity, the change that settles it or the reason
+for none, and the testbench run, flow measurement or reference model test that
+covers it. Rows R1 to R11 come from the first reading of the plan against the
+requirements, and rows R12 and R13 from a second reading. Row R14 covers the
+architecture changes made since, with the case that each change answers. Every
+fix is stated as settled in the interface document (*Interface of the isolation
+unit*) and in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R1
+     - With the table loaded at frame cycle 0, a legal stream paced at beat
+       ``k`` in cycle ``floor(2.625 k)`` ends ring 11 of groups 3 and 7 at
+       cycle 501. Its median is written at 517, after the load at 504, so event
+       N is processed there with the densities of event N-1. The plan's
+       deadline for the last beat (cycle 479) is not in the requirements.
+     - serious
+     - Median latency is exactly 16 cycles. The active table and the
+       configuration are loaded at frame cycle 16 and step 0 is issued at 17.
+       Beats may arrive up to cycle 503, and the last result leaves at cycle
+       874 of 900.
+     - Bench run with both streams paced to end at frame cycle 503, results
+       checked against the model.
+   * - R2
+     - A ring reset alone changes the configuration in use. After an odd
+       number of loads the load toggle is 1. The ring reset clears it, the core
+       sees a change and applies the cleared holding register, so every seed is
+       reported isolated.
+     - serious
+     - The holding register has a valid bit, set by ``ring_load`` and cleared
+       by the ring reset. The core discards a copy whose valid bit is clear.
+     - Bench run with a ring reset alone in mid-traffic after one and after two
+       loads, results unchanged, then an access in the first ``ring_clk``
+       cycle after the reset ends.
+   * - R3
+     - The reload after a core reset samples the holding register with no
+       synchronizer. A ``ring_load`` inside the capture window gives a mixed or
+       metastable 60-bit copy, and reset logic is not accepted as the
+       qualifier of a crossing.
+     - serious
+     - After a core reset the core sends a request through a synchronizer, and
+       the ring side flips the load toggle again if its holding register is
+       valid. Every copy is enabled by the synchronized toggle.
+     - Bench run with a core reset alone and a ``ring_load`` at its release,
+       configuration restored. ``signoff`` clock-domain crossing check.
+   * - R4
+     - The ring ports cannot meet a 10 ns budget in ``shift``, where
+       ``ring_clk`` is 10 ns. ``ring_out`` has about 10 - 10 - 0.11 - 0.03 =
+       -0.14 ns of slack, and the scan flip-flop's setup arc does not depend on
+       scan enable.
+     - serious
+     - The 10 ns ring budget holds in ``func`` only. In ``shift`` every port
+       has half of the 10 ns period as input and output delay. Both are in the
+       specification's limits.
+     - ``signoff`` timing in mode ``shift``.
+   * - R5
+     - Seeds held back during a core reset are charged to the next event. With
+       the reset released at frame cycle 495, seeds 11 to 15 of event F are
+       taken after the boundary and land in the bank of event F+1. A 17th seed
+       stalled at the boundary would shift every later event by one seed.
+     - serious
+     - A seed beyond ``2 * ENGINES`` in a frame is taken and dropped, and the
+       event's results carry ``seed_overflow``. No results are sent for the
+       first event after a core reset. An event tag in the seed word was not
+       adopted, because the requirements fix the seed fields.
+     - Bench runs with a core reset alone in mid-traffic with seeds held valid,
+       and with a 17th seed in a frame. Model tests of overflow and
+       suppression.
+   * - R6
+     - Insertion delay exceeds 350 ps on gated flip-flops. An LVT tree of about
+       300 ps at SS and an LVT ``ICGx1`` (31 to 41 ps) give 331 to 341 ps
+       before the clock port's driver, with the 25 fF SRAM clock pins at the
+       far edge.
+     - serious
+     - Clock buffers and clock gates are SLVT (about 500 cells), the SRAM
+       clock pins have their own leaf buffers, and the trunk runs on M5 to M7.
+     - Insertion delay measured after clock tree synthesis at SS, to every
+       flip-flop and all 16 SRAM clock pins.
+   * - R7
+     - The SRAM read stage count is off by one. The macro registers
+       ``raddr_in`` itself, so a flip-flop beside the macro plus the output
+       register makes three edges where the stage table had two, and each
+       engine would sum its neighbour's cells.
+     - minor
+     - The macro's own input register is stage 2, and no flip-flop stands
+       before ``raddr_in``. One added there moves the word select and density
+       read one cycle later.
+     - Bench scoreboard on every result, with a different seed on each engine.
+   * - R8
+     - Rank counting without a rule for ties finds no value of rank 7 in a ring
+       of nine energies of 3 and seven of 7.
+     - minor
+     - A value's rank counts the values that are smaller, or equal with a
+       lower phi.
+     - Bench case with repeated energies in a ring, checked against the model.
+       Model test of equal values.
+   * - R9
+     - A saturated sum passes an absolute threshold of 2^20 - 1, so a true sum
+       far above the range is reported isolated.
+     - minor
+     - The saturation flag clears the absolute pass bit.
+     - Bench case with a saturated sum and that threshold. Model tests of a
+       saturated sum and of a sum of exactly 2^20 - 1.
+   * - R10
+     - A synchronous reset on every core flip-flop adds about 7,000 gates
+       (612 um2) that the unit estimates do not carry.
+     - minor
+     - Only control and state flip-flops have a reset.
+     - Cell count by unit at the first synthesis.
+   * - R11
+     - The seed buffer estimate of 1,500 cells is about half of what 896
+       flip-flops with hold multiplexers and read selects need.
+     - minor
+     - The estimate is 2,300 cells.
+     - Cell count by unit at the first synthesis.
+   * - R12
+     - A ring reset followed later by a core reset leaves the core with the
+       cleared configuration. Every seed is then reported isolated, with all
+       radii and both thresholds at zero. The same holds between power-up and
+       the first load.
+     - serious
+     - Results carry ``no_configuration`` until the core has applied a valid
+       copy, and the flag clears both pass bits.
+     - Bench run with a ring reset, then a core reset. Model test of a result
+       with no configuration.
+   * - R13
+     - The event number in the results had no common origin across the six
+       units, so their results could not be matched by event, and it stayed
+       wrong after a core reset.
+     - serious
+     - ``cell_front_tuser`` and ``cell_back_tuser`` are 9 bits wide, with the
+       source's event number in bits 8:1, and the number is loaded at every
+       frame.
+     - Bench run with a core reset in mid-traffic, then event numbers checked.
+       Model test of the event number sources.
+   * - R14
+     - Architecture changes made since, each with the case it answers. The
+       wider ``tuser`` answers R13. ``stream_error`` answers a stream that lost
+       a beat or carried ``tlast`` early, which gave normal-looking results
+       with every later cell of the event in the wrong group, ring or column.
+       ``seed_error`` answers a seed at phi 14 or ring 13, whose engine read
+       past its window into another ring's words or rows never written.
+       ``no_configuration`` answers R12. The frame lock answers a first beat
+       that came early, late or on one stream only, which restarted the frame
+       counter and moved the table load, SRAM half and engine schedule, so the
+       events around it were processed against the wrong half.
+     - serious
+     - Frames follow every 504 cycles from the first beat after a core reset,
+       and a first beat in any other cycle is taken as an ordinary beat. A
+       frame with a stream fault flags ``stream_error`` in every result of its
+       event. A seed out of range is tested with sum 0, pass bits 0 and
+       ``seed_error``.
+     - Bench runs with a missing beat, an early ``tlast``, a late first beat
+       and first beats with different event numbers, each followed by a clean
+       frame whose results are checked. Bench case with seeds at phi 2 and 13,
+       ring 12 and bits 31:28 set. Model tests of stream and seed errors.
+
+The same readings worked these cases through without a fault. The 168-step
+schedule visits every layer group, ring offset and word exactly once, and each
+SRAM serves at most one engine per cycle for 6 to 8 engines. The partial sum of
+four cells fits 18 bits. Reads of event N end before event N+2 first writes the
+same SRAM half. The core is about 161 by 107 um at 50% utilization, and the
+SRAM row of four facing pairs fits in 127 um with its pins on horizontal M4.
+The stage delays at SS fit the 864 ps left after setup uncertainty.

@@ -1,0 +1,720 @@
+Specification of the isolation unit
+===================================
+
+The isolation unit (``isolation_unit``) is one flat hard macro of the endcap
+calorimeter trigger, built on ASAP7 for a core clock of 1.122 GHz. The trigger
+processor carries six of them, one per phi wedge. In every 504-cycle frame the
+unit takes one event of 1,536 trigger cells (eight layer groups by 12 rings by
+16 phi columns) on two cell streams, and up to ``2 * ENGINES`` seeds from the
+clustering block.
+
+While an event arrives, its cells are written into eight SRAMs, one per layer
+group, and two median units write the density of every layer group and ring
+into a density table. In the next frame, the processing frame, ``ENGINES``
+isolation engines each sum the energy above density in an annulus around one
+seed. A result stage tests each sum against an absolute and a relative
+threshold and sends one 64-bit result per seed. A register ring on its own
+clock carries the radii and thresholds.
+
+The ports, the result word and the behaviour seen at the ports are fixed by
+*Interface of the isolation unit*, called the interface document below. This
+document gives the structure, schedule, clocking and physical plan behind it.
+``ENGINES`` is 8. The schedule holds for 6 to 8 engines, and sizes are given
+for 8.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 56 16
+
+   * - unit
+     - count
+     - contents
+     - estimate, all instances (cells)
+   * - ``cell_input``
+     - 2
+     - stream registers, beat counter, SRAM write port of the beat's layer
+       group, stream checks, feed to its median unit
+     - 1,500
+   * - ``median_unit``
+     - 2
+     - limits each energy to 10 bits, ranks the ring's 16 values as its four
+       beats arrive, writes rank 7 into the shadow table exactly 16 cycles after
+       the ring's last beat
+     - 7,000
+   * - ``density_table``
+     - 1
+     - 96 shadow and 96 active 10-bit entries, two write ports, ``ENGINES``
+       read ports of 96 to 1
+     - 9,500
+   * - ``seed_buffer``
+     - 1
+     - two banks of ``2 * ENGINES`` entries by event parity, seed count and
+       overflow flag per bank
+     - 2,300
+   * - ``frame_control``
+     - 1
+     - frame counter locked to the first beat after reset, event parity,
+       round and step counters, event number and stream error per event
+     - 300
+   * - ``layer_crossbar``
+     - 1
+     - read address of the served engine onto each SRAM, output registers
+       beside the macros, 512-bit spine, word select per engine
+     - 3,500
+   * - ``isolation_engine``
+     - 8
+     - density subtraction and clamp on four cells, annulus mask, adder tree,
+       20-bit saturating accumulator
+     - 12,000
+   * - ``result_stage``
+     - 1
+     - sum copies, absolute and relative tests, result word, one result per
+       cycle
+     - 2,000
+   * - ``config_ring``, ``config_sync``
+     - 1 each
+     - ring shift register and holding register on ``ring_clk``, pending copy
+       and configuration in use on ``clk``
+     - 700
+   * - wrappers
+     -
+     - ``sram_128x64_2p``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     -
+
+The logic comes to about 39,000 cells and 7,000 flip-flops. Hold buffers on
+the SRAM inputs, the clock tree and repair bring the placed count to about
+50,000.
+
+A median unit ranks a value by counting the values of its ring that are
+smaller, or equal with a lower phi, so the ranks are exactly 0 to 15 and rank
+7 is the lower median. This is the rule of the interface document (Isolation
+sum) for repeated energies.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 30 32
+
+   * - memory
+     - built from
+     - organisation
+     - access
+   * - cell SRAM, one per layer group
+     - ``fakeregfile_128x64`` behind ``sram_128x64_2p``
+     - 128 words of 64 bits (four cells), address bit 6 event parity, bits
+       5:2 ring, bits 1:0 word, 96 words used
+     - one write per beat into the half of the event's parity, one read per
+       cycle for the engine it serves from the other half
+   * - density table
+     - flip-flops and multiplexers
+     - 96 shadow and 96 active entries of 10 bits, by layer group and ring
+     - shadow written by the front (groups 0 to 3) and back (4 to 7) median
+       units, active loaded from shadow at frame cycle 16, read by each engine
+   * - seed store
+     - flip-flops
+     - two banks of ``2 * ENGINES`` entries of 29 bits (seed bits 27:0 and the
+       seed error)
+     - written in arrival order into the bank of the event's parity, engine
+       ``e`` of round ``q`` reads entry ``q * ENGINES + e``
+   * - configuration
+     - flip-flops
+     - ring 60 bits, holding register 60 bits and valid bit (``ring_clk``),
+       pending copy and configuration in use, 60 bits and a valid bit each
+       (``clk``)
+     - see Clocks
+
+Both SRAM clock pins (``rclk`` and ``wclk``) are tied to ``clk`` in the
+wrapper. The macro registers its read address and enable itself. Reads of the
+event of frame N and writes of the event of frame N+1 go to different halves,
+and the half that event N+2 writes is first written at frame N+2 cycle 0,
+after the last read of event N in cycle 355 of frame N+1.
+
+Engine schedule
+---------------
+
+An engine works on one seed for a round of 168 steps, and all engines step
+together. At step ``s`` (0 to 167) engine ``e`` with a seed at ring ``r`` and
+phi ``p`` reads layer group ``(e + s) mod 8``, ring ``r + s / 24 - 3`` and word
+``w0 + (s / 8) mod 3``, where ``w0 = (p - 3) / 4`` is the word that holds
+column ``p - 3``. Each SRAM therefore serves at most one engine in every cycle,
+and each engine visits every layer group, ring offset and word of its window
+exactly once. A step whose ring lies outside 0 to 11 or whose word is above 3
+(seeds at phi 11 and 12) disables the read and adds nothing. Within a word,
+each cell outside columns ``p - 3`` to ``p + 3`` or outside the annulus of the
+step's layer group is masked.
+
+Round 0 takes seeds 0 to ``ENGINES - 1`` of the event and round 1 the rest.
+Step ``s`` of round ``q`` is step ``168 q + s`` of the frame, so an event takes
+336 steps. An engine whose seed has a seed error masks every step and enables
+no read, so its sum is 0.
+
+Pipeline
+~~~~~~~~
+
+The shared step counter is loaded with step ``t`` (0 to 335) at the edge that
+ends frame cycle ``17 + t``. Stage ``n`` of step ``t`` is evaluated in cycle
+``17 + t + n`` and its register is loaded at the edge that ends that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - stage
+     - work
+     - register
+   * - 1
+     - engine address from the step counter and the seed
+     - engine address
+   * - 2
+     - address rotated to the SRAM that serves the engine
+     - the macro's own input register
+   * - 3
+     - SRAM read
+     - output register beside the macro
+   * - 4
+     - word select from the spine, density read for the same layer group and
+       ring
+     - four energies, density
+   * - 5
+     - four subtractions with clamp at zero, annulus mask
+     - four differences
+   * - 6
+     - adder tree
+     - 18-bit partial sum
+   * - 7
+     - accumulate, saturating at 2^20 - 1
+     - accumulator
+
+No flip-flop stands between the rotation multiplexer and ``raddr_in``. One
+added there would be a further stage, and the word select and density read
+would have to move one cycle later. The accumulate is the only loop. The first
+step of a round adds to zero instead of the accumulator, so the accumulator can
+take round 1 while the result stage copies round 0.
+
+The result stage copies the engine sums after the last accumulate of a round
+and sends them one per cycle in engine order. For each result, the product
+``R * Ec`` is formed in two stages from the seed while the sum is selected, and
+a third stage makes the absolute and relative tests and builds the result word
+in the output register. Result ``k`` of round ``q`` is presented in cycle
+``195 + 168 q + k``, four cycles after the round's last accumulate for ``k`` =
+0, as the interface document (Result timing) requires. The output register
+holds zero when no result is presented.
+
+Frame schedule and latency
+--------------------------
+
+Event N is written to its SRAM half and to the shadow table during frame N. At
+frame N+1 cycle 0 the seed bank and the SRAM read half change over. Because the
+median latency is exactly 16 cycles, the table's own boundary is cycle 16. The
+last median of event N (last beat at cycle 503) is written by cycle 15 of the
+next frame, and the first median of event N+1 (first ring complete at cycle 3)
+is written at cycle 19. The active table and a pending configuration are
+loaded at cycle 16, and step 0 is issued at cycle 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycle of the processing frame
+     - cycles from frame N start
+   * - last beat of event N
+     -
+     - 503 at most
+   * - last median written to the shadow table
+     - 15 at most
+     - 519
+   * - active table and configuration loaded
+     - 16
+     - 520
+   * - step 0
+     - 17
+     - 521
+   * - last accumulate of round 0
+     - 191
+     - 695
+   * - results of round 0
+     - 195 to 202
+     - 699 to 706
+   * - last step of round 1
+     - 352
+     - 856
+   * - last accumulate of round 1
+     - 359
+     - 863
+   * - results of round 1
+     - 363 to 370
+     - 867 to 874
+   * - bound
+     -
+     - 900
+
+The last result leaves 26 cycles inside the bound. With six engines it leaves
+at cycle 872.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, ``func``
+     - period, ``shift``
+     - domain
+   * - ``clk``
+     - 0.891 ns (1.122 GHz, 28 times the bunch clock)
+     - 10 ns
+     - everything except the ring side
+   * - ``ring_clk``
+     - 20 ns, asynchronous to ``clk``
+     - 10 ns
+     - ring shift register, holding register and its valid bit, toggle,
+       reload request synchronizer
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks, with 5%
+OCV. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. The two
+clocks are asynchronous, and every path between them passes a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - crossing
+     - direction
+     - handling
+   * - load toggle
+     - ``ring_clk`` to ``clk``
+     - ``sync_2ff``, then an edge detector that enables the pending copy
+   * - holding register and valid bit (61 bits)
+     - ``ring_clk`` to ``clk``
+     - no synchronizer, qualified by the synchronized toggle, with a
+       maximum delay of one ``clk`` period that ignores clock latency
+   * - reload request
+     - ``clk`` to ``ring_clk``
+     - level through ``sync_2ff``, each change answered
+   * - ``rst_n``, ``ring_rst_n``
+     - pin to own clock
+     - ``reset_sync``, two flip-flops
+
+The holding register changes only at a ``ring_clk`` edge that also changes the
+toggle. The core takes the copy at the third ``clk`` edge after that edge at
+the earliest, more than two ``clk`` periods later, so data that settles within
+one ``clk`` period is captured whole. That is the reason for the maximum delay
+on the 61 data bits.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_load`` copies the shift register into the holding register, sets its
+valid bit and flips the load toggle. On each change of the synchronized toggle
+the core copies the holding register and its valid bit. A copy whose valid bit
+is clear is discarded. A valid copy becomes the pending copy, replacing any
+earlier one, and is applied at the next frame cycle 16, which also sets the
+valid bit of the configuration in use. With the two synchronizer stages and
+the edge detector, the copy is pending five ``clk`` edges after the
+``ring_clk`` edge at the latest, inside the eight cycles that the interface
+document (Register ring) allows.
+
+The core reset clears the reload request, and the request is raised again 24
+cycles after the reset ends. With the reset's own three cycles the request is
+low for longer than a ``ring_clk`` period, so the ring side sees the change
+even when two core resets come close together. The ring side answers every
+change of the synchronized request by flipping the load toggle if its holding
+register is valid, so the copy comes back through the same crossing. A load
+and a request in the same ``ring_clk`` cycle give one toggle. The copy is
+pending at most 24 cycles, four ``ring_clk`` periods and five ``clk`` cycles
+after the reset ends, 119 ``clk`` cycles at the nominal clocks.
+
+Modes and resets
+----------------
+
+The unit has two modes. In ``func`` the clocks run as above and ``scan_en`` is
+0. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. In ``shift``
+every port has half of the 10 ns period as input and output delay, because the
+ring's 10 ns budget would leave nothing of the shift clock. In ``func`` the
+ring ports have 10 ns both ways on ``ring_clk``.
+
+The kit has no scan flip-flop with an asynchronous reset. Both resets are
+therefore synchronized by ``reset_sync`` in their own domain, and control and
+state flip-flops (counters, pointers, valid bits, accumulators, the result
+valid) have a synchronous reset. The density table, spine, seed store and
+datapath registers have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - state
+     - core reset alone
+     - ring reset alone
+   * - frame counter and frame lock
+     - cleared, waits for a first beat
+     - unchanged
+   * - ``seed_ready``
+     - low
+     - unchanged
+   * - seed counts, overflow and stream error flags
+     - cleared
+     - unchanged
+   * - engine accumulators, result stage, ``result_valid``
+     - cleared, low
+     - unchanged
+   * - first-event suppression
+     - set for the event of the first frame
+     - unchanged
+   * - pending copy and configuration in use
+     - cleared, with their valid bits
+     - unchanged
+   * - reload request
+     - low, raised 24 cycles after the reset ends
+     - answered only if the holding register is valid
+   * - ring shift register, holding register and valid bit
+     - unchanged
+     - cleared
+   * - load toggle
+     - unchanged
+     - cleared
+   * - SRAMs, density table, seed store, datapath
+     - not reset
+     - not reset
+
+While the core is in reset, both cell streams are ignored and ``seed_ready``
+is low, so no core port takes a transfer. While the ring side is in reset,
+``ring_shift`` and ``ring_load`` are ignored. A ring reset can change the load
+toggle, and the core then takes a copy whose valid bit is clear and discards
+it, so the configuration in use stays. The port-level timing of each reset is
+in the interface document (Resets).
+
+Clock gating
+------------
+
+Every gate is a ``clock_gate`` (``ICGx1`` in SLVT) whose test enable is
+``scan_en``. Each enable is also asserted while its domain is in reset, so that
+the synchronous reset reaches the gated control registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enabled
+   * - one per engine
+     - pipeline stages 1 to 7 of the engine
+     - from step 0 of a round in which the engine holds a seed to its last
+       accumulate
+   * - two shadow write groups
+     - the 48 shadow entries of the front or back layer groups
+     - in the cycle of a median write
+   * - active copy
+     - the 96 active entries
+     - frame cycle 16
+   * - one per seed bank
+     - the bank's entries
+     - when a seed is written into the bank
+   * - result stage
+     - sum copies and result pipeline
+     - from the last accumulate of a round to its last result
+   * - holding register (``ring_clk``)
+     - holding register and valid bit
+     - ``ring_load``
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (``SDFH``), and the chains are inserted
+after synthesis. Chains 0 to 7 hold the ``clk`` registers, about 875 each, and
+chain 8 holds the ``ring_clk`` registers, about 130. The kit's scan flip-flop
+has an inverting output, so a chain may invert the data that it shifts. The
+scan ports are declared in the RTL with ``scan_out`` tied low until insertion
+connects them. Clock gates pass the clock whenever ``scan_en`` is 1.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.5:1, width to height, at 50% starting
+utilization (cells and macros over the core area). The layout follows the data
+flow from the cell streams in the west, through the SRAMs in the north and the
+engines in the middle, to the results in the east.
+
+The eight SRAMs stand in a row along the north edge as four facing pairs.
+Layer groups 0 to 3 (front stream) are the two western pairs and 4 to 7 (back
+stream) the two eastern pairs. The macro's signal pins are all on its west
+edge on M4, so the left macro of each pair is mirrored about the vertical axis
+and both pin edges face a 15 um channel between them. M4 runs horizontally,
+so the macros are never rotated by 90 degrees. Each channel holds the write
+and output registers of its two SRAMs and the hold buffers on their inputs.
+The ring pins pass through the gap between the second and third pair.
+
+The 512-bit spine runs west to east in a band under the SRAM row. The density
+table sits under the middle of the spine, and the eight engines stand in a row
+under it, so that crossbar wires and table read ports meet only in the band
+between spine and engines. The cell input registers and both median units are
+at the west edge with the seed buffer beside them, and the result stage is at
+the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pins
+     - count
+   * - west
+     - both cell streams, ``seed_valid``, ``seed_data``, ``seed_ready``
+     - 184
+   * - east
+     - ``result_valid``, ``result_data``
+     - 65
+   * - north
+     - ``ring_in``, ``ring_shift``, ``ring_load``, ``ring_out``,
+       ``ring_clk``, ``ring_rst_n``
+     - 6
+   * - south
+     - ``clk`` and ``rst_n`` at the centre, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 21
+
+Pins on the west and east edges use the horizontal layers M4 and M6, and pins
+on the north and south edges the vertical layers M5 and M7. Signals are routed
+on M1 to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch per net
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - rails along the rows, M1 and M2 stacked
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um, 2.16 um over the SRAMs
+     - straps, and the connection to the SRAMs' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - straps
+   * - M8
+     - horizontal
+     - 1.0 um
+     - 5.4 um
+     - mesh, over the M6 straps with via stacks through M7 every 2.16 um
+   * - M9
+     - vertical
+     - 1.0 um
+     - 10.8 um
+     - mesh, and the block's supply pins
+
+The M9 straps run the full height of the core and are the pins by which the
+parent grid feeds the block. M7 is kept for signals, and a via stack from M6 to
+M8 takes one M7 track at that point.
+
+Sizes and margins
+-----------------
+
+Core size
+~~~~~~~~~
+
+The plan estimates 50,000 placed cells in 6,400 um2. The eight SRAMs are each
+8.36 by 33.6 um, 2,247 um2 together. At 50% utilization the core area is
+(6,400 + 2,247) / 0.5 = 17,294 um2, which at 1.5:1 gives a core of 161.1 by
+107.4 um.
+
+The SRAM row takes four pairs of 2 x 8.36 + 15 = 31.7 um, 126.9 um in all,
+which leaves 34 um of the width for the gaps between pairs and the ends of the
+row. Vertically, the SRAM row with its 2 um halo takes 35.6 um, the spine band
+about 15 um, the density table about 35 um and the engine row about 20 um,
+which fits the height with little to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan estimate
+     - measured at first synthesis and placement
+   * - placed cells
+     - 50,000
+     - not yet measured
+   * - cell area
+     - 6,400 um2
+     - not yet measured
+   * - core
+     - 161.1 by 107.4 um
+     - not yet measured
+   * - utilization
+     - 50%
+     - not yet measured
+
+The engine count is set from the first synthesis, and the core is sized again
+from the measured cell area. The die area joins the limits at RTL freeze.
+
+Stage timing
+~~~~~~~~~~~~
+
+A ``clk`` cycle leaves 891 - 27 = 864 ps for each stage after setup
+uncertainty. The estimates below are for LVT cells at SS, with about 120 ps of
+flip-flop clock to output and setup in each, before the 5% OCV derate. The SRAM
+figure rests on the kit's typical-only macro view and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - path
+     - estimate (ps)
+     - with 5% OCV (ps)
+     - slack to 864 ps
+   * - step counter to engine address
+     - 350
+     - 368
+     - 496
+   * - engine address through rotation to ``raddr_in`` (50 ps setup)
+     - 430
+     - 452
+     - 412
+   * - SRAM read (218 ps) to output register
+     - 310
+     - 326
+     - 538
+   * - spine word select
+     - 450
+     - 473
+     - 391
+   * - density read, 96 to 1 over about 60 um
+     - 610
+     - 641
+     - 223
+   * - subtract, clamp and mask
+     - 420
+     - 441
+     - 423
+   * - adder tree to 18-bit partial sum
+     - 480
+     - 504
+     - 360
+   * - accumulate with saturation (loop)
+     - 560
+     - 588
+     - 276
+   * - result stage, each of its stages
+     - 520
+     - 546
+     - 318
+   * - median rank update
+     - 500
+     - 525
+     - 339
+
+The density read is the longest stage. Every read port of the density table
+closes at the full clock with no multicycle path or exception, and the table's
+cell area and each port's worst slack are reported from the routed database.
+
+Port budgets
+~~~~~~~~~~~~
+
+The clustering block and the result sorter time to the unit synchronously, so
+the clock insertion delay ``L`` adds to an output path and is available to an
+input path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - left inside the unit
+   * - cell streams in
+     - 445 ps
+     - 864 - 445 + ``L`` = 419 ps + ``L``
+   * - ``seed_valid``, ``seed_data`` in
+     - 360 ps
+     - 504 ps + ``L``
+   * - ``seed_ready``, ``result_valid``, ``result_data`` out
+     - 360 ps
+     - 504 ps - ``L``, at least 154 ps at ``L`` = 350 ps
+
+Every input is taken into a register at the west edge, and every output comes
+from a register at its own edge, so the output paths need about 80 ps of clock
+to output and 40 ps of wire.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay at SS must stay at or below 350 ps to every flip-flop and to
+all 16 SRAM clock pins (25 fF each). The clock enters at the centre of the
+south edge, and the farthest sinks are the SRAM clock pins at the north
+corners, about 190 um away. A tree of LVT buffers reaches about 300 ps there,
+and an LVT ``ICGx1`` adds 31 to 41 ps, which gives 331 to 341 ps before the
+port's driver and OCV. That is too close to 350 ps.
+
+In the kit's SS tables, the SLVT ``BUFx4f`` and ``ICGx1`` are about 17% faster
+than their LVT versions at the same load, which brings the tree to about 285
+ps. The clock buffers and clock gates are therefore SLVT, about 500 cells or
+1% of the cells against the 32% SLVT allowance. The trunk runs on M5 to M7,
+and the SRAM clock pins get their own leaf buffers so that their 400 fF do not
+slow the register leaves.
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail, 18.9 mV at 0.63 V. The logic power is estimated as
+about 7 mW in flip-flop clock pins, 2 mW in the clock tree, 7 mW in logic at
+an activity of 0.1 and 2 mW of leakage, rounded up to 20 mW. The SRAMs add 8 x 3 mW. The
+total of 44 mW is 70 mA at 0.63 V. The SRAM figure and the total are
+estimates, because the macro model has typical data only. Wire resistance per
+length is the kit's (M1 70, M2 46, M5 19, M6 12 ohm/um at minimum width). The
+kit gives none for M8 and M9, so their sheet resistance is taken as M7's, 0.4
+ohm per square, which is high for the thicker layers.
+
+Logic current is taken at twice its average density, 4.2 uA/um2, for the
+engine row. Each SRAM draws 4.8 mA through its M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - logic (mV)
+     - SRAM (mV)
+   * - M1 and M2 rails between M5 straps
+     - 0.2
+     -
+   * - via stack M2 to M5, or M4 pins to M5
+     - 0.6
+     - 0.3
+   * - M5 straps between M6 straps
+     - 0.3
+     - 0.5
+   * - vias M5 to M6
+     - 0.7
+     - 1.2
+   * - via stacks M6 to M8
+     - 0.8
+     - 1.6
+   * - M8 straps to the M9 straps
+     - 0.1
+     - 0.7
+   * - vias M8 to M9
+     - 0.1
+     - 0.3
+   * - total
+     - 2.9
+     - 4.6
+
+Where SRAM and logic current share the M8 and M9 mesh, the drop comes to about
+6 mV, 1% of the supply. The estimate is about a third of the limit, which
+leaves room for local hot spots and for the assumed M8 and M9 resistance. Because dynamic current scales with the supply, the drop as a
+share of the supply is about the same at 0.7 V. The measured figure comes
+from the routed database at the workload's activity.
