@@ -5,6 +5,16 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_128x64_2p.sv",
+    "rtl/cell_input.sv",
+    "rtl/frame_control.sv",
+    "rtl/median_unit.sv",
+    "rtl/density_table.sv",
+    "rtl/config_ring.sv",
+    "rtl/config_sync.sv",
+    "rtl/seed_buffer.sv",
+    "rtl/layer_crossbar.sv",
+    "rtl/isolation_engine.sv",
+    "rtl/result_stage.sv",
     "rtl/isolation_unit.sv"
   ],
   "inc": [],
