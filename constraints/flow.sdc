@@ -1,0 +1,13 @@
+# clocks
+create_clock -name clk -period 891 [get_ports clk]
+create_clock -name ring_clk -period 20000 [get_ports ring_clk]
+
+source constraints/environment.tcl
+source constraints/functional_ports.tcl
+source constraints/crossings.tcl
+
+# scan_en is left free here, so that repair sees the shift paths too. It is timed on clk, and
+# into the ring domain it is bounded like the other crossings, because the tester changes it
+# only between shift and capture.
+set_max_delay 891 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -1,0 +1,33 @@
+SIGNOFF ?= signoff
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PLACED_DB := $(BUILD)/3_1_global_place.odb
+CHECK_STEPS := check-signoff gpl check-early check-model check-floorplan
+
+.PHONY: check $(filter check-%,$(CHECK_STEPS))
+
+# every step runs even after a failure, and the target fails if any of them did
+check:
+	@failed=""; \
+	for step in $(CHECK_STEPS); do \
+		echo "== make $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+		echo "make check: failed:$$failed"; \
+		exit 1; \
+	fi; \
+	echo "make check: every step passed"
+
+check-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+check-early:
+	test -f $(PLACED_DB)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
+
+check-model:
+	$(PYTHON) model/test_isolation_model.py
+
+check-floorplan:
+	FLOORPLAN_DB=$(PLACED_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
