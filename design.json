@@ -30,13 +30,13 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=seeds", "+test=paced", "+test=sums", "+test=core_reset", "+test=ring_reset", "+test=ring_load", "+test=stream_errors", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/isolation_model.py",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -11,3 +11,8 @@ source constraints/crossings.tcl
 # only between shift and capture.
 set_max_delay 891 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
+
+# scan_en changes only between shift and capture, with the clocks slow, and both sign-off modes
+# hold it by case analysis. The flow bounds it by half the shift period, so that its fanout to
+# every scan flop is buffered for slew but not sized for the core clock.
+set_max_delay 5000 -from [get_ports scan_en] -to [get_clocks clk]
