@@ -4,7 +4,7 @@ Interface of the isolation unit
 The isolation unit (``isolation_unit``) takes one event of 1,536 calorimeter
 trigger cells in every 504-cycle frame, and up to ``2 * ENGINES`` seeds for the
 same event. In the next frame it tests each seed for isolation and sends one
-64-bit result per seed. ``ENGINES`` is a parameter of the RTL (8, accepted 6 to
+64-bit result per seed. ``ENGINES`` is a parameter of the RTL (6, accepted 6 to
 8). It is never overridden at integration.
 
 This document gives what is seen at the ports, fully enough to verify the unit
@@ -292,8 +292,8 @@ The seeds of an event are tested in two rounds: seeds 0 to ``ENGINES - 1`` in
 round 0, the rest in round 1. The result of seed ``k`` of round ``q`` (``k``
 counted within the round) is presented in cycle ``195 + 168 q + k`` of the
 processing frame. The results of a round therefore leave in consecutive
-cycles. With eight engines the last result of an event leaves in cycle
-``504 + 370 = 874`` after the event's frame cycle 0, inside the bound of 900.
+cycles. With six engines the last result of an event leaves in cycle
+``504 + 368 = 872`` after the event's frame cycle 0, inside the bound of 900.
 
 No results are sent for the first event after a core reset, that is the event
 whose first beat starts the first frame, because seeds that the clustering

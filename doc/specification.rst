@@ -19,8 +19,9 @@ clock carries the radii and thresholds.
 The ports, the result word and the behaviour seen at the ports are fixed by
 *Interface of the isolation unit*, called the interface document below. This
 document gives the structure, schedule, clocking and physical plan behind it.
-``ENGINES`` is 8. The schedule holds for 6 to 8 engines, and sizes are given
-for 8.
+``ENGINES`` is 6, chosen at the first synthesis to bring the placed block
+nearest 50,000 cells (see Core size). The schedule holds for 6 to 8 engines.
+The unit estimates below were made for 8 engines.
 
 Units
 -----
@@ -238,8 +239,8 @@ loaded at cycle 16, and step 0 is issued at cycle 17.
      - 191
      - 695
    * - results of round 0
-     - 195 to 202
-     - 699 to 706
+     - 195 to 200
+     - 699 to 704
    * - last step of round 1
      - 352
      - 856
@@ -247,14 +248,14 @@ loaded at cycle 16, and step 0 is issued at cycle 17.
      - 359
      - 863
    * - results of round 1
-     - 363 to 370
-     - 867 to 874
+     - 363 to 368
+     - 867 to 872
    * - bound
      -
      - 900
 
-The last result leaves 26 cycles inside the bound. With six engines it leaves
-at cycle 872.
+The last result leaves 28 cycles inside the bound. With eight engines it
+would leave at cycle 874.
 
 Clocks
 ------
@@ -451,7 +452,7 @@ and output registers of its two SRAMs and the hold buffers on their inputs.
 The ring pins pass through the gap between the second and third pair.
 
 The 512-bit spine runs west to east in a band under the SRAM row. The density
-table sits under the middle of the spine, and the eight engines stand in a row
+table sits under the middle of the spine, and the engines stand in a row
 under it, so that crossbar wires and table read ports meet only in the band
 between spine and engines. The cell input registers and both median units are
 at the west edge with the seed buffer beside them, and the result stage is at

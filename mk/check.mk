@@ -20,7 +20,7 @@ check:
 	echo "make check: every step passed"
 
 check-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 check-early:
 	test -f $(PLACED_DB)

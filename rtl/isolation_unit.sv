@@ -1,5 +1,5 @@
 module isolation_unit #(
-    parameter int ENGINES = 8
+    parameter int ENGINES = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,

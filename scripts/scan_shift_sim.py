@@ -3,7 +3,6 @@ import argparse
 import glob
 import gzip
 import os
-import random
 import re
 import subprocess
 import sys
@@ -344,8 +343,11 @@ def pin_directions(cells):
 
 def run(command, log):
     with open(log, "w") as file:
-        result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT)
-    return result.returncode
+        try:
+            return subprocess.run(command, stdout=file, stderr=subprocess.STDOUT).returncode
+        except OSError as error:
+            file.write("%s: %s\n" % (command[0], error))
+            return 127
 
 
 def main():
@@ -389,7 +391,7 @@ def main():
             traced[chain["index"]] = None
             problems.append((chain["index"], "netlist: %s" % error))
 
-    # one stimulus file: length, inversion and clock of every chain
+    # length, inversion and clock of every chain
     settings = os.path.join(arguments.work, "chains.txt")
     with open(settings, "w") as file:
         for chain in report:

@@ -3,7 +3,7 @@
 module isolation_unit_tb;
 
     // must equal the default of ENGINES in the RTL
-    localparam int ENGINES = 8;
+    localparam int ENGINES = 6;
 
     localparam int SEEDS = 2 * ENGINES;
     localparam int FRAME = 504;

@@ -1,0 +1,129 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := isolation_unit
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+
+THREADS ?= 8
+RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+FLOW_SDC ?= constraints/flow.sdc
+export THREADS RTL_FILES FLOW_SDC
+SDC_INPUTS = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+
+.PHONY: all synth floorplan pdn scan gpl place cts route finish views signoff clean FORCE
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+scan: $(BUILD)/2_3_scan.odb
+gpl: $(BUILD)/3_1_global_place.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.gds
+views: $(BUILD)/views/$(DESIGN)_ff.lib
+
+# stage keys hold a hash of what a stage reads and change only with that content,
+# so a fresh checkout with its file dates does not rerun a stage
+settings = printf 'source flow/settings.tcl\nforeach a {common $(1)} {puts [lsort -stride 2 [array get $$a]]}\n' | tclsh
+
+define update_key
+	@mkdir -p $(LOGS)
+	@{ $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+define run_stage
+	@start=$$(date +%s); \
+	$(1) 2>&1 | tee $(LOGS)/$(2).log; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt
+endef
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
+
+$(BUILD)/synth.key: FORCE
+	$(call update_key, cat $(RTL_FILES) flow/synth.tcl flow/libraries.tcl; $(call settings,synth); $(YOSYS) -V)
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.key
+	$(call run_stage,$(YOSYS) -c flow/synth.tcl,1_synth)
+
+$(BUILD)/floorplan.key: $(BUILD)/1_synth.v FORCE
+	$(call update_key, cat $(BUILD)/synth.key flow/floorplan.tcl flow/common.tcl flow/libraries.tcl; $(call settings,floorplan); $(OPENROAD) -version)
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.key
+	$(call run_stage,$(OPENROAD_RUN) flow/floorplan.tcl,2_1_floorplan)
+
+$(BUILD)/pdn.key: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call update_key, cat $(BUILD)/floorplan.key flow/pdn.tcl; $(call settings,pdn))
+
+$(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.key
+	$(call run_stage,$(OPENROAD_RUN) flow/pdn.tcl,2_2_pdn)
+
+$(BUILD)/scan.key: $(BUILD)/2_2_pdn.odb FORCE
+	$(call update_key, cat $(BUILD)/pdn.key flow/scan.tcl; $(call settings,scan))
+
+$(BUILD)/2_3_scan.odb: $(BUILD)/scan.key
+	$(call run_stage,$(OPENROAD_RUN) flow/scan.tcl,2_3_scan)
+
+$(BUILD)/gpl.key: $(BUILD)/2_3_scan.odb FORCE
+	$(call update_key, cat $(BUILD)/scan.key flow/global_place.tcl $(SDC_INPUTS); $(call settings,place scan); echo $(THREADS))
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/gpl.key
+	$(call run_stage,$(OPENROAD_RUN) flow/global_place.tcl,3_1_global_place)
+
+$(BUILD)/place.key: $(BUILD)/3_1_global_place.odb FORCE
+	$(call update_key, cat $(BUILD)/gpl.key flow/place.tcl flow/unit_map.py $(SDC_INPUTS); $(call settings,place))
+
+$(BUILD)/3_place.odb: $(BUILD)/place.key
+	$(call run_stage,$(OPENROAD_RUN) flow/place.tcl,3_place)
+
+$(BUILD)/cts.key: $(BUILD)/3_place.odb FORCE
+	$(call update_key, cat $(BUILD)/place.key flow/cts.tcl $(SDC_INPUTS); $(call settings,cts floorplan); echo $(THREADS))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.key
+	$(call run_stage,$(OPENROAD_RUN) flow/cts.tcl,4_cts)
+
+$(BUILD)/route.key: $(BUILD)/4_cts.odb FORCE
+	$(call update_key, cat $(BUILD)/cts.key flow/route.tcl $(SDC_INPUTS); $(call settings,route); echo $(THREADS))
+
+$(BUILD)/5_route.odb: $(BUILD)/route.key
+	$(call run_stage,$(OPENROAD_RUN) flow/route.tcl,5_route)
+
+$(BUILD)/finish.key: $(BUILD)/5_route.odb FORCE
+	$(call update_key, cat $(BUILD)/route.key flow/finish.tcl flow/stream.py; $(call settings,finish); $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')
+
+# the database, DEF and netlist are written on the way to the GDS
+$(BUILD)/6_final.gds: $(BUILD)/finish.key
+	$(call run_stage,$(OPENROAD_RUN) flow/finish.tcl,6_final)
+
+$(BUILD)/views.key: $(BUILD)/6_final.gds FORCE
+	$(call update_key, cat $(BUILD)/finish.key flow/views.tcl $(SDC_INPUTS); $(call settings,views))
+
+$(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/views.key
+	$(call run_stage,$(OPENROAD_RUN) flow/views.tcl,7_views)
+
+# every check runs even after a failure, and the target fails if any of them did
+SIGNOFF_SCRIPTS := scan-sim four-state-sim measure-routed
+
+signoff: views
+	@failed=""; \
+	$(or $(SIGNOFF),signoff) run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+		echo "== make $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
+
+clean:
+	rm -rf $(BUILD)
+
+-include $(wildcard mk/*.mk)

@@ -1,0 +1,69 @@
+source flow/settings.tcl
+source flow/common.tcl
+file mkdir $reports
+
+load_design $build/3_1_global_place.odb
+read_constraints
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $place(clock_wire_layer)
+estimate_parasitics -placement
+check_constraints $reports/3_check_setup.txt
+
+# electrical repair
+buffer_ports -buffer_cell $place(port_buffer)
+foreach tie_pin $place(tie_pins) {
+    repair_tie_fanout -separation 1.0 $tie_pin
+}
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin) \
+    -max_utilization $place(max_utilization)
+detailed_placement
+estimate_parasitics -placement
+
+# setup at SS, then hold at SS and FF
+repair_timing -setup -setup_margin $place(setup_margin) -max_utilization $place(max_utilization)
+repair_timing -hold -hold_margin $place(hold_margin) -max_utilization $place(max_utilization)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_stage 3_place
+write_def $build/3_place.def
+
+# reports
+set file $reports/3_place_timing.txt
+report_wns > $file
+report_tns >> $file
+report_worst_slack -min >> $file
+report_checks -path_delay min -scenes ss -format slack_only >> $file
+report_checks -path_delay min -scenes ff -format slack_only >> $file
+
+set file $reports/3_place_paths.txt
+report_checks -path_delay max -scenes ss -group_path_count $place(worst_paths) -format end > $file
+report_checks -path_delay max -scenes ss -fields {slew cap fanout} >> $file
+report_checks -path_delay min -scenes ff -group_path_count $place(worst_paths) -format end >> $file
+
+report_design_area > $reports/3_place_area.txt
+tee -quiet -append -file $reports/3_place_area.txt {report_cell_usage -verbose}
+
+# Vt share of the logic cells
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set file [open $reports/3_place_vt.txt w]
+puts $file [format "logic cells %d, SLVT %d (%.1f %%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+close $file
+
+# placement picture, cells coloured by unit
+exec -ignorestderr openroad -python -no_splash -exit flow/unit_map.py $build/3_place.odb $reports/3_place.png 900

@@ -1,0 +1,110 @@
+set design isolation_unit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build build/$design
+set reports $build/reports
+
+# libraries
+set common(vts) {L SL}
+set common(macro) fakeregfile_128x64
+set common(tech_lef) $platform/lef/asap7_tech_1x_201209.lef
+set common(cell_lefs) [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set common(macro_lef) $platform/lef/fakeregfile_128x64.lef
+set common(macro_lib) $platform/lib/NLDM/fakeregfile_128x64.lib
+set common(site) asap7sc7p5t
+set common(threads) [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# synthesis
+set synth(period_ps) 891
+set synth(corner) SS
+set synth(map_vt) L
+set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDF* ICG* DHLx* DLLx*}
+set synth(driver) BUFx2_ASAP7_75t_L
+set synth(load_ff) 3.898
+set synth(tie_high) {TIEHIx1_ASAP7_75t_L H}
+set synth(tie_low) {TIELOx1_ASAP7_75t_L L}
+set synth(buffer) {BUFx2_ASAP7_75t_L A Y}
+
+# floorplan
+set floorplan(aspect) 1.5
+set floorplan(utilization) 0.50
+set floorplan(die_margin) 2.16
+set floorplan(macro_channel) 15.0
+set floorplan(macro_halo) 2.0
+set floorplan(row_grid) 2.16
+set floorplan(tapcell) TAPCELL_ASAP7_75t_L
+set floorplan(pin_layers_horizontal) {M4 M6}
+set floorplan(pin_layers_vertical) {M5 M7}
+
+# power grid
+set pdn(rail_width) 0.018
+set pdn(rail_pitch) 0.54
+set pdn(m5) {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set pdn(m6) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set pdn(m7) {width 0.288 spacing 0.32 pitch 16.2 offset 4.0}
+set pdn(m8) {width 1.6 spacing 0.4 pitch 16.2 offset 4.0}
+set pdn(m9) {width 1.6 spacing 0.4 pitch 16.2 offset 4.0}
+set pdn(cut_pitch_m6_m7) 0.078
+set pdn(cut_pitch_m8_m9) 0.114
+set pdn(layer_resistance) {M8 8.4e-3 M9 8.9e-3}
+
+# scan
+set scan(chains) 9
+set scan(core_chains) 8
+set scan(enable) scan_en
+set scan(in) scan_in
+set scan(out) scan_out
+set scan(ring_clock) ring_clk
+set scan(first_stage) {*sync*stage1*}
+
+# placement
+set place(density) 0.62
+set place(port_buffer) BUFx2_ASAP7_75t_L
+set place(tie_pins) {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
+set place(setup_margin) 0.0
+set place(hold_margin) 15
+set place(slew_margin) 10
+set place(cap_margin) 10
+set place(max_utilization) 80
+set place(clock_wire_layer) M5
+set place(worst_paths) 20
+
+# clock tree
+set cts(clock_wire_layer) M5
+set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts(root_buffer) BUFx16f_ASAP7_75t_SL
+set cts(cluster_size) 20
+set cts(cluster_diameter) 50
+set cts(macro_clock_pins) {rclk wclk}
+set cts(macro_buffer) BUFx8_ASAP7_75t_SL
+set cts(trunk_width) *2
+set cts(trunk_spacing) *2
+set cts(setup_margin) 0.0
+set cts(hold_margin) 15
+set cts(max_utilization) 80
+set cts(worst_paths) 20
+
+# routing
+set route(bottom_signal_layer) M2
+set route(top_signal_layer) M7
+set route(bottom_clock_layer) M4
+set route(layer_adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route(congestion_iterations) 50
+set route(slew_margin) 10
+set route(cap_margin) 10
+set route(setup_margin) 0.0
+set route(hold_margin) 15
+set route(max_utilization) 80
+set route(least_setup_slack) -30
+set route(antenna_iterations) 5
+set route(detailed_iterations) 64
+set route(worst_paths) 20
+
+# final database and layout
+set finish(fillers) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set finish(empty_cells) {fake.*}
+
+# hand-off views
+set views(corners) {ss ff}
