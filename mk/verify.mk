@@ -1,0 +1,77 @@
+PYTHON ?= python3
+comma := ,
+VERIFY := build/verify
+VERIFY_THREADS ?= 2
+VERIFY_RUN = THREADS=$(VERIFY_THREADS) $(OPENROAD) -no_init -no_splash -exit
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+PLACED_STAGES := 6_final 5_route 4_cts 3_place 3_1_global_place
+LATEST_DB = $(firstword $(wildcard $(patsubst %,$(BUILD)/%.odb,$(PLACED_STAGES))))
+FOUR_STATE_NETLISTS ?= $(BUILD)/1_synth.v
+ROUTED_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_route.odb))
+
+# netlist of database $$db as $(VERIFY)/scan/$$stage.v, physical cells left out
+define write_netlist
+	stage=$$(basename $$db .odb); \
+	mkdir -p $(VERIFY)/scan; \
+	DB=$$db NETLIST=$(VERIFY)/scan/$$stage.v $(VERIFY_RUN) scripts/scan_shift_sim.tcl > $(VERIFY)/scan/$$stage.netlist.log 2>&1 \
+		|| { echo "scan-sim: FAIL, no netlist from $$db, see $(VERIFY)/scan/$$stage.netlist.log"; exit 1; }
+endef
+
+.PHONY: scan-sim four-state-sim measure-placed measure-cts measure-routed verify-faults
+
+# scan shift through every chain of a placed database (DB), in Verilator
+scan-sim:
+	@db="$(or $(DB),$(LATEST_DB))"; \
+	test -n "$$db" || { echo "scan-sim: FAIL, no placed database"; exit 1; }; \
+	$(write_netlist); \
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(VERIFY)/scan/$$stage.v --chains $(SCAN_CHAINS) \
+		--work $(VERIFY)/scan/$$stage --threads $(VERIFY_THREADS)
+
+# X after reset, on the RTL and on each netlist, in Icarus
+four-state-sim:
+	@failed=""; \
+	$(PYTHON) scripts/four_state_sim.py --rtl --work $(VERIFY)/four_state/rtl || failed="$$failed rtl"; \
+	for netlist in $(FOUR_STATE_NETLISTS); do \
+		$(PYTHON) scripts/four_state_sim.py --netlist $$netlist \
+			--work $(VERIFY)/four_state/$$(basename $$netlist .v) || failed="$$failed $$netlist"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "four-state-sim: failed:$$failed"; exit 1; fi
+
+# measurements at SS, with SPEF=file in place of the placement estimate
+measure-placed:
+	DB=$(or $(DB),$(BUILD)/3_place.odb) MEASURE="cells vt pins" $(VERIFY_RUN) scripts/measure_layout.tcl
+
+measure-cts:
+	DB=$(or $(DB),$(BUILD)/4_cts.odb) MEASURE="clock" SPEF=$(SPEF) $(VERIFY_RUN) scripts/measure_layout.tcl
+
+measure-routed:
+	@test -n "$(or $(DB),$(ROUTED_DB))" || { echo "measure: FAIL, no routed database"; exit 1; }
+	DB=$(or $(DB),$(ROUTED_DB)) MEASURE="cells vt pins clock density" SPEF=$(SPEF) \
+		$(VERIFY_RUN) scripts/measure_layout.tcl
+
+# passes only when every check fails on its bad input, with the expected message
+define expect_failure
+	if $(2) > $(VERIFY)/faults/$(1).log 2>&1; then failed="$$failed $(1)"; \
+	elif ! grep -q "$(3)" $(VERIFY)/faults/$(1).log; then failed="$$failed $(1)"; fi; \
+	grep -E "FAIL|^X " $(VERIFY)/faults/$(1).log || true
+endef
+
+verify-faults:
+	@db="$(or $(DB),$(LATEST_DB))"; failed=""; \
+	test -n "$$db" || { echo "verify-faults: no placed database"; exit 1; }; \
+	$(write_netlist); \
+	mkdir -p $(VERIFY)/faults; \
+	$(PYTHON) tests/cases/swap_scan_inputs.py $(VERIFY)/scan/$$stage.v $(SCAN_CHAINS) $(VERIFY)/faults/swapped.v; \
+	$(call expect_failure,scan_sim,$(PYTHON) scripts/scan_shift_sim.py --netlist $(VERIFY)/faults/swapped.v \
+		--chains $(SCAN_CHAINS) --work $(VERIFY)/faults/swapped --threads $(VERIFY_THREADS),FAIL chain 3$(comma) simulation); \
+	$(PYTHON) tests/cases/remove_flop_reset.py $(BUILD)/1_synth.v $(VERIFY)/faults/no_reset.v; \
+	$(call expect_failure,four_state_sim,$(PYTHON) scripts/four_state_sim.py --netlist $(VERIFY)/faults/no_reset.v \
+		--work $(VERIFY)/faults/no_reset,^X result_valid); \
+	DB=$$db OUTPUT=$(VERIFY)/faults/unplaced_pin.odb $(VERIFY_RUN) tests/cases/unplace_pin.tcl \
+		> $(VERIFY)/faults/unplace_pin.log 2>&1; \
+	$(call expect_failure,measure_pins,DB=$(VERIFY)/faults/unplaced_pin.odb MEASURE=pins \
+		$(VERIFY_RUN) scripts/measure_layout.tcl,port seed_valid has no placed pin); \
+	$(call expect_failure,measure_clock,DB=$(BUILD)/3_1_global_place.odb MEASURE=clock \
+		$(VERIFY_RUN) scripts/measure_layout.tcl,has no clock tree); \
+	if [ -n "$$failed" ]; then echo "verify-faults: a bad input was not caught:$$failed"; exit 1; fi; \
+	echo "verify-faults: every check failed on its bad input"

@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is the flow's
+own report at SS in mode ``func`` unless the row says otherwise, with
+parasitics estimated from placement before routing. Hold is the worst of SS
+and FF. Area is the standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - r01, 8 engines
+     - f640fc0
+     - placement
+     - +40.6 (sign-off ``func`` constraints)
+     - 0
+     - +15.1
+     - 0.37 (placer's estimate)
+     - not routed
+     - 55,192
+     - 7,472
+   * - r02, 6 engines
+     - 890c2a0
+     - placement
+     - 0.0 (flow constraints)
+     - 0
+     - +15.1
+     - 0.37 (placer's estimate)
+     - not routed
+     - 45,897
+     - 6,211
+
+Records
+-------
+
+* ``r01_first_synthesis.rst``: cell counts by unit, the engine count, and the
+  ``scan_en`` budget of the flow's constraints.
