@@ -440,4 +440,6 @@ In scan shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every
 flip-flop is a scan flip-flop, and the chains are inserted after synthesis.
 Chains 0 to 7 hold ``clk`` registers and chain 8 the ``ring_clk`` registers.
 The kit's scan flip-flop has an inverting output, so a chain may invert the
-data it shifts. In functional operation ``scan_en`` must be 0.
+data it shifts. In functional operation ``scan_en`` must be 0, and each
+``scan_out`` shows the last flip-flop of its chain, which need not be reset, so
+its value carries no meaning there.

@@ -89,16 +89,12 @@ module four_state_tb;
             sample(0, ^seed_ready === 1'bx);
             sample(1, ^result_valid === 1'bx);
             sample(2, ^result_data === 1'bx);
-            for (int i = 0; i < 8; i++) begin
-                sample(3 + i, scan_out[i] === 1'bx);
-            end
         end
     end
 
     always @(negedge ring_clk) begin
         if (ring_check) begin
             ring_samples = ring_samples + 1;
-            sample(11, scan_out[8] === 1'bx);
             sample(12, ^ring_out === 1'bx);
         end
     end

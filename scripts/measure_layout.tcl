@@ -314,9 +314,8 @@ if {"clock" in $sections} {
     write_table clock $lines
 }
 
-# logic cells lose their unit's name at flattening, so the density table is
-# taken as its named registers and clock gates with every cell whose loads
-# all lie in the table
+# the density table is every cell named under it, with the buffers that repair
+# added whose loads all lie in the table
 if {"density" in $sections} {
     set table {}
     foreach inst [$block getInsts] {

@@ -1,0 +1,100 @@
+# Depth-segmented isolation unit
+
+`isolation_unit` is a hard macro for the endcap calorimeter trigger, built on
+ASAP7 at 1.122 GHz. In every 504-cycle frame it takes one event of 1,536
+trigger cells on two 64-bit streams, writes them into eight two-port 128x64
+SRAMs, computes the lower-median pileup density of every layer group and ring,
+and in the next frame tests up to twelve seeds of the event for isolation with
+six engines, sending one 64-bit result per seed. A register ring on its own
+50 MHz clock carries the cone and core radii and the two thresholds. The trigger
+processor die carries six of these macros, one per phi wedge.
+
+![placed layout, cells coloured by unit](runs/layout.png)
+
+Placed layout (run r03, cells coloured by unit): SRAMs in dark grey along the
+north edge, engines red, density table blue, median units green, seed buffer
+purple, result stage orange.
+
+**Status: not signed off.** The design is placed at the full clock and its
+clock tree is built. Routing, GDS and a whole `signoff` run are open; see
+Open items below.
+
+## Targets
+
+Figures are from the runs named; `runs/runs.rst` has every run and its commit.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | WNS 0 ps, placement parasitics | r02 |
+| hold at SS and FF | slack >= 0 | +12.4 ps after clock tree | r03 |
+| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints | |
+| clock insertion delay at SS | <= 350 ps | flops 261 to 292 ps, SRAM clock pins 301 to 314 ps | r03 |
+| SLVT share | <= 32% of cells | 0.11% of cells at placement | r02 |
+| outline | rectangle 1.5:1, 50% starting utilization | 153.8 x 101.5 um core, 1.515:1, 50.5% | r02 |
+| placed cells | about 50,000 | 45,897 before the clock tree | r02 |
+| latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) | bench |
+| engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame | bench |
+| pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`) | r02 |
+| layers | signals M2 to M7, power M8 and M9 | flow settings; routing not yet run | |
+| static IR drop | <= 3% per rail, 3 mW per SRAM | not yet measured | |
+| density table | cell area and each read port's slack from the routed database | not yet measured | |
+
+## Tests
+
+`make check` is the test command that CI runs (`.ci/run`). It runs
+`signoff run signoff/isolation_unit.toml --only lock,design,bench,mutants,coverage`,
+the flow through global placement (`make gpl`), `signoff run --early` on the
+placed database, the reference model's own tests, and `scripts/check_floorplan.tcl`
+on the placed database.
+
+Other targets: `make place`, `make cts`, `make route`, `make finish`,
+`make views`, `make signoff` (the whole flow to GDS and views, then the whole
+`signoff` run and the project's own checks), `make scan-sim`,
+`make four-state-sim`, `make measure-placed`, `make measure-cts`,
+`make measure-routed`, `make verify-faults`.
+
+## Tools
+
+The project needs the machine's `signoff` command (its sign-off: only
+SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout with its Python module, Python 3, GNU make, jq, and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `build/`
+holds every generated file.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench and the SRAM simulation model |
+| `model/` | Python reference model and its tests |
+| `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
+| `flow/` | Tcl flow, one script per stage, settings by stage |
+| `scripts/` | scan shift simulation, four-state simulation, measurements, floorplan check |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table, run records and the layout picture |
+| `tests/` | inputs for the project's own checks and their planted faults |
+
+## Closed
+
+- Specification, interface and design review table (`doc/`).
+- Reference model with 27 tests, seen to fail on a patched density rule.
+- RTL at full size, six engines; testbench with ten runs, all passing in
+  `signoff --only lock,design,bench`; mutants 29 of 30 and 18 of 20 caught;
+  line and branch coverage 100%.
+- Constraints by mode, with every exception named and explained.
+- Flow through placement and clock tree at 1.122 GHz, setup and hold met at
+  placement.
+
+## Open items
+
+- Routing, fill, GDS and hand-off views; the whole `signoff` run in both modes
+  (`signoff/pending` lists each check with its reason).
+- Three mutants survive. Each changes no output that a test can observe:
+  `seed_buffer.sv` line 131 (`engine_present` stuck at 1 runs an engine that
+  has no seed, whose sum is never sent), `config_ring.sv` line 62 (the reset
+  value of `request_seen` only matters while the holding register is invalid,
+  when no toggle follows) and `isolation_engine.sv` line 132 (`valid_6` without
+  its reset is cleared through `valid_5` within the three reset cycles that the
+  interface document requires).
