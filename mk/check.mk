@@ -8,16 +8,16 @@ CHECK_STEPS := check-signoff gpl check-early check-model check-floorplan
 
 # every step runs even after a failure, and the target fails if any of them did
 check:
-	@failed=""; \
+	@failed=""; passed=0; failures=0; \
 	for step in $(CHECK_STEPS); do \
 		echo "== make $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; failures=$$((failures + 1)); fi; \
 	done; \
 	if [ -n "$$failed" ]; then \
 		echo "make check: failed:$$failed"; \
-		exit 1; \
 	fi; \
-	echo "make check: every step passed"
+	echo "check: $$passed passed, $$failures failed"; \
+	test -z "$$failed"
 
 check-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
