@@ -549,19 +549,21 @@ which fits the height with little to spare.
      - measured at first synthesis and placement
    * - placed cells
      - 50,000
-     - not yet measured
+     - 45,897 after placement, 50,271 after the clock tree and hold repair
    * - cell area
      - 6,400 um2
-     - not yet measured
+     - 5,592 um2 after synthesis, 6,733 um2 after the clock tree
    * - core
      - 161.1 by 107.4 um
-     - not yet measured
+     - 153.8 by 101.5 um
    * - utilization
      - 50%
-     - not yet measured
+     - 50.5% at the floorplan, 57.5% after the clock tree
 
-The engine count is set from the first synthesis, and the core is sized again
-from the measured cell area. The die area joins the limits at RTL freeze.
+The measured figures are from runs r02 and r03 of the run table, with six
+engines. The core is sized by the flow from the synthesized cell area and the
+SRAM area at 50% utilization and 1.5:1. The die area joins the limits at RTL
+freeze.
 
 Stage timing
 ~~~~~~~~~~~~

@@ -89,7 +89,7 @@ set cts(worst_paths) 20
 set route(bottom_signal_layer) M2
 set route(top_signal_layer) M7
 set route(bottom_clock_layer) M4
-set route(layer_adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route(layer_adjustments) {M2 0.4 M3 0.3 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set route(congestion_iterations) 50
 set route(slew_margin) 10
 set route(cap_margin) 10
@@ -102,8 +102,7 @@ set route(detailed_iterations) 64
 set route(worst_paths) 20
 
 # final database and layout
-set finish(fillers) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set finish(fillers) {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 set finish(empty_cells) {fake.*}
 
 # hand-off views

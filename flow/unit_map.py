@@ -50,7 +50,7 @@ for inst in block.getInsts():
         continue
     if master.getType() not in ("CORE", "CORE_TIEHIGH", "CORE_TIELOW"):
         continue
-    name = inst.getName().lstrip("\\")
+    name = inst.getName().replace("\\", "")
     colour = other
     for prefix, unit_colour in colours:
         if name.startswith(prefix):

@@ -40,8 +40,21 @@ and FF. Area is the standard-cell area without taps and fill.
      - 45,897
      - 6,211
 
+   * - r03, 6 engines
+     - 1a82b4b
+     - clock tree
+     - 0.0 (flow constraints; +58.8 in ``clk``)
+     - 0
+     - +14.7 (FF)
+     - not routed
+     - not routed
+     - 50,271
+     - 6,733
+
 Records
 -------
 
 * ``r01_first_synthesis.rst``: cell counts by unit, the engine count, and the
   ``scan_en`` budget of the flow's constraints.
+* ``r03_clock_tree.rst``: insertion delay, SLVT share, timing after the tree,
+  and each read port of the density table.

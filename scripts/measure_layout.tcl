@@ -379,7 +379,7 @@ if {"density" in $sections} {
         set master [[$block findInst $name] getMaster]
         if {[string match ICG* [$master getName]]} {
             set kind "clock gates"
-        } elseif {$origin eq "named"} {
+        } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
             set kind registers
         } else {
             set kind "logic and buffers"
