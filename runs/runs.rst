@@ -41,7 +41,7 @@ and FF. Area is the standard-cell area without taps and fill.
      - 6,211
 
    * - r03, 6 engines
-     - 1a82b4b
+     - ba796e0
      - clock tree
      - 0.0 (flow constraints; +58.8 in ``clk``)
      - 0

@@ -11,7 +11,7 @@ processor die carries six of these macros, one per phi wedge.
 
 ![placed layout, cells coloured by unit](runs/layout.png)
 
-Placed layout (run r03, cells coloured by unit): SRAMs in dark grey along the
+Layout after the clock tree (run r03, cells coloured by unit): SRAMs in dark grey along the
 north edge, engines red, density table blue, median units green, seed buffer
 purple, result stage orange.
 
@@ -25,19 +25,19 @@ Figures are from the runs named; `runs/runs.rst` has every run and its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | WNS 0 ps, placement parasitics | r02 |
-| hold at SS and FF | slack >= 0 | +12.4 ps after clock tree | r03 |
+| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | +58.8 ps after the clock tree, placement parasitics | r03 |
+| hold at SS and FF | slack >= 0 | +14.7 ps at FF, +27.9 ps at SS, after the clock tree | r03 |
 | uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints | |
-| clock insertion delay at SS | <= 350 ps | flops 261 to 292 ps, SRAM clock pins 301 to 314 ps | r03 |
-| SLVT share | <= 32% of cells | 0.11% of cells at placement | r02 |
+| clock insertion delay at SS | <= 350 ps | flops 249 to 289 ps, SRAM clock pins 297 to 303 ps | r03 |
+| SLVT share | <= 32% of cells | 1.4% of cells after the clock tree | r03 |
 | outline | rectangle 1.5:1, 50% starting utilization | 153.8 x 101.5 um core, 1.515:1, 50.5% | r02 |
-| placed cells | about 50,000 | 45,897 before the clock tree | r02 |
+| placed cells | about 50,000 | 50,271 after the clock tree, taps aside | r03 |
 | latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) | bench |
 | engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame | bench |
 | pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`) | r02 |
 | layers | signals M2 to M7, power M8 and M9 | flow settings; routing not yet run | |
 | static IR drop | <= 3% per rail, 3 mW per SRAM | not yet measured | |
-| density table | cell area and each read port's slack from the routed database | not yet measured | |
+| density table | cell area and each read port's slack from the routed database | 2,198 um2; ports +159 to +277 ps after the clock tree (routed figures open) | r03 |
 
 ## Tests
 
