@@ -50,6 +50,16 @@ and FF. Area is the standard-cell area without taps and fill.
      - not routed
      - 50,271
      - 6,733
+   * - r04, 6 engines
+     - ba796e0
+     - detailed routing, not finished
+     - +16.1 at global route
+     - 0
+     - +14.4 (FF) at global route
+     - 0
+     - 5,718 at 80% of the second pass
+     - 50,388 (r03 and 117 repair buffers)
+     - not measured
 
 Records
 -------
@@ -58,3 +68,5 @@ Records
   ``scan_en`` budget of the flow's constraints.
 * ``r03_clock_tree.rst``: insertion delay, SLVT share, timing after the tree,
   and each read port of the density table.
+* ``r04_routing.rst``: global-route congestion, timing at global route, and
+  how far detailed routing went.

@@ -15,9 +15,10 @@ Layout after the clock tree (run r03, cells coloured by unit): SRAMs in dark gre
 north edge, engines red, density table blue, median units green, seed buffer
 purple, result stage orange.
 
-**Status: not signed off.** The design is placed at the full clock and its
-clock tree is built. Routing, GDS and a whole `signoff` run are open; see
-Open items below.
+**Status: not signed off.** The design is placed at the full clock, its
+clock tree is built, and global routing has no overflow with setup and hold
+met (run r04). Detailed routing, GDS, hand-off views and a whole `signoff` run
+are open; see Open items below. The figures below come from commit ba796e0.
 
 ## Targets
 
@@ -35,7 +36,7 @@ Figures are from the runs named; `runs/runs.rst` has every run and its commit.
 | latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) | bench |
 | engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame | bench |
 | pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`) | r02 |
-| layers | signals M2 to M7, power M8 and M9 | flow settings; routing not yet run | |
+| layers | signals M2 to M7, power M8 and M9 | global route uses M2 to M7 only | r04 |
 | static IR drop | <= 3% per rail, 3 mW per SRAM | not yet measured | |
 | density table | cell area and each read port's slack from the routed database | 2,198 um2; ports +159 to +277 ps after the clock tree (routed figures open) | r03 |
 
@@ -89,8 +90,13 @@ holds every generated file.
 
 ## Open items
 
-- Routing, fill, GDS and hand-off views; the whole `signoff` run in both modes
-  (`signoff/pending` lists each check with its reason).
+- Detailed routing, fill, GDS and hand-off views; the whole `signoff` run in
+  both modes (`signoff/pending` lists each check with its reason). Detailed
+  routing of run r04 was at its second pass when the session stopped.
+- Static IR drop and the density table's routed figures need the routed
+  database.
+- The placer does not follow the plan's arrangement of units; timing closes
+  without region constraints (run r03).
 - Three mutants survive. Each changes no output that a test can observe:
   `seed_buffer.sv` line 131 (`engine_present` stuck at 1 runs an engine that
   has no seed, whose sum is never sent), `config_ring.sv` line 62 (the reset
