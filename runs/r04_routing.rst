@@ -24,7 +24,7 @@ which took 116 hold buffers. Timing then, with global-route parasitics
 such a state.
 
 Detailed routing on 8 threads found 15,180 violations after its first pass
-(25 minutes), mostly end-of-line keep-out and spacing on M2 and M3, and 5,718
-at 80% of the second. The run had not finished when the session that started
+(25 minutes), mostly end-of-line keep-out and spacing on M2 and M3, and 3,140
+after the second (35 minutes). The run had not finished when the session that started
 it stopped, so no routed database, GDS, parasitics or whole ``signoff`` run
 exists yet from this run. The next run repeats it from the same inputs.

@@ -57,7 +57,7 @@ and FF. Area is the standard-cell area without taps and fill.
      - 0
      - +14.4 (FF) at global route
      - 0
-     - 5,718 at 80% of the second pass
+     - 3,140 after the second pass
      - 50,388 (r03 and 117 repair buffers)
      - not measured
 
