@@ -24,7 +24,19 @@ which took 116 hold buffers. Timing then, with global-route parasitics
 such a state.
 
 Detailed routing on 8 threads found 15,180 violations after its first pass
-(25 minutes), mostly end-of-line keep-out and spacing on M2 and M3, and 3,140
-after the second (35 minutes). The run had not finished when the session that started
-it stopped, so no routed database, GDS, parasitics or whole ``signoff`` run
-exists yet from this run. The next run repeats it from the same inputs.
+(25 minutes), mostly end-of-line keep-out and spacing on M2 and M3, then 3,140
+after the second (36 minutes) and 2,384 after the third (25 minutes). The
+classes that stay are shape rules on the two layers of the SRAM pins and the
+straps above them::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing        2     24    183      0    111      0     20      0      2
+    Rect Only            0    186    121      0    576      0    255      0      0
+    eolKeepOut           0    382     33      0     35      0      0      0      0
+
+The run had not finished when the session that started it stopped, so no
+routed database, GDS, parasitics or whole ``signoff`` run exists yet from this
+run. The slow fall of the rectangle-only markers on M4 and M5 is the first
+thing to locate in the next run, from the router's marker report, before it is
+repeated: the SRAM pins sit on M4 at 0.144 um pitch along each macro's inner
+edge, facing the 15 um channels.

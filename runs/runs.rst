@@ -57,7 +57,7 @@ and FF. Area is the standard-cell area without taps and fill.
      - 0
      - +14.4 (FF) at global route
      - 0
-     - 3,140 after the second pass
+     - 2,384 after the third pass
      - 50,388 (r03 and 117 repair buffers)
      - not measured
 

@@ -92,8 +92,9 @@ holds every generated file.
 
 - Detailed routing, fill, GDS and hand-off views; the whole `signoff` run in
   both modes (`signoff/pending` lists each check with its reason). Detailed
-  routing of run r04 had 3,140 violations left after its second pass and was
-  still running when the session stopped.
+  routing of run r04 had 2,384 violations left after its third pass, most of
+  them rectangle-only markers on M4 and M5, and was still running when the
+  session stopped.
 - Static IR drop and the density table's routed figures need the routed
   database.
 - The placer does not follow the plan's arrangement of units; timing closes
