@@ -23,6 +23,9 @@ are open; see Open items below. The figures below come from commit ba796e0.
 ## Targets
 
 Figures are from the runs named; `runs/runs.rst` has every run and its commit.
+Paths through the SRAMs are timed with the kit's typical-only SRAM view and a
+10% derate, so every figure that rests on them is an estimate, as is the
+3 mW per SRAM of the power targets.
 
 | target | specification | measured | run |
 |---|---|---|---|
