@@ -6,7 +6,8 @@ it step by step, with its severity, the change that settles it or the reason
 for none, and the testbench run, flow measurement or reference model test that
 covers it. Rows R1 to R11 come from the first reading of the plan against the
 requirements, and rows R12 and R13 from a second reading. Row R14 covers the
-architecture changes made since, with the case that each change answers. Every
+architecture changes made since, with the case that each change answers, and
+row R15 a fault that gate-level simulation found. Every
 fix is stated as settled in the interface document (*Interface of the isolation
 unit*) and in the specification.
 
@@ -165,6 +166,20 @@ unit*) and in the specification.
        and first beats with different event numbers, each followed by a clean
        frame whose results are checked. Bench case with seeds at phi 2 and 13,
        ring 12 and bits 31:28 set. Model tests of stream and seed errors.
+
+   * - R15
+     - At power-up the core can leave reset while the ring side has not yet
+       seen a ``ring_clk`` edge with its synchronized reset active. Until then
+       the ring registers hold power-up values, so the toggle can flip with the
+       valid bit set, and the core applied a copy of whatever the holding
+       register held. The gate-level bench showed it from a random start, with
+       results isolated against thresholds that were never loaded.
+     - serious
+     - The core samples ``ring_rst_n`` through ``sync_2ff`` and takes no copy
+       while it is low. The ring side is reset before the pin rises, because
+       the pin is held low for three ``ring_clk`` cycles.
+     - Gate-level runs of every bench test from random starts
+       (``signoff`` check gatesim).
 
 The same readings worked these cases through without a fault. The 168-step
 schedule visits every layer group, ring offset and word exactly once, and each

@@ -394,6 +394,9 @@ Ring reset alone
   ``ring_out`` is 0.
 * ``ring_shift`` and ``ring_load`` are ignored until edge ``E + 2`` of
   ``ring_clk``.
+* The core takes no copy of the holding register while ``ring_rst_n`` is low,
+  so the power-up state of the ring side never reaches the core, whichever
+  reset ends first.
 * The configuration in use by the core does not change. A core reset that
   comes later, before any new load, leaves the core with no configuration, so
   its results carry ``no_configuration`` and report no seed as isolated.

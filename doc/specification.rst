@@ -301,6 +301,9 @@ clocks are asynchronous, and every path between them passes a synchronizer.
    * - ``rst_n``, ``ring_rst_n``
      - pin to own clock
      - ``reset_sync``, two flip-flops
+   * - ``ring_rst_n``
+     - pin to ``clk``
+     - ``sync_2ff`` (``u_ring_state_sync``), blocks the copy while low
 
 The holding register changes only at a ``ring_clk`` edge that also changes the
 toggle. The core takes the copy at the third ``clk`` edge after that edge at
@@ -314,7 +317,10 @@ Configuration crossing
 ``ring_load`` copies the shift register into the holding register, sets its
 valid bit and flips the load toggle. On each change of the synchronized toggle
 the core copies the holding register and its valid bit. A copy whose valid bit
-is clear is discarded. A valid copy becomes the pending copy, replacing any
+is clear is discarded, and so is every copy while ``ring_rst_n``, synchronized
+to ``clk``, is low. Until the ring side has taken its own reset, its registers
+hold power-up values that can flip the toggle with the valid bit set, and the
+pin is the only signal that is defined from power-up. A valid copy becomes the pending copy, replacing any
 earlier one, and is applied at the next frame cycle 16, which also sets the
 valid bit of the configuration in use. With the two synchronizer stages and
 the edge detector, the copy is pending five ``clk`` edges after the

@@ -2,6 +2,7 @@ module config_sync (
     input  logic        clk,
     input  logic        reset,
     input  logic        scan_en,
+    input  logic        ring_running,
     input  logic        load_toggle,
     input  logic [59:0] holding,
     input  logic        holding_valid,
@@ -39,7 +40,9 @@ module config_sync (
     end
 
     assign toggle_edge = toggle_synced != toggle_seen;
-    assign capture = toggle_edge && holding_valid;
+
+    // no copy while the ring reset pin is low
+    assign capture = toggle_edge && holding_valid && ring_running;
 
     // pending copy
     clock_gate u_pending_gate (

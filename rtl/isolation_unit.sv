@@ -239,10 +239,21 @@ module isolation_unit #(
         .load_toggle    (load_toggle)
     );
 
+    // ring reset pin seen from the core, because until the ring side has taken its
+    // own reset its registers hold power-up values and can flip the toggle
+    logic ring_running;
+
+    sync_2ff u_ring_state_sync (
+        .clk (clk),
+        .d   (ring_rst_n),
+        .q   (ring_running)
+    );
+
     config_sync u_config_sync (
         .clk                 (clk),
         .reset               (core_reset),
         .scan_en             (scan_en),
+        .ring_running        (ring_running),
         .load_toggle         (load_toggle),
         .holding             (holding),
         .holding_valid       (holding_valid),

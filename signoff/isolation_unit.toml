@@ -36,7 +36,7 @@ reason = "scan flops and chains are inserted after floorplan, and the RTL ties t
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both resets are asynchronous at the pins and each enters a two-stage synchronizer in its own domain"
+reason = "both resets are asynchronous at the pins and each enters a two-stage synchronizer in its own domain; ring_rst_n also enters u_ring_state_sync in the core domain, whose output only blocks configuration copies"
 
 # configuration from ring_clk to clk
 [[crossing]]

@@ -102,10 +102,23 @@ holds every generated file.
   database.
 - The placer does not follow the plan's arrangement of units; timing closes
   without region constraints (run r03).
-- Three mutants survive. Each changes no output that a test can observe:
-  `seed_buffer.sv` line 131 (`engine_present` stuck at 1 runs an engine that
-  has no seed, whose sum is never sent), `config_ring.sv` line 62 (the reset
-  value of `request_seen` only matters while the holding register is invalid,
-  when no toggle follows) and `isolation_engine.sv` line 132 (`valid_6` without
-  its reset is cleared through `valid_5` within the three reset cycles that the
-  interface document requires).
+- Three mutants survive. None of them changes a port in any cycle, so no test
+  at the ports can catch them.
+  - `seed_buffer.sv` line 131, the seed count comparison of `engine_present`
+    stuck at 1. An engine whose slot holds no seed then runs a round. Its reads
+    go only to the SRAM that serves it in that cycle, its density read port is
+    its own, and the result stage never sends the sum of a slot beyond the seed
+    count. The one specified effect is that the engine's clock gate opens in a
+    round without a seed (*Specification of the isolation unit*, Clock gating).
+    The bench cannot check that, because a bench must not reach inside the
+    design and the synthesized netlist is flat.
+  - `config_ring.sv` line 62, the reset value of `request_seen` inverted. The
+    register is read only at the first `ring_clk` edge after a ring reset, when
+    the valid bit of the holding register is still clear and a request cannot
+    flip the load toggle. The mutant is equivalent to the design, but the
+    sign-off check does not prove it.
+  - `isolation_engine.sv` line 132, `valid_6` of engine 3 without its reset.
+    It takes the cleared `valid_5` at the second reset cycle, inside the three
+    cycles that *Interface of the isolation unit* (Resets) requires. Even a
+    single reset cycle would only pass one stale step into the accumulator,
+    and the first step of the next round overwrites it before any sum is sent.
