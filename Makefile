@@ -105,7 +105,7 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.key
 	$(call run_stage,$(OPENROAD_RUN) flow/finish.tcl,6_final)
 
 $(BUILD)/views.key: $(BUILD)/6_final.gds FORCE
-	$(call update_key, cat $(BUILD)/finish.key flow/views.tcl $(SDC_INPUTS); $(call settings,views))
+	$(call update_key, cat $(BUILD)/finish.key flow/views.tcl constraints/func.sdc $(SDC_INPUTS); $(call settings,views))
 
 $(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/views.key
 	$(call run_stage,$(OPENROAD_RUN) flow/views.tcl,7_views)

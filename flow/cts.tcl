@@ -107,7 +107,7 @@ foreach {name net_name} $srams {
     set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
     set x [expr {double($pin_x) / $dbu + $side * ($floorplan(macro_halo) + 1.0)}]
     set y [expr {double($pin_y) / $dbu - 1.0}]
-    set index [lsearch [dict keys $srams] $name]
+    set index [lsearch -exact [dict keys $srams] $name]
     insert_buffer -buffer_cell $cts(macro_buffer) -net [$parent getName] -load_pins $loads \
         -location [list $x $y] -buffer_name clkbuf_sram_$index -net_name clk_sram_$index
 }
@@ -127,19 +127,31 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# wide, widely spaced trunk; the nets that drive no register are its branches
-create_ndr -name clock_trunk -width $cts(trunk_width) -spacing $cts(trunk_spacing)
+# widely spaced trunk; the nets that drive no register are its branches.
+# On ASAP7's RECTONLY layers (M2 to M7) a wide wire meets every normal-width via
+# and pin in a non-rectangular shape, so the width is optional (empty: default
+# width), and with both settings empty the trunk keeps the default rule
 set trunk 0
-foreach net [sta::find_all_clk_nets] {
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            incr registers
-        }
+if {$cts(trunk_width) ne "" || $cts(trunk_spacing) ne ""} {
+    set rule {}
+    if {$cts(trunk_width) ne ""} {
+        lappend rule -width $cts(trunk_width)
     }
-    if {$registers == 0} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunk
+    if {$cts(trunk_spacing) ne ""} {
+        lappend rule -spacing $cts(trunk_spacing)
+    }
+    create_ndr -name clock_trunk {*}$rule
+    foreach net [sta::find_all_clk_nets] {
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$registers == 0} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunk
+        }
     }
 }
 puts "clock_trunk rule on $trunk nets"

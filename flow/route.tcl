@@ -64,7 +64,7 @@ if {$setup < $route(least_setup_slack) || $hold < 0} {
 repair_antennas -iterations $route(antenna_iterations)
 check_antennas -report_file $reports/5_antennas.txt
 
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $route(detailed_iterations) -verbose 1
+detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route(detailed_iterations) -verbose 1
 
 set violations 0
 if {[file exists $reports/5_route_drc.rpt]} {

@@ -78,8 +78,8 @@ set cts(cluster_size) 20
 set cts(cluster_diameter) 50
 set cts(macro_clock_pins) {rclk wclk}
 set cts(macro_buffer) BUFx8_ASAP7_75t_SL
-set cts(trunk_width) *2
-set cts(trunk_spacing) *2
+set cts(trunk_width) {}
+set cts(trunk_spacing) {}
 set cts(setup_margin) 0.0
 set cts(hold_margin) 15
 set cts(max_utilization) 80
@@ -107,3 +107,4 @@ set finish(empty_cells) {fake.*}
 
 # hand-off views
 set views(corners) {ss ff}
+set views(sdc) constraints/func.sdc

@@ -45,22 +45,18 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $folder/$design.spef
 read_spef $folder/$design.spef
 
-# the integrating level drives the clock ports from its own tree, and a port driver
-# there would count into every arc of the models, so the hand-off constraints keep
-# the driver on every input but the clocks
+# the hand-off constraints are the functional mode's. The integrating level drives
+# every input from its own cells, and a port driver here would count into every arc
+# of the models (the clock port's into every clock-to-output), so they carry no
+# set_driving_cell
+set ::env(FLOW_SDC) $views(sdc)
 read_constraints
 write_sdc -no_timestamp $build/views_full.sdc
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
 set input [open $build/views_full.sdc]
 set output [open $folder/$design.sdc w]
 set dropped 0
 while {[gets $input line] >= 0} {
-    if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} {
+    if {[regexp {^set_driving_cell } $line]} {
         incr dropped
         continue
     }
@@ -68,9 +64,10 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $output
-if {$dropped != [llength $clock_ports]} {
-    error "driving cell taken off $dropped of [llength $clock_ports] clock ports"
+if {$dropped == 0} {
+    error "$views(sdc) sets no driving cell, where the port budgets expect one"
 }
+puts "views: $dropped set_driving_cell lines left out of $folder/$design.sdc"
 
 foreach view $views(corners) {
     set ::env(VIEW) $view
