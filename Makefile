@@ -112,13 +112,14 @@ $(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/views.key
 
 # every check runs even after a failure, and the target fails if any of them did
 SIGNOFF_SCRIPTS := scan-sim four-state-sim measure-routed
+SIGNOFF_VARS := FOUR_STATE_NETLISTS="$(BUILD)/1_synth.v $(BUILD)/6_final.v" SPEF=$(BUILD)/5_route.spef
 
 signoff: views
 	@failed=""; \
 	$(or $(SIGNOFF),signoff) run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 		echo "== make $$target"; \
-		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+		$(MAKE) --no-print-directory $$target $(SIGNOFF_VARS) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"

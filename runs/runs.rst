@@ -60,6 +60,16 @@ and FF. Area is the standard-cell area without taps and fill.
      - 2,384 after the third pass
      - 50,388 (r03 and 117 repair buffers)
      - not measured
+   * - r05, trunk without its rule
+     - e8482f7 flow on the RTL of 3681990
+     - detailed routing, routed timing (OpenRCX)
+     - +33.9
+     - 0
+     - +2.45 (FF)
+     - 0
+     - 0 after the ninth pass
+     - 50,393
+     - 6,746
 
 Records
 -------
@@ -70,3 +80,5 @@ Records
   and each read port of the density table.
 * ``r04_routing.rst``: global-route congestion, timing at global route, and
   how far detailed routing went.
+* ``r05_trunk_rule.rst``: the trunk's routing rule as the cause of the
+  rect-only markers, and routing without it.
