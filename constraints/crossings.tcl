@@ -14,11 +14,13 @@ set_false_path -hold -from $core_to_ring -to [get_pins u_config_ring.u_request_s
 
 # resets
 # both resets are asynchronous at the pins and enter only the first stage of their own
-# synchronizer. The wire to it is bounded to one clk period and has no hold check, and the
-# zero input delay only makes the bound count from the pin.
+# synchronizer, and ring_rst_n also that of u_ring_state_sync in the core domain. Each wire
+# is bounded to one clk period and has no hold check, and the zero input delay only makes
+# the bound count from the pin.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 891 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_reset_sync.stage1*/D]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 891 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_reset_sync.stage1*/D]
+set_max_delay 891 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_state_sync.stage1*/D]
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -40,9 +40,9 @@ set floorplan(pin_layers_vertical) {M5 M7}
 # power grid
 set pdn(rail_width) 0.018
 set pdn(rail_pitch) 0.54
-set pdn(m5) {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set pdn(m5) {width 0.12 spacing 0.072 pitch 2.16 offset 0.300}
 set pdn(m6) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set pdn(m7) {width 0.288 spacing 0.32 pitch 16.2 offset 4.0}
+set pdn(m7) {width 0.544 spacing 0.32 pitch 16.2 offset 4.0}
 set pdn(m8) {width 1.6 spacing 0.4 pitch 16.2 offset 4.0}
 set pdn(m9) {width 1.6 spacing 0.4 pitch 16.2 offset 4.0}
 set pdn(cut_pitch_m6_m7) 0.078
@@ -100,6 +100,12 @@ set route(least_setup_slack) -30
 set route(antenna_iterations) 5
 set route(detailed_iterations) 64
 set route(worst_paths) 20
+
+# timing repair on the routed database
+set eco(setup_margin) 0.0
+set eco(hold_margin) 10
+set eco(max_utilization) 80
+set eco(worst_paths) 20
 
 # final database and layout
 set finish(fillers) {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}

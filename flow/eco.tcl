@@ -1,0 +1,104 @@
+source flow/settings.tcl
+source flow/common.tcl
+file mkdir $reports
+
+load_design $build/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+source $platform/setRC.tcl
+foreach scene {ss ff} {
+    read_spef -corner $scene $build/5_route.spef
+}
+
+proc write_timing {file} {
+    global eco
+    report_worst_slack -max > $file
+    report_worst_slack -min >> $file
+    report_tns >> $file
+    report_tns -min >> $file
+    report_checks -path_delay min -scenes ff -group_path_count $eco(worst_paths) -format end >> $file
+    report_checks -path_delay min -scenes ss -group_path_count $eco(worst_paths) -format end >> $file
+    report_checks -path_delay max -scenes ss -group_path_count $eco(worst_paths) -format end >> $file
+}
+write_timing $reports/5_eco_before.txt
+
+set block [ord::get_db_block]
+
+# pins and places of every signal net, to find the nets that the repair touches
+proc net_signatures {block} {
+    set signatures {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+                [$inst getOrient] [[$inst getMaster] getName]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+set before [net_signatures $block]
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "eco: routed database at %.1f ps setup and %.1f ps hold slack" $setup $hold]
+if {$setup >= $eco(setup_margin) && $hold >= $eco(hold_margin)} {
+    puts "eco: nothing to repair"
+    write_stage 5_eco
+    file copy -force $build/5_route.spef $build/5_eco.spef
+    exit
+}
+
+# repair on the routed parasitics; new nets have none until they are routed
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $eco(max_utilization)
+repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $eco(max_utilization)
+detailed_placement
+check_placement -verbose
+
+# wires of every net whose pins were added, removed, moved or resized are routed again
+set after [net_signatures $block]
+set rerouted 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+
+detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $route(detailed_iterations) -verbose 1
+set violations 0
+if {[file exists $reports/5_eco_drc.rpt]} {
+    set channel [open $reports/5_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+if {$violations > 0} {
+    write_db $build/5_eco_drc.odb
+    error "eco route left $violations violations, see $reports/5_eco_drc.rpt"
+}
+if {![design_is_routed -verbose]} {
+    write_db $build/5_eco_open.odb
+    error "eco route left nets unrouted"
+}
+
+write_stage 5_eco
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_eco.spef
+foreach scene {ss ff} {
+    read_spef -corner $scene $build/5_eco.spef
+}
+write_timing $reports/5_eco_after.txt
