@@ -43,8 +43,8 @@ proc net_signatures {block} {
 }
 set before [net_signatures $block]
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "eco: routed database at %.1f ps setup and %.1f ps hold slack" $setup $hold]
 if {$setup >= $eco(setup_margin) && $hold >= $eco(hold_margin)} {
     puts "eco: nothing to repair"

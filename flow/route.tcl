@@ -53,8 +53,8 @@ set file $reports/5_1_global_route_timing.txt
 write_timing $file
 
 # detailed routing starts only from a design that is close to closing
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 if {$setup < $route(least_setup_slack) || $hold < 0} {
     write_db $build/5_1_global_route.odb
     error [format "global route ends at %.1f ps setup and %.1f ps hold slack, see %s" $setup $hold $file]
