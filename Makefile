@@ -17,7 +17,7 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
-.PHONY: all synth floorplan pdn scan gpl place cts route finish views signoff clean FORCE
+.PHONY: all synth floorplan pdn scan gpl place cts route eco finish views signoff clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -28,6 +28,7 @@ gpl: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(DESIGN)_ff.lib
 
@@ -96,6 +97,14 @@ $(BUILD)/route.key: $(BUILD)/4_cts.odb FORCE
 
 $(BUILD)/5_route.odb: $(BUILD)/route.key
 	$(call run_stage,$(OPENROAD_RUN) flow/route.tcl,5_route)
+
+# timing repair on the routed database, run by hand when the routed slack calls for it;
+# the database it writes is not yet read by finish
+$(BUILD)/eco.key: $(BUILD)/5_route.odb FORCE
+	$(call update_key, cat $(BUILD)/route.key flow/eco.tcl $(SDC_INPUTS); $(call settings,eco route); echo $(THREADS))
+
+$(BUILD)/5_eco.odb: $(BUILD)/eco.key
+	$(call run_stage,$(OPENROAD_RUN) flow/eco.tcl,5_eco)
 
 $(BUILD)/finish.key: $(BUILD)/5_route.odb FORCE
 	$(call update_key, cat $(BUILD)/route.key flow/finish.tcl flow/stream.py; $(call settings,finish); $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')

@@ -487,7 +487,7 @@ the east edge.
 
 Pins on the west and east edges use the horizontal layers M4 and M6, and pins
 on the north and south edges the vertical layers M5 and M7. Signals are routed
-on M1 to M7. M8 and M9 carry only power.
+on M2 to M7. M8 and M9 carry only power.
 
 Power grid
 ----------
@@ -508,27 +508,34 @@ Power grid
    * - M5
      - vertical
      - 0.12 um
-     - 5.4 um, 2.16 um over the SRAMs
+     - 2.16 um
      - straps, and the connection to the SRAMs' M4 supply pins
    * - M6
      - horizontal
      - 0.288 um
      - 5.4 um
      - straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 16.2 um
+     - straps that join M6 to M8
    * - M8
      - horizontal
-     - 1.0 um
-     - 5.4 um
-     - mesh, over the M6 straps with via stacks through M7 every 2.16 um
+     - 1.6 um
+     - 16.2 um
+     - mesh
    * - M9
      - vertical
-     - 1.0 um
-     - 10.8 um
+     - 1.6 um
+     - 16.2 um
      - mesh, and the block's supply pins
 
 The M9 straps run the full height of the core and are the pins by which the
-parent grid feeds the block. M7 is kept for signals, and a via stack from M6 to
-M8 takes one M7 track at that point.
+parent grid feeds the block. The SRAMs draw most of the power (73 of 87 mW in
+the workload at SS with 3 mW added to each), so M5 runs at 2.16 um, which puts
+three or four VDD straps over every macro. At 5.4 um a single strap crossed
+each one and the static drop at an SRAM was 3.9% on VDD and 4.5% on VSS.
 
 Sizes and margins
 -----------------

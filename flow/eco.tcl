@@ -10,7 +10,7 @@ foreach scene {ss ff} {
     read_spef -corner $scene $build/5_route.spef
 }
 
-proc write_timing {file} {
+proc report_eco_timing {file} {
     global eco
     report_worst_slack -max > $file
     report_worst_slack -min >> $file
@@ -20,7 +20,7 @@ proc write_timing {file} {
     report_checks -path_delay min -scenes ss -group_path_count $eco(worst_paths) -format end >> $file
     report_checks -path_delay max -scenes ss -group_path_count $eco(worst_paths) -format end >> $file
 }
-write_timing $reports/5_eco_before.txt
+report_eco_timing $reports/5_eco_before.txt
 
 set block [ord::get_db_block]
 
@@ -101,4 +101,4 @@ write_spef $build/5_eco.spef
 foreach scene {ss ff} {
     read_spef -corner $scene $build/5_eco.spef
 }
-write_timing $reports/5_eco_after.txt
+report_eco_timing $reports/5_eco_after.txt
