@@ -98,16 +98,15 @@ $(BUILD)/route.key: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/5_route.odb: $(BUILD)/route.key
 	$(call run_stage,$(OPENROAD_RUN) flow/route.tcl,5_route)
 
-# timing repair on the routed database, run by hand when the routed slack calls for it;
-# the database it writes is not yet read by finish
+# slew and timing repair on the routed database, with its extracted parasitics
 $(BUILD)/eco.key: $(BUILD)/5_route.odb FORCE
 	$(call update_key, cat $(BUILD)/route.key flow/eco.tcl $(SDC_INPUTS); $(call settings,eco route); echo $(THREADS))
 
 $(BUILD)/5_eco.odb: $(BUILD)/eco.key
 	$(call run_stage,$(OPENROAD_RUN) flow/eco.tcl,5_eco)
 
-$(BUILD)/finish.key: $(BUILD)/5_route.odb FORCE
-	$(call update_key, cat $(BUILD)/route.key flow/finish.tcl flow/stream.py; $(call settings,finish); $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')
+$(BUILD)/finish.key: $(BUILD)/5_eco.odb FORCE
+	$(call update_key, cat $(BUILD)/eco.key flow/finish.tcl flow/stream.py; $(call settings,finish); $(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')
 
 # the database, DEF and netlist are written on the way to the GDS
 $(BUILD)/6_final.gds: $(BUILD)/finish.key
@@ -121,7 +120,7 @@ $(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/views.key
 
 # every check runs even after a failure, and the target fails if any of them did
 SIGNOFF_SCRIPTS := scan-sim four-state-sim measure-routed
-SIGNOFF_VARS := FOUR_STATE_NETLISTS="$(BUILD)/1_synth.v $(BUILD)/6_final.v" SPEF=$(BUILD)/5_route.spef
+SIGNOFF_VARS := FOUR_STATE_NETLISTS="$(BUILD)/1_synth.v $(BUILD)/6_final.v" SPEF=$(BUILD)/5_eco.spef
 
 signoff: views
 	@failed=""; \

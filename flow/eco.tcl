@@ -12,7 +12,8 @@ foreach scene {ss ff} {
 
 proc report_eco_timing {file} {
     global eco
-    report_worst_slack -max > $file
+    report_check_types -max_slew -max_capacitance -violators > $file
+    report_worst_slack -max >> $file
     report_worst_slack -min >> $file
     report_tns >> $file
     report_tns -min >> $file
@@ -46,15 +47,17 @@ set before [net_signatures $block]
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "eco: routed database at %.1f ps setup and %.1f ps hold slack" $setup $hold]
-if {$setup >= $eco(setup_margin) && $hold >= $eco(hold_margin)} {
-    puts "eco: nothing to repair"
-    write_stage 5_eco
-    file copy -force $build/5_route.spef $build/5_eco.spef
-    exit
-}
 
-# repair on the routed parasitics; new nets have none until they are routed
+# slew, capacitance, then timing, on the routed parasitics; new nets have none
+# until they are routed
+set_routing_layers -signal $route(bottom_signal_layer)-$route(top_signal_layer) \
+    -clock $route(bottom_clock_layer)-$route(top_signal_layer)
+foreach {layer adjustment} $route(layer_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
+repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) \
+    -max_utilization $eco(max_utilization)
 repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $eco(max_utilization)
 repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $eco(max_utilization)
 detailed_placement
@@ -75,6 +78,11 @@ dict for {name pins} $after {
     incr rerouted
 }
 puts "eco: $rerouted nets to route again"
+if {$rerouted == 0} {
+    write_stage 5_eco
+    file copy -force $build/5_route.spef $build/5_eco.spef
+    exit
+}
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
 detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $route(detailed_iterations) -verbose 1

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 file mkdir $reports
 
-load_design $build/5_route.odb
+load_design $build/5_eco.odb
 
 # fill of each Vt, since a gap takes fill of its neighbours' implant
 set fillers {}

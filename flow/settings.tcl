@@ -102,8 +102,10 @@ set route(detailed_iterations) 64
 set route(worst_paths) 20
 
 # timing repair on the routed database
+set eco(slew_margin) 10
+set eco(cap_margin) 10
 set eco(setup_margin) 0.0
-set eco(hold_margin) 10
+set eco(hold_margin) 0.0
 set eco(max_utilization) 80
 set eco(worst_paths) 20
 

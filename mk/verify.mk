@@ -4,10 +4,10 @@ VERIFY := build/verify
 VERIFY_THREADS ?= 2
 VERIFY_RUN = THREADS=$(VERIFY_THREADS) $(OPENROAD) -no_init -no_splash -exit
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
-PLACED_STAGES := 6_final 5_route 4_cts 3_place 3_1_global_place
+PLACED_STAGES := 6_final 5_eco 5_route 4_cts 3_place 3_1_global_place
 LATEST_DB = $(firstword $(wildcard $(patsubst %,$(BUILD)/%.odb,$(PLACED_STAGES))))
 FOUR_STATE_NETLISTS ?= $(BUILD)/1_synth.v
-ROUTED_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_route.odb))
+ROUTED_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_eco.odb $(BUILD)/5_route.odb))
 
 # netlist of database $$db as $(VERIFY)/scan/$$stage.v, physical cells left out
 define write_netlist
