@@ -559,129 +559,39 @@ which fits the height with little to spare.
 
    * - figure
      - plan estimate
-     - measured at first synthesis and placement
+     - measured
    * - placed cells
      - 50,000
-     - 45,897 after placement, 50,271 after the clock tree and hold repair
+     - 50,710 after routing, taps and fill aside
    * - cell area
      - 6,400 um2
-     - 5,592 um2 after synthesis, 6,733 um2 after the clock tree
+     - 5,638 um2 after synthesis, 6,774 um2 after routing
+   * - SRAM area
+     - 2,247 um2
+     - 2,247 um2
    * - core
      - 161.1 by 107.4 um
-     - 153.8 by 101.5 um
+     - 153.8 by 101.5 um (15,613 um2)
+   * - die
+     -
+     - 158.1 by 105.8 um (16,735 um2), with a 2.16 um margin
    * - utilization
      - 50%
-     - 50.5% at the floorplan, 57.5% after the clock tree
+     - 50.5% at the floorplan, 58.5% after routing
 
-The measured figures are from runs r02 and r03 of the run table, with six
-engines. The core is sized by the flow from the synthesized cell area and the
-SRAM area at 50% utilization and 1.5:1. The die area joins the limits at RTL
-freeze.
+The measured figures are from run r08 of the run table, with six engines.
+The core is sized by the flow from the synthesized cell area and the SRAM area,
+(5,638 + 2,247) / 0.505 = 15,613 um2 at 1.515:1, rounded to whole 2.16 um
+steps so that the SRAM pins stay on their M4 tracks. The die area joins the
+limits at RTL freeze.
 
-Stage timing
-~~~~~~~~~~~~
+RTL freeze
+~~~~~~~~~~
 
-A ``clk`` cycle leaves 891 - 27 = 864 ps for each stage after setup
-uncertainty. The estimates below are for LVT cells at SS, with about 120 ps of
-flip-flop clock to output and setup in each, before the 5% OCV derate. The SRAM
-figure rests on the kit's typical-only macro view and is an estimate.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - path
-     - estimate (ps)
-     - with 5% OCV (ps)
-     - slack to 864 ps
-   * - step counter to engine address
-     - 350
-     - 368
-     - 496
-   * - engine address through rotation to ``raddr_in`` (50 ps setup)
-     - 430
-     - 452
-     - 412
-   * - SRAM read (218 ps) to output register
-     - 310
-     - 326
-     - 538
-   * - spine word select
-     - 450
-     - 473
-     - 391
-   * - density read, 96 to 1 over about 60 um
-     - 610
-     - 641
-     - 223
-   * - subtract, clamp and mask
-     - 420
-     - 441
-     - 423
-   * - adder tree to 18-bit partial sum
-     - 480
-     - 504
-     - 360
-   * - accumulate with saturation (loop)
-     - 560
-     - 588
-     - 276
-   * - result stage, each of its stages
-     - 520
-     - 546
-     - 318
-   * - median rank update
-     - 500
-     - 525
-     - 339
-
-The density read is the longest stage. Every read port of the density table
-closes at the full clock with no multicycle path or exception, and the table's
-cell area and each port's worst slack are reported from the routed database.
-
-Port budgets
-~~~~~~~~~~~~
-
-The clustering block and the result sorter time to the unit synchronously, so
-the clock insertion delay ``L`` adds to an output path and is available to an
-input path.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - external delay
-     - left inside the unit
-   * - cell streams in
-     - 445 ps
-     - 864 - 445 + ``L`` = 419 ps + ``L``
-   * - ``seed_valid``, ``seed_data`` in
-     - 360 ps
-     - 504 ps + ``L``
-   * - ``seed_ready``, ``result_valid``, ``result_data`` out
-     - 360 ps
-     - 504 ps - ``L``, at least 154 ps at ``L`` = 350 ps
-
-Every input is taken into a register at the west edge, and every output comes
-from a register at its own edge, so the output paths need about 80 ps of clock
-to output and 40 ps of wire.
-
-Insertion delay
-~~~~~~~~~~~~~~~
-
-The insertion delay at SS must stay at or below 350 ps to every flip-flop and to
-all 16 SRAM clock pins (25 fF each). The clock enters at the centre of the
-south edge, and the farthest sinks are the SRAM clock pins at the north
-corners, about 190 um away. A tree of LVT buffers reaches about 300 ps there,
-and an LVT ``ICGx1`` adds 31 to 41 ps, which gives 331 to 341 ps before the
-port's driver and OCV. That is too close to 350 ps.
-
-In the kit's SS tables, the SLVT ``BUFx4f`` and ``ICGx1`` are about 17% faster
-than their LVT versions at the same load, which brings the tree to about 285
-ps. The clock buffers and clock gates are therefore SLVT, about 500 cells or
-1% of the cells against the 32% SLVT allowance. The trunk runs on M5 to M7,
-and the SRAM clock pins get their own leaf buffers so that their 400 fF do not
-slow the register leaves.
+The RTL is frozen at commit 4e16ad4, whose last change (R15 of the design
+review) came from the gate-level simulation of the synthesized netlist. A
+later change to ``rtl/`` must name, in its commit, the report, review finding
+or failing test that calls for it.
 
 IR drop
 ~~~~~~~
@@ -734,3 +644,9 @@ Where SRAM and logic current share the M8 and M9 mesh, the drop comes to about
 leaves room for local hot spots and for the assumed M8 and M9 resistance. Because dynamic current scales with the supply, the drop as a
 share of the supply is about the same at 0.7 V. The measured figure comes
 from the routed database at the workload's activity.
+
+Measured by sign-off in run r08, the SRAMs draw far more than estimated,
+because their Liberty view carries internal power of its own to which the
+3 mW each is added: 73.4 of the 87.5 mW of the workload at SS. The drop is
+2.26% on VDD and 2.01% on VSS, worst at the pins of an SRAM, with M5 straps
+at 2.16 um (3.9% and 4.5% with them at 5.4 um, run r06).

@@ -70,6 +70,40 @@ and FF. Area is the standard-cell area without taps and fill.
      - 0 after the ninth pass
      - 50,393
      - 6,746
+   * - r06, R15 fix, whole sign-off
+     - e8482f7
+     - GDS, views, ``signoff`` (ir, sdc, constrained missed)
+     - +60.5 (sign-off)
+     - 0
+     - +9.2 (FF, sign-off)
+     - 0
+     - 0
+     - 50,544
+     - 6,762
+   * - r07, denser grid
+     - ec1b4ca
+     - GDS, views, ``signoff`` (electrical missed)
+     - +29.7 (sign-off)
+     - 0
+     - +8.0 (FF, sign-off)
+     - 0
+     - 0
+     - 50,707
+     - 6,773
+   * - r08, r07 through the ECO stage
+     - e1bf9cd
+     - GDS, views, ``signoff`` (SIGNOFF PASS)
+     - +29.7 (sign-off)
+     - 0
+     - +8.0 (FF, sign-off)
+     - 0
+     - 0
+     - 50,710
+     - 6,774
+
+``signoff.csv`` holds the main figures of run r08, written by
+``signoff run signoff/isolation_unit.toml --record``; the sign-off's record
+check compares later runs with it.
 
 Records
 -------
@@ -82,3 +116,8 @@ Records
   how far detailed routing went.
 * ``r05_trunk_rule.rst``: the trunk's routing rule as the cause of the
   rect-only markers, and routing without it.
+* ``r06_first_signoff.rst``: the first whole sign-off, its three misses and
+  their fixes.
+* ``r07_grid.rst``: the denser grid, IR drop, and the slew misses after
+  detailed routing.
+* ``r08_eco.rst``: the ECO stage and the final sign-off.

@@ -9,39 +9,43 @@ six engines, sending one 64-bit result per seed. A register ring on its own
 50 MHz clock carries the cone and core radii and the two thresholds. The trigger
 processor die carries six of these macros, one per phi wedge.
 
-![placed layout, cells coloured by unit](runs/layout.png)
+![routed layout, cells coloured by unit](runs/layout.png)
 
-Layout after the clock tree (run r03, cells coloured by unit): SRAMs in dark grey along the
+Final layout of run r08, cells coloured by unit: SRAMs in dark grey along the
 north edge, engines red, density table blue, median units green, seed buffer
 purple, result stage orange.
 
-**Status: not signed off.** The design is placed at the full clock, its
-clock tree is built, and global routing has no overflow with setup and hold
-met (run r04). Detailed routing, GDS, hand-off views and a whole `signoff` run
-are open; see Open items below. The figures below come from commit ba796e0.
+**Status: SIGNOFF PASS in run r08.** Run r08 takes the full-size design to
+GDS and hand-off views, and the whole `signoff` run in both modes at SS, TT
+and FF gives SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels
+and record not applicable). The project's own checks pass on the final
+database. The figures below come from commit e1bf9cd (run r08), and
+`runs/r08_eco.rst` has the record. The RTL is frozen at commit 4e16ad4. Open
+items are listed at the end.
 
 ## Targets
 
 Figures are from the runs named; `runs/runs.rst` has every run and its commit.
 Paths through the SRAMs are timed with the kit's typical-only SRAM view and a
-10% derate, so every figure that rests on them is an estimate, as is the
-3 mW per SRAM of the power targets.
+10% derate, so every figure that rests on them is an estimate, as are the power
+and the IR drop, which include 3 mW per SRAM on top of its Liberty view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | +58.8 ps after the clock tree, placement parasitics | r03 |
-| hold at SS and FF | slack >= 0 | +14.7 ps at FF, +27.9 ps at SS, after the clock tree | r03 |
-| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints | |
-| clock insertion delay at SS | <= 350 ps | flops 249 to 289 ps, SRAM clock pins 297 to 303 ps | r03 |
-| SLVT share | <= 32% of cells | 1.4% of cells after the clock tree | r03 |
-| outline | rectangle 1.5:1, 50% starting utilization | 153.8 x 101.5 um core, 1.515:1, 50.5% | r02 |
-| placed cells | about 50,000 | 50,271 after the clock tree, taps aside | r03 |
+| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | +29.7 ps in `func`, +705.7 ps in `shift` (sign-off, extracted) | r08 |
+| hold at SS, TT and FF | slack >= 0 | +8.0 ps at FF, +25.2 ps at SS (sign-off) | r08 |
+| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` | r08 |
+| clock insertion delay at SS | <= 350 ps | flops 244 to 279 ps, SRAM clock pins 282 to 297 ps (`make measure-routed`) | r08 |
+| SLVT share | <= 32% of cells | 1.39% of cells | r08 |
+| outline | rectangle 1.5:1, 50% starting utilization | 153.8 x 101.5 um core, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um | r08 |
+| placed cells | about 50,000 | 50,710, taps and fill aside; 58.5% utilization | r08 |
 | latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) | bench |
 | engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame | bench |
-| pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`) | r02 |
-| layers | signals M2 to M7, power M8 and M9 | global route uses M2 to M7 only | r04 |
-| static IR drop | <= 3% per rail, 3 mW per SRAM | not yet measured | |
-| density table | cell area and each read port's slack from the routed database | 2,198 um2; ports +159 to +277 ps after the clock tree (routed figures open) | r03 |
+| pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`, `make measure-routed`) | r08 |
+| layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) | r08 |
+| static IR drop | <= 3% per rail, 3 mW per SRAM | 2.26% on VDD, 2.01% on VSS (sign-off) | r08 |
+| power | (recorded) | 87.5 mW at the workload, of which 73.4 mW in the SRAMs | r08 |
+| density table | cell area and each read port's slack from the routed database | 2,213 um2; every read port at +158.7 ps or better | r08 |
 
 ## Tests
 
@@ -51,7 +55,7 @@ the flow through global placement (`make gpl`), `signoff run --early` on the
 placed database, the reference model's own tests, and `scripts/check_floorplan.tcl`
 on the placed database.
 
-Other targets: `make place`, `make cts`, `make route`, `make finish`,
+Other targets: `make place`, `make cts`, `make route`, `make eco`, `make finish`,
 `make views`, `make signoff` (the whole flow to GDS and views, then the whole
 `signoff` run and the project's own checks), `make scan-sim`,
 `make four-state-sim`, `make measure-placed`, `make measure-cts`,
@@ -82,27 +86,41 @@ holds every generated file.
 
 ## Closed
 
-- Specification, interface and design review table (`doc/`).
+- Specification, interface and design review table (`doc/`), with R15 found
+  by gate-level simulation from a random start and fixed in the RTL.
 - Reference model with 27 tests, seen to fail on a patched density rule.
-- RTL at full size, six engines; testbench with ten runs, all passing in
-  `signoff --only lock,design,bench`; mutants 29 of 30 and 18 of 20 caught;
-  line and branch coverage 100%.
+- RTL at full size, six engines, frozen at commit 4e16ad4; testbench with ten
+  runs; mutants 28 of 30 and 18 of 20 caught; line and branch coverage 100%.
 - Constraints by mode, with every exception named and explained.
-- Flow through placement and clock tree at 1.122 GHz, setup and hold met at
-  placement.
+- Flow from synthesis to GDS and views with content-keyed stages: scan
+  (nine chains), clock tree, routing on M2 to M7, an ECO stage for slew and
+  timing on the routed database, fill, GDS, and views (LEF, Liberty at SS and
+  FF, each written with one corner loaded, netlist, SPEF, SDC).
+- The project's own checks on the final database: the scan shift simulation
+  through every chain, the four-state simulation of the RTL and both netlists,
+  and the layout measurements.
 
 ## Open items
 
-- Detailed routing, fill, GDS and hand-off views; the whole `signoff` run in
-  both modes (`signoff/pending` lists each check with its reason). Detailed
-  routing of run r04 had 2,384 violations left after its third pass, most of
-  them rectangle-only markers on M4 and M5, and was still running when the
-  session stopped.
-- Static IR drop and the density table's routed figures need the routed
-  database.
-- The placer does not follow the plan's arrangement of units; timing closes
-  without region constraints (run r03).
-- Three mutants survive. None of them changes a port in any cycle, so no test
+- Run r08 was built in steps rather than by one `make signoff` from a fresh
+  checkout: stages to detailed routing at commit ec1b4ca, the ECO stage to
+  views and the `signoff` run at e1bf9cd. Each stage is keyed by the content
+  it reads, and nothing that the flow reads changed between those commits
+  and this one, so a fresh `make signoff` on 8 threads should repeat it;
+  that has not been run yet.
+- The placer does not follow the plan's arrangement of units (density table
+  under the middle of the spine, engines in a row under it); timing closes
+  without region constraints (`signoff/pending`, unit_arrangement).
+- The locked limits give a planned size of 100,000 cells, where the
+  requirements estimate about 50,000 placed cells; the design places at
+  50,710 (`signoff/pending`, planned_cells).
+- Hold repair after the clock tree adds about 3,950 buffers, nearly all on
+  scan shift paths at FF, which is 8% of the cells; chain order and the
+  shift-mode hold margin deserve a look.
+- The denser M5 straps nearly doubled the DRC markers of classes that stock
+  blocks also have (15,237 to 28,257) and added one such class; sign-off does
+  not judge those classes.
+- Four mutants survive. None of them changes a port in any cycle, so no test
   at the ports can catch them.
   - `seed_buffer.sv` line 131, the seed count comparison of `engine_present`
     stuck at 1. An engine whose slot holds no seed then runs a round. Its reads
@@ -122,3 +140,9 @@ holds every generated file.
     cycles that *Interface of the isolation unit* (Resets) requires. Even a
     single reset cycle would only pass one stale step into the accumulator,
     and the first step of the next round overwrites it before any sum is sent.
+  - `config_sync.sv` line 42, `toggle_seen` stuck at 0 in the edge detector.
+    The core then copies the holding register in every cycle of an odd toggle
+    instead of once. The holding register is stable between loads and its new
+    value arrives within the two synchronizer cycles of the next toggle, so the
+    copies are equal. After a core reset the copy then comes before the reload
+    handshake, within the 150 cycles that the interface document allows.
