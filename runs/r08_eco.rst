@@ -64,6 +64,12 @@ Sign-off
    * - placed cells, cell area, utilization
      - 50,707, 6,773 um2, 58.4%
      - 50,710, 6,774 um2, 58.5%
+   * - core, die (sign-off's placement)
+     - 153.8 x 101.5 um, 158.1 x 105.8 um
+     - 153.8 x 101.5 um (15,613 um2), 158.1 x 105.8 um (16,735 um2)
+   * - SRAM area
+     - 2,247 um2
+     - 2,247 um2
    * - power at the workload (SRAMs)
      - 87.52 mW (73.41)
      - 87.52 mW (73.41)
