@@ -10,15 +10,13 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed block into
-``build/isolation_unit/views/``.
+``build/isolation_unit/views/``. The layout is ``build/isolation_unit/6_final.gds``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout
-     - ``isolation_unit.gds``
    * - abstract
      - ``isolation_unit.lef``
    * - timing, slow corner (SS, 0.63 V, 100 C)
@@ -28,15 +26,18 @@ Views
    * - netlist
      - ``isolation_unit.v``
    * - parasitics
-     - ``isolation_unit_ss.spef``, ``isolation_unit_ff.spef``
-   * - constraints
-     - ``isolation_unit_func.sdc``, ``isolation_unit_shift.sdc``
+     - ``isolation_unit.spef``
+   * - constraints, functional mode
+     - ``isolation_unit.sdc``
 
-Each timing view is written in a session with one corner loaded, from
-constraints without a driving cell on the clock port, so that the clock-to-output
-and hold figures of the fast view are the fast corner's own. The SRAM has only
-a typical timing view in the kit, so every figure that rests on it is an
-estimate.
+Each timing view is written in a session with one corner loaded, so that the
+clock-to-output and hold figures of the fast view are the fast corner's own.
+The constraints are those of mode ``func`` with every ``set_driving_cell``
+left out, because a port driver would count into every arc of the models; the
+integrating level drives the ports from its own cells. The parasitics come from
+one extraction, since the kit has one set of RC rules for both corners. The
+SRAM has only a typical timing view in the kit, so every figure that rests on
+it is an estimate.
 
 Clocks
 ------
@@ -80,8 +81,9 @@ Power
 The block's supply pins are the M9 straps of ``VDD`` and ``VSS``. M8 and M9 are
 used by the block's own mesh, so the die's grid connects to the M9 straps from
 above. The static IR drop limit of 3% is shared between the die and the block,
-because the two drops add. The block's own share and its measured drop are in
-the README.
+because the two drops add. Fed over all of its M9 straps, the block's own drop
+is 2.26% on VDD and 2.01% on VSS at the workload (run r08), worst at an SRAM,
+which leaves the die about 0.7% of the supply.
 
 Scan
 ----
