@@ -4,7 +4,7 @@ Run r08: ECO stage and final sign-off
 Run r08 is run r07 taken through the ECO stage (``make eco`` at commit
 e1bf9cd), then fill, GDS and views, and the whole sign-off with ``--record``,
 which wrote ``runs/signoff.csv``. Stages up to detailed routing were reused
-from r07 by their content keys.
+from r07 by their content keys, and a fresh build repeated it (see Rebuild).
 
 ECO
 ---
@@ -100,10 +100,18 @@ Every read port of the density table has +158.7 ps or more of setup slack at
 SS into its registers (port 4 is the worst). Every port lies on its specified
 edge.
 
-What was not run
-----------------
+Rebuild
+-------
 
-The run was built in steps, not by one ``make signoff`` from a fresh
-checkout. The DRC deck ran on 36 of the die's 176 windows, as sign-off draws
-them, and judged no marker of the 17 classes that stock blocks also break
-(28,291 such markers).
+A fresh ``make signoff THREADS=8`` on a clean clone of commit 8ed9c87, with an
+empty build folder, repeated the run: the same violation counts in every
+router pass, the same three ECO buffers, and ``SIGNOFF PASS isolation_unit:
+30 passed``, the record check among them, then ``make signoff: every check
+passed``. Flow and sign-off took about 85 minutes on 8 threads.
+
+What was not judged
+-------------------
+
+The DRC deck ran on 36 of the die's 176 windows, as sign-off draws them, and
+judged no marker of the 17 classes that stock blocks also break (28,291 such
+markers).

@@ -19,8 +19,10 @@ purple, result stage orange.
 GDS and hand-off views, and the whole `signoff` run in both modes at SS, TT
 and FF gives SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels
 and record not applicable). The project's own checks pass on the final
-database. The figures below come from commit e1bf9cd (run r08), and
-`runs/r08_eco.rst` has the record. The RTL is frozen at commit 4e16ad4. Open
+database. A fresh `make signoff THREADS=8` on a clean clone of commit 8ed9c87
+rebuilt it with the same figures and gave SIGNOFF PASS with the record check
+too (30 checks) and "make signoff: every check passed". The figures below
+come from commit e1bf9cd (run r08), and `runs/r08_eco.rst` has the record. The RTL is frozen at commit 4e16ad4. Open
 items are listed at the end.
 
 ## Targets
@@ -102,12 +104,6 @@ holds every generated file.
 
 ## Open items
 
-- Run r08 was built in steps rather than by one `make signoff` from a fresh
-  checkout: stages to detailed routing at commit ec1b4ca, the ECO stage to
-  views and the `signoff` run at e1bf9cd. Each stage is keyed by the content
-  it reads, and nothing that the flow reads changed between those commits
-  and this one, so a fresh `make signoff` on 8 threads should repeat it;
-  that has not been run yet.
 - The placer does not follow the plan's arrangement of units (density table
   under the middle of the spine, engines in a row under it); timing closes
   without region constraints (`signoff/pending`, unit_arrangement).
