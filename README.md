@@ -114,7 +114,7 @@ holds every generated file.
   scan shift paths at FF, which is 8% of the cells; chain order and the
   shift-mode hold margin deserve a look.
 - The denser M5 straps nearly doubled the DRC markers of classes that stock
-  blocks also have (15,237 to 28,257) and added one such class; sign-off does
+  blocks also have (15,237 in r06 to 28,291 in r08) and added one such class; sign-off does
   not judge those classes.
 - Four mutants survive. None of them changes a port in any cycle, so no test
   at the ports can catch them.
