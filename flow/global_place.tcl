@@ -7,12 +7,80 @@ read_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $place(clock_wire_layer)
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# the units are fenced into their planned areas for global placement only;
+# buffers from repair and the clock tree join no group, so the fences are
+# removed before legalization. Every cell has a fence, because the placer
+# diverges with cells left to squeeze between fences
+set groups {}
+set assigned {}
+foreach {unit patterns box} $place(unit_areas) {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    set x0 [expr {[$core xMin] + $x0}]
+    set x1 [expr {min([$core xMax], [$core xMin] + $x1)}]
+    set y0 [expr {[$core yMin] + $y0}]
+    set y1 [expr {min([$core yMax], [$core yMin] + $y1)}]
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || [dict exists $assigned $inst]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set slot ""
+                regexp {^engine\[([0-9]+)\]} $name -> slot
+                dict lappend members $slot $inst
+                dict set assigned $inst 1
+                break
+            }
+        }
+    }
+    if {[dict size $members] == 0} {
+        error "no instance matches the patterns of $unit"
+    }
+    set slots [lsort -integer [lsearch -all -inline -not [dict keys $members] {}]]
+    set step [expr {($x1 - $x0) / max(1, [llength $slots])}]
+    foreach slot [dict keys $members] {
+        set name $unit
+        set left $x0
+        set right $x1
+        if {$slot ne ""} {
+            set name ${unit}_$slot
+            set left [expr {$x0 + [lsearch $slots $slot] * $step}]
+            set right [expr {$left + $step}]
+        }
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region $left $y0 $right $y1
+        $region setRegionType EXCLUSIVE
+        set group [odb::dbGroup_create $region $name]
+        foreach inst [dict get $members $slot] {
+            $group addInst $inst
+        }
+        lappend groups $group
+        puts [format "unit area %-16s %5d cells  %7.2f %7.2f %7.2f %7.2f" $name [llength [dict get $members $slot]] \
+            [expr {double($left - [$core xMin]) / $dbu}] [expr {double($y0 - [$core yMin]) / $dbu}] \
+            [expr {double($right - [$core xMin]) / $dbu}] [expr {double($y1 - [$core yMin]) / $dbu}]]
+    }
+}
+set loose 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && ![dict exists $assigned $inst]} {
+        puts "no unit area for [$inst getName]"
+        incr loose
+    }
+}
+if {$loose} {
+    error "$loose cells match no unit area"
+}
+
 # pins follow the cells, then the whole design is placed again
 global_placement -skip_io -density $place(density)
 place_io_pins
 global_placement -timing_driven -routability_driven -density $place(density)
-
-set block [ord::get_db_block]
 
 proc clock_port {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -189,6 +257,12 @@ for {set index 0} {$index < $scan(chains)} {incr index} {
     }
 }
 close $report
+
+foreach group $groups {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 check_constraints $reports/3_1_check_setup.txt
 write_stage 3_1_global_place

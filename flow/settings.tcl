@@ -70,6 +70,19 @@ set place(max_utilization) 80
 set place(clock_wire_layer) M5
 set place(worst_paths) 20
 
+# unit arrangement, in um from the south-west corner of the core (x0 y0 x1 y1);
+# the engines share their area in slots from west to east, and the spine is the
+# band of the SRAM row. Its top 1 um is left to the placer's own region, which
+# stops with no free area at all
+set place(unit_areas) {
+    median_units    {u_median_* u_cell_input_*}  {0 22 44 65.5}
+    seed_buffer     {u_seed_buffer.*}            {0 0 44 22}
+    density_table   {u_density_table.*}          {44 29 144 65.5}
+    engines         {engine*.u_engine.*}         {44 0 144 29}
+    result_stage    {u_result_stage.*}           {144 0 153.792 65.5}
+    spine           {u_crossbar.* u_config_* u_frame_control.* u_*_sync.* layer_group* g_*} {0 65.5 153.792 100.5}
+}
+
 # clock tree
 set cts(clock_wire_layer) M5
 set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}

@@ -73,5 +73,9 @@ verify-faults:
 		$(VERIFY_RUN) scripts/measure_layout.tcl,port seed_valid has no placed pin); \
 	$(call expect_failure,measure_clock,DB=$(BUILD)/3_1_global_place.odb MEASURE=clock \
 		$(VERIFY_RUN) scripts/measure_layout.tcl,has no clock tree); \
+	DB=$$db OUTPUT=$(VERIFY)/faults/moved_unit.odb $(VERIFY_RUN) tests/cases/move_unit.tcl \
+		> $(VERIFY)/faults/move_unit.log 2>&1; \
+	$(call expect_failure,unit_arrangement,FLOORPLAN_DB=$(VERIFY)/faults/moved_unit.odb \
+		$(VERIFY_RUN) scripts/check_floorplan.tcl,FAIL unit arrangement: result_stage); \
 	if [ -n "$$failed" ]; then echo "verify-faults: a bad input was not caught:$$failed"; exit 1; fi; \
 	echo "verify-faults: every check failed on its bad input"

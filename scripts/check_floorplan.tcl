@@ -57,6 +57,7 @@ proc layer_setting {key} {
 set top_layer_setting [layer_setting top_signal_layer]
 set bottom_layer_setting [layer_setting bottom_signal_layer]
 set chain_setting [setting scan chains]
+set unit_areas [setting place unit_areas]
 set floorplan_report [$reader eval {set reports}]/floorplan.txt
 
 # placed database
@@ -410,6 +411,144 @@ for {set chain 0} {$chain < 9} {incr chain} {
     }
 }
 result [expr {$chained == [llength $flops]}] "scan coverage" "$chained of [llength $flops] flops are on a chain"
+
+# unit arrangement: the planned areas in the settings, then the cells in them
+set spine_top [um [expr {[$core yMax] - [$core yMin]}]]
+foreach inst $macros {
+    set halo [$inst getHalo]
+    set keep_out [expr {$halo eq "NULL" ? 0 : [$halo yMin]}]
+    set spine_top [expr {min($spine_top, [um [expr {[[$inst getBBox] yMin] - $keep_out - [$core yMin]}]])}]
+}
+set areas {}
+foreach {unit patterns box} $unit_areas {
+    lassign $box x0 y0 x1 y1
+    dict set areas $unit [list [expr {max(0.0, $x0)}] $y0 [expr {min($core_width, $x1)}] $y1]
+}
+set missing {}
+foreach unit {median_units seed_buffer density_table engines result_stage} {
+    if {![dict exists $areas $unit]} {
+        lappend missing $unit
+    }
+}
+if {[llength $missing]} {
+    result 0 "unit areas" "place(unit_areas) has no area for [join $missing {, }]"
+} else {
+    set problems {}
+    lassign [dict get $areas density_table] x0 y0 x1 y1
+    if {$x0 > 0.4 * $core_width || $x1 < 0.6 * $core_width} {
+        lappend problems "the density table is not under the middle of the spine"
+    }
+    if {$y1 > $spine_top || $y1 < $spine_top - 5.0} {
+        lappend problems [format "the density table ends %.1f um below the SRAM keep-out (0 to 5)" [expr {$spine_top - $y1}]]
+    }
+    lassign [dict get $areas engines] ex0 ey0 ex1 ey1
+    if {$ey1 > $y0 || $ex0 < $x0 - 1.0 || $ex1 > $x1 + 1.0} {
+        lappend problems "the engines are not in a row under the density table"
+    }
+    foreach unit {median_units seed_buffer} {
+        lassign [dict get $areas $unit] ux0 uy0 ux1 uy1
+        if {$ux0 > 0.0 || $ux1 > $x0} {
+            lappend problems "$unit is not at the west edge"
+        }
+    }
+    lassign [dict get $areas result_stage] ux0 uy0 ux1 uy1
+    if {$ux1 < $core_width || $ux0 < $x1} {
+        lappend problems "result_stage is not at the east edge"
+    }
+    foreach unit {median_units seed_buffer density_table engines result_stage} {
+        lassign [dict get $areas $unit] ux0 uy0 ux1 uy1
+        if {$uy1 > $spine_top} {
+            lappend problems "$unit reaches into the SRAM row"
+        }
+    }
+    result [expr {[llength $problems] == 0}] "unit areas" \
+        [expr {[llength $problems] ? [join $problems {; }] : "density table under the middle of the spine, engines in a row under it, median units and seed buffer west, result stage east"}]
+}
+
+# share of each unit's cell area whose cells have their centre in the area, grown by the tolerance;
+# the engines' area is cut into equal slots, in the order of their index from west to east
+set tolerance 3.0
+set least_share 90.0
+set members {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set key ""
+    foreach {unit patterns box} $unit_areas {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set key $unit
+                if {[regexp {^engine\[([0-9]+)\]} $name -> slot]} {
+                    set key [list $unit $slot]
+                }
+                break
+            }
+        }
+        if {$key ne ""} {
+            dict lappend members $key $inst
+            break
+        }
+    }
+}
+set slots {}
+foreach key [dict keys $members] {
+    if {[llength $key] == 2} {
+        dict lappend slots [lindex $key 0] [lindex $key 1]
+    }
+}
+set arranged 1
+set lowest {100.0 none}
+foreach {unit patterns box} $unit_areas {
+    if {![dict exists $areas $unit]} {
+        continue
+    }
+    set keys [lsearch -all -inline -index 0 -exact [dict keys $members] $unit]
+    if {[llength $keys] == 0} {
+        result 0 "unit arrangement" "no cell matches the patterns of $unit"
+        set arranged 0
+        continue
+    }
+    lassign [dict get $areas $unit] x0 y0 x1 y1
+    foreach key $keys {
+        set left $x0
+        set right $x1
+        if {[llength $key] == 2} {
+            set order [lsort -integer [dict get $slots $unit]]
+            set step [expr {($x1 - $x0) / [llength $order]}]
+            set left [expr {$x0 + [lsearch $order [lindex $key 1]] * $step}]
+            set right [expr {$left + $step}]
+        }
+        set inside 0.0
+        set total 0.0
+        foreach inst [dict get $members $key] {
+            set box [$inst getBBox]
+            set master [$inst getMaster]
+            set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+            set x [um [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]]
+            set y [um [expr {([$box yMin] + [$box yMax]) / 2 - [$core yMin]}]]
+            set total [expr {$total + $area}]
+            if {$x >= $left - $tolerance && $x <= $right + $tolerance &&
+                $y >= $y0 - $tolerance && $y <= $y1 + $tolerance} {
+                set inside [expr {$inside + $area}]
+            }
+        }
+        set share [expr {100.0 * $inside / $total}]
+        if {$share < [lindex $lowest 0]} {
+            set lowest [list $share [join $key]]
+        }
+        if {$share < $least_share} {
+            result 0 "unit arrangement" [format "%s: %.1f %% of its cell area in its area (at least %.0f %%)" [join $key] $share $least_share]
+            set arranged 0
+        }
+    }
+}
+if {$arranged} {
+    result 1 "unit arrangement" [format "every unit has at least %.0f %% of its cell area within %.0f um of its planned area (lowest %.1f %%, %s)" \
+        $least_share $tolerance {*}$lowest]
+}
 
 if {$failures} {
     puts "floorplan check: $failures failures in $database"
