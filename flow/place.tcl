@@ -19,9 +19,8 @@ repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin) \
 detailed_placement
 estimate_parasitics -placement
 
-# setup at SS, then hold at SS and FF
+# setup at SS; hold waits for the clock tree, since with ideal clocks it only adds buffers
 repair_timing -setup -setup_margin $place(setup_margin) -max_utilization $place(max_utilization)
-repair_timing -hold -hold_margin $place(hold_margin) -max_utilization $place(max_utilization)
 
 detailed_placement
 optimize_mirroring
