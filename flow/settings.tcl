@@ -106,7 +106,7 @@ set route(congestion_iterations) 50
 set route(slew_margin) 10
 set route(cap_margin) 10
 set route(setup_margin) 0.0
-set route(hold_margin) 8
+set route(hold_margin) 10
 set route(max_utilization) 80
 set route(least_setup_slack) -30
 set route(antenna_iterations) 5
