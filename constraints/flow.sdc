@@ -14,8 +14,3 @@ source constraints/crossings.tcl
 set_max_delay 5000 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
 
-# nets of over 100 loads inside the engines routed far slower than their
-# placement estimate and broke the slew limit after detailed routing, where
-# a repair has to route them again among fixed neighbours; repair builds
-# buffer trees for them before routing instead
-set_max_fanout 32 [current_design]
