@@ -101,6 +101,37 @@ and FF. Area is the standard-cell area without taps and fill.
      - 50,710
      - 6,774
 
+   * - r09, units in their planned areas
+     - 01a0053, then d4c170e for the ECO stage
+     - ECO stage, route stopped (DRT-1231, then 39 and 23 violations)
+     - +30.5 (routed, flow)
+     - 0
+     - +4.3 (FF, routed, flow)
+     - 0
+     - 23 in the ECO route
+     - not measured
+     - not measured
+   * - r10, r09 without the fences
+     - 01a0053 with the fences taken out
+     - global route, stopped at the hold gate
+     - +16.2 at global route
+     - 0
+     - -4.1 (FF) at global route
+     - 0
+     - not routed
+     - not measured
+     - not measured
+   * - r11, slew margins
+     - 88e29b6
+     - ECO stage, route stopped (DRT-1231 twice, then 92 violations)
+     - +30.8 (routed, flow)
+     - 0
+     - +5.1 (FF, routed, flow)
+     - 0
+     - 92 in the ECO route
+     - not measured
+     - not measured
+
 ``signoff.csv`` holds the main figures of run r08, written by
 ``signoff run signoff/isolation_unit.toml --record``; the sign-off's record
 check compares later runs with it.
@@ -121,3 +152,8 @@ Records
 * ``r07_grid.rst``: the denser grid, IR drop, and the slew misses after
   detailed routing.
 * ``r08_eco.rst``: the ECO stage and the final sign-off.
+* ``r09_arrangement.rst``: the units in their planned areas, the SRAM clock
+  taps, hold margins, and the ECO route that did not converge (r09), with the
+  same flow without fences for comparison (r10).
+* ``r11_slew_margin.rst``: slew margins before routing, and the ECO route of
+  the arranged layout that stopped again.
