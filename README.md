@@ -22,8 +22,9 @@ and record not applicable). The project's own checks pass on the final
 database. A fresh `make signoff THREADS=8` on a clean clone of commit 8ed9c87
 rebuilt it with the same figures and gave SIGNOFF PASS with the record check
 too (30 checks) and "make signoff: every check passed". The figures below
-come from commit e1bf9cd (run r08), and `runs/r08_eco.rst` has the record. The RTL is frozen at commit 4e16ad4. Open
-items are listed at the end.
+come from commit e1bf9cd (run r08), and `runs/r08_eco.rst` has the record. The RTL is frozen at commit 4e16ad4. Runs r09
+to r11 tried the plan's unit arrangement and did not reach sign-off, so the
+tree keeps the flow of r08. Open items are listed at the end.
 
 ## Targets
 
@@ -106,13 +107,30 @@ holds every generated file.
 
 - The placer does not follow the plan's arrangement of units (density table
   under the middle of the spine, engines in a row under it); timing closes
-  without region constraints (`signoff/pending`, unit_arrangement).
+  without region constraints (`signoff/pending`, unit_arrangement). Runs r09
+  to r11 (`runs/r09_arrangement.rst`, `runs/r11_slew_margin.rst`, commits up
+  to 88e29b6 in the history, not in the tree) fenced every unit into its area
+  for global placement. That layout routes clean with 15% more wire and 8 ps
+  more setup slack at global route, but routing the ECO stage's few nets again
+  stopped on scan enable pins without an access point and then at 23 to 92
+  violations, so it has no sign-off. Next: mend the two remaining slew misses
+  by an SLVT swap of their drivers, which needs no routing, and lower the
+  engine row's utilization.
 - The locked limits give a planned size of 100,000 cells, where the
   requirements estimate about 50,000 placed cells; the design places at
   50,710 (`signoff/pending`, planned_cells).
 - Hold repair after the clock tree adds about 3,950 buffers, nearly all on
-  scan shift paths at FF, which is 8% of the cells; chain order and the
-  shift-mode hold margin deserve a look.
+  scan shift paths at FF, which is 8% of the cells. The flow repairs hold to
+  15 ps beyond sign-off's 8 ps uncertainty, also before the tree. In r08's
+  database 3,459 scan inputs and 938 data inputs were below 15 ps after the
+  tree, against 1,583 and 269 below 5 ps; repair only after the tree, to 8 ps,
+  gave 2,067 to 2,626 buffers in runs r09 and r10. That change is not in the
+  tree, because r10 then missed hold at an SRAM input at global route.
+- The SRAM clock taps in `flow/cts.tcl` search the leaf buffers again for each
+  SRAM after the previous SRAM's buffer was added, and that buffer counts as a
+  leaf. In r08 every SRAM had a real leaf nearer than its neighbour's buffer,
+  so the tree is right, but with the units fenced all eight SRAMs ended on one
+  net at up to 364 ps. Commit dc3a9b2 in the history finds the leaves once.
 - The denser M5 straps nearly doubled the DRC markers of classes that stock
   blocks also have (15,237 in r06 to 28,291 in r08) and added one such class; sign-off does
   not judge those classes.
