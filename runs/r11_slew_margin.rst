@@ -60,9 +60,16 @@ their nets brings in large nets that it then cannot finish among fixed
 neighbours. And the slew of the large engine nets after detailed routing is
 about 30% above the global-route estimate, so they reach the ECO at all.
 
-Two fixes were not tried for lack of time. The two slew misses can be mended
-without routing, by swapping each driver to its SLVT twin on the routed
-database, which keeps the footprint and the wires. And the engine row's
-utilization (58% in its area against 53% in r08) can come down by moving part
-of the density table's area into the SRAM row's channels, which the arranged
-layout leaves at 9% utilization.
+Swapping the two nets' drivers to their SLVT twins on the routed database,
+which keeps the footprint and the wires, was tried once at the end (ECO stage
+with the swap ahead of repair, not committed). Both nets still broke the limit
+and repair buffered them again::
+
+    eco: place3127 from BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL
+    eco: place3087 from BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL
+    [INFO RSZ-0034] Found 2 slew violations.
+
+Not tried for lack of time: lowering the engine row's utilization (58% in its
+area against 53% in r08) by moving part of the density table's area into the
+SRAM row's channels, which the arranged layout leaves at 9% utilization, and
+splitting the large engine nets by name before global placement.

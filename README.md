@@ -113,9 +113,9 @@ holds every generated file.
   for global placement. That layout routes clean with 15% more wire and 8 ps
   more setup slack at global route, but routing the ECO stage's few nets again
   stopped on scan enable pins without an access point and then at 23 to 92
-  violations, so it has no sign-off. Next: mend the two remaining slew misses
-  by an SLVT swap of their drivers, which needs no routing, and lower the
-  engine row's utilization.
+  violations, so it has no sign-off. An SLVT swap of the two remaining slew
+  misses' drivers did not mend them. Next: lower the engine row's
+  utilization and buffer the large engine nets before routing.
 - The locked limits give a planned size of 100,000 cells, where the
   requirements estimate about 50,000 placed cells; the design places at
   50,710 (`signoff/pending`, planned_cells).
