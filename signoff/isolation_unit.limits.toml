@@ -79,3 +79,9 @@ max = 8
 figure = "seeds_per_engine_frame"
 value = "bench_results_per_frame / bench_engines"
 min = 2.0
+
+# outline at RTL freeze: synthesized cells (5,638 um2) and SRAMs (2,247 um2) at 50%
+# utilization, 1.5:1, with the 2.16 um die margin on every side
+[[goal]]
+figure = "die_area_um2"
+max = 16900
