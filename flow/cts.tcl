@@ -78,10 +78,16 @@ proc leaf_buffers {net} {
 }
 
 # each SRAM gets its own buffer beside the nearest leaf buffer of its tree,
-# so that it is clocked at the level of the flops
+# so that it is clocked at the level of the flops. The leaves are found before
+# any SRAM buffer is added, since that buffer would count as a leaf itself and
+# chain every later SRAM onto the first one's net
+set leaves_of {}
+foreach net_name [lsort -unique [dict values $srams]] {
+    dict set leaves_of $net_name [leaf_buffers [$block findNet $net_name]]
+}
 foreach {name net_name} $srams {
     set inst [$block findInst $name]
-    set leaves [leaf_buffers [$block findNet $net_name]]
+    set leaves [dict get $leaves_of $net_name]
     if {[llength $leaves] == 0} {
         error "no leaf buffer under $net_name for $name"
     }
@@ -96,6 +102,7 @@ foreach {name net_name} $srams {
         }
     }
     set parent [[$best findITerm A] getNet]
+    puts [format "%s: clock from the parent of %s, %.1f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
     set loads {}
     foreach pin $cts(macro_clock_pins) {
         [$inst findITerm $pin] connect $parent
