@@ -85,7 +85,32 @@ if {$rerouted == 0} {
 }
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
-detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $route(detailed_iterations) -verbose 1
+# the router can stop on a pin without an access point on a net that was not
+# touched; that net's wires are destroyed too and the route is run again
+set route_log $reports/5_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -file $route_log [list detailed_route -output_drc $reports/5_eco_drc.rpt \
+        -droute_end_iter $route(detailed_iterations) -verbose 1]} message]
+    if {!$failed} {
+        break
+    }
+    set channel [open $route_log]
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
+        error "eco route stopped: $message"
+    }
+    foreach {line pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "eco: [$net getName] routed again, its pin $pin had no access point"
+    }
+}
 set violations 0
 if {[file exists $reports/5_eco_drc.rpt]} {
     set channel [open $reports/5_eco_drc.rpt]
