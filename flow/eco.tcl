@@ -43,6 +43,10 @@ proc net_signatures {block} {
     return $signatures
 }
 set before [net_signatures $block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -60,7 +64,21 @@ repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) \
     -max_utilization $eco(max_utilization)
 repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $eco(max_utilization)
 repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $eco(max_utilization)
+
+# only new and resized cells move, so that the route of their neighbours stands
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # wires of every net whose pins were added, removed, moved or resized are routed again
