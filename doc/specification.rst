@@ -457,12 +457,19 @@ so the macros are never rotated by 90 degrees. Each channel holds the write
 and output registers of its two SRAMs and the hold buffers on their inputs.
 The ring pins pass through the gap between the second and third pair.
 
-The 512-bit spine runs west to east in a band under the SRAM row. The density
-table sits under the middle of the spine, and the engines stand in a row
-under it, so that crossbar wires and table read ports meet only in the band
-between spine and engines. The cell input registers and both median units are
-at the west edge with the seed buffer beside them, and the result stage is at
-the east edge.
+The 512-bit spine runs west to east in a band under the SRAM row. The
+standard cells are arranged by timing-driven global placement inside this
+frame of macros, pins and power grid, with no fence or region. As built
+(run r08), the engines lie under the middle of the SRAM row with the density
+table beside them to the east, the cell input registers and both median units
+are in the west with the seed buffer, and the result stage is in the east.
+
+An arrangement with every unit fenced into an area of its own was also built
+(run r09): the density table under the middle of the spine and the engines in
+a row under it. It routed without overflow, but it needed 15% more wire than
+the free placement (454,000 against 397,000 um at global route), its engine
+row was 58% full against 53%, and the routes of its ECO stage did not
+converge. That arrangement was therefore withdrawn.
 
 .. list-table::
    :header-rows: 1
@@ -550,9 +557,8 @@ The plan estimates 50,000 placed cells in 6,400 um2. The eight SRAMs are each
 
 The SRAM row takes four pairs of 2 x 8.36 + 15 = 31.7 um, 126.9 um in all,
 which leaves 34 um of the width for the gaps between pairs and the ends of the
-row. Vertically, the SRAM row with its 2 um halo takes 35.6 um, the spine band
-about 15 um, the density table about 35 um and the engine row about 20 um,
-which fits the height with little to spare.
+row. Vertically, the SRAM row with its 2 um halo takes 35.6 um, which leaves about
+70 um of the height for the spine band and the logic under it.
 
 .. list-table::
    :header-rows: 1
@@ -582,8 +588,9 @@ which fits the height with little to spare.
 The measured figures are from run r08 of the run table, with six engines.
 The core is sized by the flow from the synthesized cell area and the SRAM area,
 (5,638 + 2,247) / 0.505 = 15,613 um2 at 1.515:1, rounded to whole 2.16 um
-steps so that the SRAM pins stay on their M4 tracks. The die area joins the
-limits at RTL freeze.
+steps so that the SRAM pins stay on their M4 tracks. Since RTL freeze the die
+area is a goal of the limits, at most 16,900 um2: the frozen design's
+synthesized cells and SRAMs at 50% and 1.5:1, with the 2.16 um margin.
 
 RTL freeze
 ~~~~~~~~~~

@@ -117,8 +117,18 @@ foreach {name net_name} $srams {
     set index [lsearch -exact [dict keys $srams] $name]
     insert_buffer -buffer_cell $cts(macro_buffer) -net [$parent getName] -load_pins $loads \
         -location [list $x $y] -buffer_name clkbuf_sram_$index -net_name clk_sram_$index
+
+    # insert_buffer appends a count to both names
+    set net [[$inst findITerm [lindex $cts(macro_clock_pins) 0]] getNet]
+    [[$net getFirstOutput] getInst] rename clkbuf_sram_$index
+    $net rename clk_sram_$index
 }
 detailed_placement
+
+# shift links by leaf buffer
+source flow/scan_order.tcl
+set removed [restitch_chains $block $reports/scan_chains.txt $reports/4_cts_scan_chains.txt]
+puts "scan: chains restitched by leaf buffer, $removed buffers of the old links removed"
 
 # port budgets now count from the tree
 set ::clock_tree_built 1

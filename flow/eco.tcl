@@ -105,8 +105,8 @@ global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.
 
 # the router can stop on a pin without an access point on a net that was not
 # touched; that net's wires are destroyed too and the route is run again
-set route_log $reports/5_eco_route.log
 for {set attempt 1} {1} {incr attempt} {
+    set route_log $reports/5_eco_route_$attempt.log
     set failed [catch {tee -file $route_log [list detailed_route -output_drc $reports/5_eco_drc.rpt \
         -droute_end_iter $route(detailed_iterations) -verbose 1]} message]
     if {!$failed} {
@@ -129,6 +129,19 @@ for {set attempt 1} {1} {incr attempt} {
         puts "eco: [$net getName] routed again, its pin $pin had no access point"
     }
 }
+
+# violations after each pass of the router
+set passes [open $reports/5_eco_passes.txt w]
+for {set run 1} {$run <= $attempt} {incr run} {
+    set channel [open $reports/5_eco_route_$run.log]
+    set pass 0
+    foreach {line count} [regexp -all -inline -line {Number of violations = (\d+)} [read $channel]] {
+        puts $passes "route $run pass [incr pass] violations $count"
+    }
+    close $channel
+}
+close $passes
+
 set violations 0
 if {[file exists $reports/5_eco_drc.rpt]} {
     set channel [open $reports/5_eco_drc.rpt]

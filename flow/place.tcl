@@ -14,14 +14,17 @@ buffer_ports -buffer_cell $place(port_buffer)
 foreach tie_pin $place(tie_pins) {
     repair_tie_fanout -separation 1.0 $tie_pin
 }
+# the placer's own buffers can drive 60 to 150 loads, whose routed slew then breaks the
+# limit, so the fanout bound is set here and not in the constraints, because the
+# timing-driven global placement stops on it (RSZ-2008)
+set_max_fanout $place(max_fanout) [current_design]
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin) \
     -max_utilization $place(max_utilization)
 detailed_placement
 estimate_parasitics -placement
 
-# setup at SS, then hold at SS and FF
+# setup at SS; hold waits for the clock tree
 repair_timing -setup -setup_margin $place(setup_margin) -max_utilization $place(max_utilization)
-repair_timing -hold -hold_margin $place(hold_margin) -max_utilization $place(max_utilization)
 
 detailed_placement
 optimize_mirroring

@@ -25,6 +25,19 @@ proc write_timing {file} {
     report_checks -path_delay min -scenes ff -group_path_count $route(worst_paths) -format end >> $file
 }
 
+# hold slack of every endpoint, to measure the estimate against the extraction
+proc write_hold_endpoints {file} {
+    set channel [open $file w]
+    close $channel
+    foreach scene {ss ff} {
+        set channel [open $file a]
+        puts $channel "scene $scene"
+        close $channel
+        report_checks -path_delay min -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+            -format end >> $file
+    }
+}
+
 # signals stay below M8, which carries the supply mesh with M9
 set layers $route(bottom_signal_layer)-$route(top_signal_layer)
 set_routing_layers -signal $layers -clock $route(bottom_clock_layer)-$route(top_signal_layer)
@@ -51,6 +64,7 @@ check_placement -verbose
 
 set file $reports/5_1_global_route_timing.txt
 write_timing $file
+write_hold_endpoints $reports/5_1_global_route_hold.txt
 
 # detailed routing starts only from a design that is close to closing
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -93,6 +107,7 @@ foreach scene {ss ff} {
 }
 
 write_timing $reports/5_route_timing.txt
+write_hold_endpoints $reports/5_route_hold.txt
 
 report_design_area > $reports/5_route_area.txt
 tee -quiet -append -file $reports/5_route_area.txt {report_cell_usage -verbose}

@@ -63,7 +63,7 @@ set place(density) 0.62
 set place(port_buffer) BUFx2_ASAP7_75t_L
 set place(tie_pins) {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 set place(setup_margin) 0.0
-set place(hold_margin) 15
+set place(max_fanout) 40
 set place(slew_margin) 10
 set place(cap_margin) 10
 set place(max_utilization) 80
@@ -81,7 +81,7 @@ set cts(macro_buffer) BUFx8_ASAP7_75t_SL
 set cts(trunk_width) {}
 set cts(trunk_spacing) {}
 set cts(setup_margin) 0.0
-set cts(hold_margin) 15
+set cts(hold_margin) 12
 set cts(max_utilization) 80
 set cts(worst_paths) 20
 
@@ -94,7 +94,7 @@ set route(congestion_iterations) 50
 set route(slew_margin) 10
 set route(cap_margin) 10
 set route(setup_margin) 0.0
-set route(hold_margin) 15
+set route(hold_margin) 7
 set route(max_utilization) 80
 set route(least_setup_slack) -30
 set route(antenna_iterations) 5

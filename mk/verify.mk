@@ -3,7 +3,14 @@ comma := ,
 VERIFY := build/verify
 VERIFY_THREADS ?= 2
 VERIFY_RUN = THREADS=$(VERIFY_THREADS) $(OPENROAD) -no_init -no_splash -exit
-SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+SCAN_CHAINS ?=
+# the chains are stitched by placement and restitched after the clock tree
+define chain_report
+	chains="$(SCAN_CHAINS)"; \
+	if [ -z "$$chains" ]; then \
+		case $$stage in 2_*|3_*) chains=$(BUILD)/reports/scan_chains.txt;; *) chains=$(BUILD)/reports/4_cts_scan_chains.txt;; esac; \
+	fi
+endef
 PLACED_STAGES := 6_final 5_eco 5_route 4_cts 3_place 3_1_global_place
 LATEST_DB = $(firstword $(wildcard $(patsubst %,$(BUILD)/%.odb,$(PLACED_STAGES))))
 FOUR_STATE_NETLISTS ?= $(BUILD)/1_synth.v
@@ -17,14 +24,15 @@ define write_netlist
 		|| { echo "scan-sim: FAIL, no netlist from $$db, see $(VERIFY)/scan/$$stage.netlist.log"; exit 1; }
 endef
 
-.PHONY: scan-sim four-state-sim measure-placed measure-cts measure-routed verify-faults
+.PHONY: scan-sim four-state-sim measure-placed measure-cts measure-routed hold-gap verify-faults
 
 # scan shift through every chain of a placed database (DB), in Verilator
 scan-sim:
 	@db="$(or $(DB),$(LATEST_DB))"; \
 	test -n "$$db" || { echo "scan-sim: FAIL, no placed database"; exit 1; }; \
 	$(write_netlist); \
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(VERIFY)/scan/$$stage.v --chains $(SCAN_CHAINS) \
+	$(chain_report); \
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(VERIFY)/scan/$$stage.v --chains $$chains \
 		--work $(VERIFY)/scan/$$stage --threads $(VERIFY_THREADS)
 
 # X after reset, on the RTL and on each netlist, in Icarus
@@ -42,12 +50,16 @@ measure-placed:
 	DB=$(or $(DB),$(BUILD)/3_place.odb) MEASURE="cells vt pins" $(VERIFY_RUN) scripts/measure_layout.tcl
 
 measure-cts:
-	DB=$(or $(DB),$(BUILD)/4_cts.odb) MEASURE="clock" SPEF=$(SPEF) $(VERIFY_RUN) scripts/measure_layout.tcl
+	DB=$(or $(DB),$(BUILD)/4_cts.odb) MEASURE="clock hold" SPEF=$(SPEF) $(VERIFY_RUN) scripts/measure_layout.tcl
 
 measure-routed:
 	@test -n "$(or $(DB),$(ROUTED_DB))" || { echo "measure: FAIL, no routed database"; exit 1; }
-	DB=$(or $(DB),$(ROUTED_DB)) MEASURE="cells vt pins clock density" SPEF=$(SPEF) \
+	DB=$(or $(DB),$(ROUTED_DB)) MEASURE="cells vt pins clock density hold" SPEF=$(SPEF) \
 		$(VERIFY_RUN) scripts/measure_layout.tcl
+
+# hold slack at global route against the extracted figure, per endpoint
+hold-gap:
+	$(PYTHON) scripts/hold_gap.py $(BUILD)/reports/5_1_global_route_hold.txt $(BUILD)/reports/5_route_hold.txt
 
 # passes only when every check fails on its bad input, with the expected message
 define expect_failure
@@ -60,10 +72,11 @@ verify-faults:
 	@db="$(or $(DB),$(LATEST_DB))"; failed=""; \
 	test -n "$$db" || { echo "verify-faults: no placed database"; exit 1; }; \
 	$(write_netlist); \
+	$(chain_report); \
 	mkdir -p $(VERIFY)/faults; \
-	$(PYTHON) tests/cases/swap_scan_inputs.py $(VERIFY)/scan/$$stage.v $(SCAN_CHAINS) $(VERIFY)/faults/swapped.v; \
+	$(PYTHON) tests/cases/swap_scan_inputs.py $(VERIFY)/scan/$$stage.v $$chains $(VERIFY)/faults/swapped.v; \
 	$(call expect_failure,scan_sim,$(PYTHON) scripts/scan_shift_sim.py --netlist $(VERIFY)/faults/swapped.v \
-		--chains $(SCAN_CHAINS) --work $(VERIFY)/faults/swapped --threads $(VERIFY_THREADS),FAIL chain 3$(comma) simulation); \
+		--chains $$chains --work $(VERIFY)/faults/swapped --threads $(VERIFY_THREADS),FAIL chain 3$(comma) simulation); \
 	$(PYTHON) tests/cases/remove_flop_reset.py $(BUILD)/1_synth.v $(VERIFY)/faults/no_reset.v; \
 	$(call expect_failure,four_state_sim,$(PYTHON) scripts/four_state_sim.py --netlist $(VERIFY)/faults/no_reset.v \
 		--work $(VERIFY)/faults/no_reset,^X result_valid); \
@@ -73,5 +86,8 @@ verify-faults:
 		$(VERIFY_RUN) scripts/measure_layout.tcl,port seed_valid has no placed pin); \
 	$(call expect_failure,measure_clock,DB=$(BUILD)/3_1_global_place.odb MEASURE=clock \
 		$(VERIFY_RUN) scripts/measure_layout.tcl,has no clock tree); \
+	sed 's/(MET)$$/(MAT)/' $(BUILD)/reports/5_route_hold.txt > $(VERIFY)/faults/unread_hold.txt; \
+	$(call expect_failure,hold_gap,$(PYTHON) scripts/hold_gap.py $(BUILD)/reports/5_1_global_route_hold.txt \
+		$(VERIFY)/faults/unread_hold.txt,hold-gap: FAIL$(comma) .* cannot read); \
 	if [ -n "$$failed" ]; then echo "verify-faults: a bad input was not caught:$$failed"; exit 1; fi; \
 	echo "verify-faults: every check failed on its bad input"

@@ -16,7 +16,7 @@ set sections $::env(MEASURE)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set stage [file rootname [file tail $database]]
 foreach section $sections {
-    if {$section ni {cells vt pins clock density}} {
+    if {$section ni {cells vt pins clock density hold}} {
         give_up "unknown section $section"
     }
 }
@@ -171,6 +171,57 @@ if {"vt" in $sections} {
     lappend lines [format "SLVT %.2f %% of the cells and %.2f %% of their area, limit 32 %%: %s" \
         $count_share $area_share [expr {max($count_share, $area_share) <= 32.0 ? "within" : "over"}]]
     write_table vt $lines
+}
+
+# hold buffers of the repair, by what they end on
+proc hold_class {inst} {
+    set net [[$inst findITerm Y] getNet]
+    set kind ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[string match hold* [$load getName]] && [string match BUF* [$master getName]]} {
+            set found [hold_class $load]
+        } elseif {[$master isBlock]} {
+            set found sram
+        } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+            set found scan
+        } else {
+            set found functional
+        }
+        if {$kind eq "" || $found eq "functional" || ($found eq "sram" && $kind eq "scan")} {
+            set kind $found
+        }
+    }
+    if {$kind eq ""} {
+        give_up "hold buffer [$inst getName] drives nothing"
+    }
+    return $kind
+}
+if {"hold" in $sections} {
+    set counts {scan 0 functional 0 sram 0}
+    set areas {scan 0.0 functional 0.0 sram 0.0}
+    foreach inst [dict get $classes logic] {
+        if {![string match hold* [$inst getName]]} {
+            continue
+        }
+        set kind [hold_class $inst]
+        dict incr counts $kind
+        dict set areas $kind [expr {[dict get $areas $kind] + [area [$inst getMaster]]}]
+    }
+    set lines [list [format "%-22s %8s %11s" "hold buffers ending on" count area_um2]]
+    set total 0
+    set total_area 0.0
+    foreach {kind label} {scan "scan inputs (SI)" functional "functional inputs" sram "SRAM inputs"} {
+        lappend lines [format "%-22s %8d %11.1f" $label [dict get $counts $kind] [dict get $areas $kind]]
+        incr total [dict get $counts $kind]
+        set total_area [expr {$total_area + [dict get $areas $kind]}]
+    }
+    lappend lines [format "%-22s %8d %11.1f" total $total $total_area]
+    write_table hold $lines
 }
 
 # pin edges
@@ -418,21 +469,23 @@ if {"density" in $sections} {
         give_up "the density table's active entries or read ports are not found"
     }
 
-    proc worst_slack {args} {
+    proc worst_path {args} {
         set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1]
-        if {[llength $paths] == 0} {
-            return ""
-        }
         set worst ""
         foreach path $paths {
             set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                    [get_full_name [get_property $path endpoint]]]
             }
         }
         return $worst
     }
+    proc worst_slack {args} {
+        return [lindex [worst_path {*}$args] 0]
+    }
 
+    set worst_paths {}
     lappend lines ""
     lappend lines [format "%-5s %17s %17s %17s" port from_active_ps into_density_ps all_registers_ps]
     foreach port [lsort -integer [dict keys $ports]] {
@@ -446,7 +499,12 @@ if {"density" in $sections} {
             give_up "read port $port has an unconstrained group of paths"
         }
         lappend lines [format "%-5d %17.1f %17.1f %17.1f" $port {*}$row]
+        lappend worst_paths [format "%-5d %8.1f  %s  ->  %s" $port {*}[worst_path -to $pins]]
     }
+    lappend lines ""
+    lappend lines "worst path of each read port"
+    lappend lines [format "%-5s %8s  %s" port slack_ps "start -> end"]
+    lappend lines {*}$worst_paths
     lappend lines ""
     lappend lines "worst setup slack at SS; from_active_ps from the active entries to the port's registers"
     write_table density $lines
