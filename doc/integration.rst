@@ -2,9 +2,15 @@ Integration notes
 =================
 
 The trigger processor die carries six copies of ``isolation_unit``, one per
-phi wedge. Each copy is the same hard macro, with the same views, and is placed
-without rotation by 90 degrees, because the SRAM pins inside it lie on
-horizontal M4.
+phi wedge. Each copy is the same hard macro with the same views. It is placed
+as a block with signal pins on all four edges and supply pins on M9, and the
+die times it through its Liberty views.
+
+The figures in these notes are those of run r08. Each table names the run and
+the report it is read from, so that the figures can be renewed from the final
+run. Report paths are relative to ``build/isolation_unit/``, and sign-off
+figures are read from ``build/signoff/isolation_unit/report.json``. Limits
+are the specification's.
 
 Views
 -----
@@ -39,56 +45,787 @@ one extraction, since the kit has one set of RC rules for both corners. The
 SRAM has only a typical timing view in the kit, so every figure that rests on
 it is an estimate.
 
+Outline
+-------
+
+.. list-table:: Outline, run r08
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - figure
+     - value
+     - source
+   * - outline (die)
+     - 158.112 x 105.840 um, 16,734.6 um2
+     - ``DIEAREA`` in ``6_final.def``, ``SIZE`` in
+       ``views/isolation_unit.lef``
+   * - core
+     - 153.792 x 101.520 um, 15,613.0 um2, 2.16 um inside the outline on
+       every side
+     - ``reports/measure_6_final_cells.txt``
+   * - SRAMs
+     - eight in a row along the north edge of the core, y 70.08 to 103.68 um
+     - ``6_final.def``
+   * - utilization
+     - 58.45% (cells, taps and SRAMs over the core area)
+     - ``reports/measure_6_final_cells.txt``
+
+Coordinates are given in um from the south-west corner of the outline, with
+the block in orientation N.
+
+Orientation
+~~~~~~~~~~~
+
+M4 is a horizontal layer in the kit, and the SRAMs inside the block have their
+signal pins on it. The block is therefore placed only in the orientations that
+keep horizontal layers horizontal, which are N, FN, FS and S (``R0``, ``MY``,
+``MX`` and ``R180`` in OpenROAD). A rotation by 90 degrees (E, W, FE, FW) is
+not allowed.
+
+A mirror about the vertical axis exchanges the west and east pin edges, and a
+mirror about the horizontal axis exchanges the north and south edges.
+
+.. list-table:: Pin edges by orientation
+   :header-rows: 1
+
+   * - orientation
+     - cell streams and seeds
+     - results
+     - register ring
+     - ``clk``, ``rst_n`` and scan
+   * - N
+     - west
+     - east
+     - north
+     - south
+   * - FN
+     - east
+     - west
+     - north
+     - south
+   * - FS
+     - west
+     - east
+     - south
+     - north
+   * - S
+     - east
+     - west
+     - south
+     - north
+
+Where the stream sources and the clustering block lie west of the six copies
+and the result sorter east of them, every copy is placed in N or FS. A copy in
+FN or S has its 184 stream and seed pins on its east edge, so its inputs would
+have to be routed around it. Alternating N and FN places the result edges of
+two neighbouring copies face to face in one channel, with their stream edges
+outside, which suits a die that collects results between the two copies of a
+pair. The pins are not placed symmetrically along an edge, so mirroring also
+moves them, from x to 158.112 - x in FN and from y to 105.84 - y in FS
+(outline of run r08).
+
+The abstract has no ``SYMMETRY`` statement. A tool that takes the allowed
+orientations from it will offer N alone, so a mirrored copy needs
+``SYMMETRY X Y`` at the die.
+
+Keep-out
+~~~~~~~~
+
+The abstract obstructs M1 to M9 and the LVT and SLVT implant layers over the
+whole outline, apart from the pin shapes, so the die places no cell and routes
+no wire over a copy. The core lies 2.16 um inside the outline. A placement
+halo around each copy is advisable, to leave room for the wires that escape
+from the 184 pins of the west edge and the 65 of the east edge, and because
+the abstract declares the block's implant layers up to the outline. Inside the
+block a halo of 2 um is kept around each SRAM. No halo for the die has been
+derived from a check, and the die's rules at the edge of a copy have not been
+checked.
+
+Pin access
+~~~~~~~~~~
+
+The flow assigns every port group to an edge (``place_io_pins`` in
+``flow/common.tcl``). Pins on the west and east edges lie on the horizontal
+layers M4 and M6, and pins on the north and south edges on the vertical
+layers M5 and M7. In run r08 each pin is a rectangle at the outline, 0.084 x
+0.024 um on M4, 0.069 x 0.032 um on M6, 0.024 x 0.084 um on M5 and 0.032 x
+0.069 um on M7. The pin placer chooses the positions along an edge in every run, so the
+die must take them from the final abstract.
+
+.. list-table:: Pins in orientation N, run r08 (``reports/measure_6_final_pins.txt``, ``views/isolation_unit.lef``)
+   :header-rows: 1
+   :widths: 10 44 8 12 26
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span (um)
+   * - west
+     - ``cell_front_*``, ``cell_back_*``
+     - 150
+     - M4, M6
+     - y 43.8 to 97.2
+   * - west
+     - ``seed_valid``, ``seed_data``, ``seed_ready``
+     - 34
+     - M4, M6
+     - y 6.0 to 39.6
+   * - east
+     - ``result_valid``, ``result_data``
+     - 65
+     - M4, M6
+     - y 12.6 to 51.0
+   * - north
+     - ``ring_in``, ``ring_shift``, ``ring_out`` and ``ring_clk`` on M5,
+       ``ring_load`` and ``ring_rst_n`` on M7
+     - 6
+     - M5, M7
+     - x 124.2 to 140.8
+   * - south
+     - ``clk`` (x 79.056), ``rst_n`` (x 80.016)
+     - 2
+     - M5
+     - centre of the edge
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 19
+     - M5
+     - x 2.0 to 5.1
+
+Supply
+------
+
+The block's supply pins are the M9 straps of ``VDD`` and ``VSS``, which run
+the full height of the core. Below them the block has its own M8 mesh and
+straps down to the rails (*Specification of the isolation unit*, Power grid).
+
+.. list-table:: M9 straps, run r08 (``pdn(m9)`` in ``flow/settings.tcl``, ``views/isolation_unit.lef``)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - straps
+     - 10 of ``VDD`` and 10 of ``VSS``, in pairs
+   * - width
+     - 1.6 um
+   * - pitch per net
+     - 16.2 um
+   * - spacing within a pair
+     - 0.4 um, ``VSS`` west of ``VDD``
+   * - first pair
+     - ``VSS`` at x 5.36 to 6.96, ``VDD`` at x 7.36 to 8.96
+   * - last pair
+     - ``VSS`` at x 151.16 to 152.76, ``VDD`` at x 153.16 to 154.76
+   * - extent
+     - y 2.151 to 103.689
+
+The die's grid must connect to all 20 straps, because the block's drop below
+was computed with every strap held at the supply. The abstract obstructs M9
+over the rest of the outline. The die therefore reaches the straps from the
+Pad layer through V9, or it runs its own M9 straps onto them at the same x, in
+which case each of those straps crosses 2.15 um of obstruction between the
+strap end and the outline (run r08). In FN and S the straps lie at 158.112 - x, so
+``VDD`` is west of ``VSS`` in each pair, and the die's M9 over a mirrored copy
+differs from that over an unmirrored one.
+
+Static drop
+~~~~~~~~~~~
+
+The specification's limit of 3% static drop per rail is shared by the die and
+the block, because the two drops add. The block's share is its own drop at the
+workload, fed over all of its M9 straps from an ideal supply.
+
+.. list-table:: Static drop at the workload, run r08 (sign-off ``ir``, mode ``func``, TT, 0.7 V)
+   :header-rows: 1
+
+   * - figure
+     - ``VDD``
+     - ``VSS``
+   * - drop inside the block
+     - 2.26% (15.8 mV)
+     - 2.01% (14.1 mV)
+   * - worst at
+     - ``layer_group[2].u_sram.u_macro``
+     - ``layer_group[2].u_sram.u_macro``
+   * - left to the die
+     - 0.74% (5.2 mV)
+     - 0.99% (6.9 mV)
+
+At the workload each copy draws 87.5 mW, which is 125 mA at 0.7 V, and the
+six copies together draw 750 mA (run r08). The die's own drop must stay within
+the share above at every strap of every copy.
+
 Clocks
 ------
 
-``clk`` enters at the centre of the south edge. The core and the blocks that
-feed it must be timed to the same clock tree: the clustering block and the
-result sorter close their ports synchronously to ``clk``. The port budgets of
-the block count from the mean arrival of ``clk`` at the port registers, so the
-top-level tree should deliver ``clk`` to the pin with its latency budgeted
-against that mean.
-
-.. list-table::
+.. list-table:: Clocks
    :header-rows: 1
 
-   * - port group
-     - budget inside the block
-   * - ``cell_front_*``, ``cell_back_*``
-     - input delay up to 445 ps
-   * - ``seed_valid``, ``seed_data``
-     - input delay up to 360 ps
-   * - ``seed_ready``, ``result_valid``, ``result_data``
-     - output delay up to 360 ps
-   * - ``ring_in``, ``ring_shift``, ``ring_load``, ``ring_out``
-     - 10 ns on ``ring_clk``
+   * - clock
+     - pin
+     - period in ``func``
+     - period in ``shift``
+   * - ``clk``
+     - centre of the south edge
+     - 0.891 ns (1.122 GHz)
+     - 10 ns
+   * - ``ring_clk``
+     - north edge
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 10 ns
 
-``ring_clk`` runs at 50 MHz and is asynchronous to ``clk``. The register ring
-is daisy-chained across the six units from ``ring_out`` to the next
-``ring_in``. In scan shift mode both clocks run at 100 MHz, and every port has
-half that period as input and output delay.
+``clk``
+~~~~~~~
+
+The block has its own tree from the ``clk`` pin to its flip-flops and to the
+``rclk`` and ``wclk`` pins of its eight SRAMs. The specification limits the
+insertion delay to 350 ps at SS.
+
+.. list-table:: Insertion delay at SS, run r08 (``reports/measure_6_final_clock.txt``, late rising arrival with the constraints' port driver and derates)
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - min (ps)
+     - max (ps)
+     - skew (ps)
+   * - ``clk`` flip-flops
+     - 7,413
+     - 244.2
+     - 278.9
+     - 34.7
+   * - ``clk`` SRAM clock pins
+     - 16
+     - 282.1
+     - 296.5
+     - 14.4
+   * - ``ring_clk`` flip-flops
+     - 127
+     - 216.6
+     - 231.5
+     - 14.9
+
+The port budgets are set against the clock arrival at one register of the
+block, the one nearest the mean arrival over all of its registers at each
+corner. The sign-off tool's ``at_mean_arrival`` (used in
+``constraints/functional_ports.tcl``) finds that register and names its clock
+pin as the reference pin of every ``set_input_delay`` and
+``set_output_delay``. A budget therefore counts from the edge as the block's
+registers see it, not from the edge at the ``clk`` pin, and it assumes that
+the die register that drives or takes the port is clocked at that same mean
+arrival.
+
+The die's tree must therefore reach the block's ``clk`` pin earlier than the
+die registers at the ports, by the block's mean insertion delay. A die
+register clocked later than the mean loses the difference from each input
+budget and from the hold margin of each output. One clocked earlier loses it
+from each output budget and from the hold margin of each input. The Liberty
+views give the block's insertion delay at the ``clk`` pin as its minimum and
+maximum clock tree path (see Port timing), for the die's clock tree to balance
+against.
+
+.. list-table:: Mean clock arrival at the block's registers, run r08 (sign-off ``clocks``)
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - port registers, largest distance from the mean at SS (ps)
+   * - ``clk``
+     - 240.9
+     - 181.9
+     - 151.3
+     - 11.4
+   * - ``ring_clk``
+     - 208.6
+     - 151.6
+     - 123.8
+     - 6.5
+
+.. list-table:: Port budgets outside the block (``constraints/functional_ports.tcl``, ``constraints/shift.sdc``)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``, max (ps)
+     - ``func``, min (ps)
+     - ``shift``, max (ps)
+   * - ``cell_front_*``, ``cell_back_*``
+     - ``clk``
+     - input 445
+     - 0
+     - 5,000
+   * - ``seed_valid``, ``seed_data``
+     - ``clk``
+     - input 360
+     - 0
+     - 5,000
+   * - ``seed_ready``, ``result_valid``, ``result_data``
+     - ``clk``
+     - output 360
+     - 0
+     - 5,000
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 445.5
+     - 0
+     - 5,000
+   * - ``ring_in``, ``ring_shift``, ``ring_load``, ``scan_in[8]``
+     - ``ring_clk``
+     - input 10,000
+     - 0
+     - 5,000
+   * - ``ring_out``, ``scan_out[8]``
+     - ``ring_clk``
+     - output 10,000
+     - 0
+     - 5,000
+
+``rst_n`` and ``ring_rst_n`` have no budget (see Resets).
+
+``ring_clk``
+~~~~~~~~~~~~
+
+``ring_clk`` runs at 50 MHz and is asynchronous to ``clk``. Every path between
+the two clocks inside the block passes a synchronizer, so the die needs no
+timing relation between them. Between two copies, the path from ``ring_out``
+to the next copy's ``ring_in`` runs from register to register, since
+``ring_out`` is bit 0 of the ring. From the views of run r08 it has about
+19.6 ns of setup margin at SS and about 190 ps of hold margin at FF, before
+the die's wire, uncertainty and ``ring_clk`` skew between the two copies. The
+die's ``ring_clk`` tree must keep that skew well inside the hold margin.
+
+Scan shift
+~~~~~~~~~~
+
+In mode ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Every port
+then has half the period, 5 ns, as input and output delay. The views are of
+mode ``func`` alone, so the die times scan shift from these budgets. In run
+r08 sign-off closed ``shift`` at +705.7 ps of setup slack at SS and +8.0 ps of
+hold slack at FF.
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and synchronized
-inside. Each may be asserted alone. The behaviour of each, and the first
-transfer that the block takes after it, are given in the interface document.
+``rst_n`` resets the core and ``ring_rst_n`` the register ring side. Both are
+active low and asynchronous at the pins, and each is synchronized by two
+flip-flops in its own clock domain. Their behaviour at the ports is given in
+*Interface of the isolation unit*, Resets. For the die it means the following.
 
-Power
------
+* Each reset must be held low for at least three cycles of its own clock,
+  with that clock running. At power-up both clocks must run while both resets
+  are low.
+* Either reset may be asserted alone, and the two may end in either order.
+  While ``ring_rst_n`` is low the core takes no configuration, so the
+  power-up state of the ring side never reaches it.
+* A ring reset clears the ring and the holding register. The core keeps the
+  configuration in use, but a core reset before the next load leaves it with
+  none, so the ring must be loaded again after every ring reset (see Register
+  ring).
+* After a core reset alone, the core asks the ring side for the holding
+  register, whose copy reaches the core within 150 ``clk`` cycles and is
+  applied at the next frame cycle 16, so no reload is needed. ``seed_ready`` is low during the reset, and the
+  first event after it gives no results.
+* Inside the block the wire from each reset pin to the first stage of its
+  synchronizer is bounded at 891 ps (``set_max_delay`` without clock latency)
+  and has no hold check. The die's reset nets need no timing against the
+  clocks, only freedom from glitches. Copies that share a reset may leave it
+  one cycle apart, which is harmless because each copy locks its frame to the
+  first beat of its own streams.
 
-The block's supply pins are the M9 straps of ``VDD`` and ``VSS``. M8 and M9 are
-used by the block's own mesh, so the die's grid connects to the M9 straps from
-above. The static IR drop limit of 3% is shared between the die and the block,
-because the two drops add. Fed over all of its M9 straps, the block's own drop
-is 2.26% on VDD and 2.01% on VSS at the workload (run r08), worst at an SRAM,
-which leaves the die about 0.7% of the supply.
+Register ring
+-------------
+
+The register rings of the six copies form one shift register. The loader
+drives ``ring_in`` of copy 0, ``ring_out`` of each copy drives ``ring_in`` of
+the next, and ``ring_out`` of copy 5 is left free or returns to the loader.
+``ring_clk``, ``ring_rst_n``, ``ring_shift`` and ``ring_load`` go to every
+copy. The copies are numbered here in chain order, which need not be their
+phi order.
+
+Each ring is 60 bits (``ring[59:0]`` in ``rtl/config_ring.sv``), so the chain
+is 360 bits long. A shift moves each ring towards bit 0 and takes ``ring_in``
+into bit 59 (*Interface of the isolation unit*, Register ring). The first bit
+shifted in therefore travels furthest and ends in bit 0 of copy 5.
+
+A load takes three steps.
+
+1. With ``ring_load`` low, ``ring_shift`` is held high for 360 ``ring_clk``
+   cycles, with one bit on ``ring_in`` in each cycle. The 60 bits of copy 5
+   are shifted first, bit 0 first and bit 59 last, then those of copy 4 in the
+   same order, and so on to copy 0, whose bit 59 is the last bit shifted. Bit
+   ``b`` of copy ``k`` is shift number ``60 * (5 - k) + b``, counted from 0.
+2. After the last shift, ``ring_load`` is held high for one ``ring_clk``
+   cycle with ``ring_shift`` low, and every copy takes its ring into its
+   holding register at the same edge. A load in the cycle of the last shift
+   would take the ring from before that shift.
+3. Each copy applies the new configuration at its first frame cycle 16 that
+   comes 8 or more ``clk`` cycles after that edge. Until a copy has applied a
+   valid configuration, its results carry ``no_configuration``.
+
+The fields of the 60 bits of a copy, its radii and thresholds, are listed in
+*Interface of the isolation unit*, Register ring, and each copy may carry its
+own values. A load takes 361 ``ring_clk`` cycles, 7.22 us at 50 MHz. A further
+360 shifts bring the loaded bits out of ``ring_out`` of copy 5 in the order in
+which they were shifted in, which lets the loader read the chain back without
+changing the holding registers.
 
 Scan
 ----
 
-The block has nine scan chains. Chains 0 to 7 hold ``clk`` registers and chain
-8 the ``ring_clk`` registers. ``scan_en`` also drives the test enable of every
-clock gate. It must be 0 in functional operation. The chain order and lengths
-are written by the flow to ``build/isolation_unit/reports/scan_chains.txt``.
+Each copy has nine scan chains. Chains 0 to 7 hold the ``clk`` registers and
+chain 8 the ``ring_clk`` registers, so together they hold every flip-flop of
+the block. ``scan_en`` selects shift in every chain and is also the test
+enable of every clock gate. It must be 0 in functional operation, where the
+``func`` constraints and the views hold it at 0. The kit's scan flip-flop has
+an inverting output, so a chain may invert the data it shifts (*Interface of
+the isolation unit*, Scan).
+
+The flow stitches the chains at global placement and stitches them again by
+leaf buffer after the clock tree. It writes the final chains, with their order
+and lengths, to ``build/isolation_unit/reports/4_cts_scan_chains.txt``, and
+the lengths of a run must be read there. Run r08 was built before the chains
+were stitched again after the tree, so its lengths, from its placement
+report, serve only as an example.
+
+.. list-table:: Scan chains, run r08 (``reports/scan_chains.txt``)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - ports
+     - length
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 927, 926, 927, 927, 926, 927, 926, 927
+   * - 8
+     - ``ring_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 127
+   * - all
+     -
+     -
+     - 7,540
+
+The project's scan shift simulation (``make scan-sim``) shifted through all
+nine chains of run r08 and passed. Where the die joins the chains of the six
+copies, chain 8 goes with the other ``ring_clk`` chains.
+
+Port timing
+-----------
+
+The Liberty views model each input by a setup and a hold constraint against
+the rising edge at the block's clock pin, and each output by a clock-to-output
+delay from that edge, tabulated against the load (1.44 to 92.16 fF in run
+r08). Every
+figure includes the block's own insertion delay, which is why the setups are
+small or negative and the holds large. The constraints are single values that
+do not depend on the input slew.
+
+The tables give the worst of rise and fall and of every bit of a group. The
+minimum clock-to-output is read at 1.44 fF, the smallest load of the tables,
+and the maximum at 10 fF, the load of the block's constraints, interpolated
+in the tables. ``scan_en`` has no arc in either view, because mode ``func``
+holds it at 0. The two resets have a setup arc only, which is their
+``set_max_delay`` bound.
+
+.. list-table:: Ports at SS (0.63 V, 100 C), run r08 (``views/isolation_unit_ss.lib``)
+   :header-rows: 1
+   :widths: 34 14 13 13 13 13
+
+   * - ports
+     - clock
+     - setup (ps)
+     - hold (ps)
+     - clock to output, min (ps)
+     - clock to output, max (ps)
+   * - ``cell_front_*``
+     - ``clk``
+     - 86.9
+     - 117.2
+     -
+     -
+   * - ``cell_back_*``
+     - ``clk``
+     - 85.7
+     - 113.7
+     -
+     -
+   * - ``seed_valid``, ``seed_data``
+     - ``clk``
+     - 2.7
+     - 73.9
+     -
+     -
+   * - ``scan_in[7:0]``
+     - ``clk``
+     - 13.1
+     - 131.9
+     -
+     -
+   * - ``ring_in``
+     - ``ring_clk``
+     - 27.9
+     - 3.9
+     -
+     -
+   * - ``ring_shift``
+     - ``ring_clk``
+     - 172.6
+     - -11.1
+     -
+     -
+   * - ``ring_load``
+     - ``ring_clk``
+     - 104.1
+     - 10.5
+     -
+     -
+   * - ``scan_in[8]``
+     - ``ring_clk``
+     - 25.9
+     - 19.4
+     -
+     -
+   * - ``rst_n``
+     - ``clk``
+     - -155.9
+     -
+     -
+     -
+   * - ``ring_rst_n``
+     - ``clk``, ``ring_clk``
+     - -77.7, -2.0
+     -
+     -
+     -
+   * - ``seed_ready``
+     - ``clk``
+     -
+     -
+     - 331.0
+     - 355.5
+   * - ``result_valid``, ``result_data``
+     - ``clk``
+     -
+     -
+     - 305.6
+     - 369.7
+   * - ``scan_out[7:0]``
+     - ``clk``
+     -
+     -
+     - 313.5
+     - 428.5
+   * - ``ring_out``
+     - ``ring_clk``
+     -
+     -
+     - 342.6
+     - 373.4
+   * - ``scan_out[8]``
+     - ``ring_clk``
+     -
+     -
+     - 334.3
+     - 367.0
+
+.. list-table:: Ports at FF (0.77 V, 25 C), run r08 (``views/isolation_unit_ff.lib``)
+   :header-rows: 1
+   :widths: 34 14 13 13 13 13
+
+   * - ports
+     - clock
+     - setup (ps)
+     - hold (ps)
+     - clock to output, min (ps)
+     - clock to output, max (ps)
+   * - ``cell_front_*``
+     - ``clk``
+     - 8.2
+     - 96.8
+     -
+     -
+   * - ``cell_back_*``
+     - ``clk``
+     - 8.2
+     - 92.8
+     -
+     -
+   * - ``seed_valid``, ``seed_data``
+     - ``clk``
+     - -36.2
+     - 73.9
+     -
+     -
+   * - ``scan_in[7:0]``
+     - ``clk``
+     - -24.5
+     - 87.7
+     -
+     -
+   * - ``ring_in``
+     - ``ring_clk``
+     - -1.8
+     - 22.1
+     -
+     -
+   * - ``ring_shift``
+     - ``ring_clk``
+     - 79.3
+     - 11.2
+     -
+     -
+   * - ``ring_load``
+     - ``ring_clk``
+     - 42.5
+     - 22.5
+     -
+     -
+   * - ``scan_in[8]``
+     - ``ring_clk``
+     - -12.3
+     - 37.7
+     -
+     -
+   * - ``rst_n``
+     - ``clk``
+     - -113.0
+     -
+     -
+     -
+   * - ``ring_rst_n``
+     - ``clk``, ``ring_clk``
+     - -67.1, -25.4
+     -
+     -
+     -
+   * - ``seed_ready``
+     - ``clk``
+     -
+     -
+     - 206.1
+     - 216.6
+   * - ``result_valid``, ``result_data``
+     - ``clk``
+     -
+     -
+     - 190.5
+     - 222.0
+   * - ``scan_out[7:0]``
+     - ``clk``
+     -
+     -
+     - 193.2
+     - 260.7
+   * - ``ring_out``
+     - ``ring_clk``
+     -
+     -
+     - 212.6
+     - 225.6
+   * - ``scan_out[8]``
+     - ``ring_clk``
+     -
+     -
+     - 207.3
+     - 220.3
+
+.. list-table:: Clock tree path at the clock pins, run r08 (``views/isolation_unit_ss.lib``, ``views/isolation_unit_ff.lib``)
+   :header-rows: 1
+
+   * - pin
+     - SS, min (ps)
+     - SS, max (ps)
+     - FF, min (ps)
+     - FF, max (ps)
+   * - ``clk``
+     - 176.1
+     - 248.1
+     - 116.9
+     - 164.1
+   * - ``ring_clk``
+     - 124.8
+     - 155.0
+     - 91.7
+     - 113.8
+
+These are lower than the insertion delays under Clocks, which include the
+constraints' port driver and derates.
+
+Power
+-----
+
+.. list-table:: Power at the workload, run r08 (sign-off ``power``, bench ``test=workload``, mode ``func``, TT)
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - SRAMs, with 3 mW added to each
+     - 73.41
+   * - sequential cells
+     - 5.97
+   * - combinational cells
+     - 4.21
+   * - clock tree
+     - 3.92
+   * - total
+     - 87.52
+   * - leakage, included above
+     - 1.12
+
+The SRAMs take 84% of the power of a copy, and six copies take 525.1 mW
+(run r08). The activity comes from a simulation without cell delays over the
+9,325 ns of the workload, so glitch power is left out. Power is computed at TT
+alone, and no figure at SS or FF has been measured.
+
+Estimates
+---------
+
+The kit's SRAM (``fakeregfile_128x64``) has a typical timing view only.
+Sign-off uses that view at every corner with a derate of 10%, twice that of
+the cells. The following figures rest on it and are estimates.
+
+* Setup and hold of every path that starts or ends at an SRAM, and the
+  SRAM clock pins' minimum period.
+* The power, because the SRAM's power is what its Liberty view gives, with
+  3 mW added to each of the eight (the specification's figure). In run r08,
+  73.41 of the 87.52 mW are SRAM power.
+* The static drop, which follows from that power and is worst at an SRAM.
+
+Limits of the checks
+--------------------
+
+The block is signed off on its own. The following is not checked by its
+sign-off or by the project's own checks, and is left to the die.
+
+* The block is not timed flat with the die. The die sees it through the
+  Liberty views, whose setup and hold are single values and whose arcs were
+  written without a port driver. The views' own check (see Views) holds them
+  to its tolerance, so a difference smaller than that is not seen.
+* Mode ``shift`` has no view, and ``scan_en`` has no arc in the views. Scan
+  shift at the die is timed from the budgets under Clocks.
+* There is no antenna check. The kit's LEF has no antenna rules, so sign-off's
+  antenna check does not apply, and neither the block's wires nor the die's
+  wires to its pins are checked.
+* Not every DRC marker is judged. In run r08 the deck ran on 36 of the block's
+  176 windows, as sign-off draws them, and judged no marker of the 17 classes
+  that stock blocks also break (28,291 such markers).
+* The kit's SRAM has no layout. DRC and LVS take it as its LEF pins, and the
+  block's GDS holds each SRAM as an empty cell.
+* The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
+  the cells' pins and extracted no device.
+* The drop is static, from the workload's average power at TT. Dynamic drop
+  and electromigration are not judged.
+* Equivalence is proved with ``scan_en`` at 0 alone, and the scan outputs are
+  not compared. The scan shift simulation covers the chains.
+* The crossing check searched mode ``func`` alone.
+* The block was built and checked in orientation N alone. Whether a mirrored
+  copy's pins fall on the die's tracks and its straps on the die's grid has
+  not been checked.
+* Nothing between copies is checked here, such as the ring path from one copy
+  to the next, the ``ring_clk`` skew between copies or the die's drop at the
+  straps.
