@@ -63,8 +63,9 @@ for note in drc.get("notes", []):
 if not windows:
     fail(f"no window of the deck in {folder}")
 
-# the deck names two rules wrongly: "  " carries M1.S.2 in its description,
-# and a missing comma glues rule and description together (LIG.LISD.S.7LIG.LISD.S.7 : ...)
+
+# the deck names two rules wrongly: "  " carries M1.S.2 in its description, and a
+# missing comma glues rule and description together (LIG.LISD.S.7LIG.LISD.S.7 : ...)
 def rule_of(name, description):
     if not name.strip():
         name = description
@@ -142,8 +143,8 @@ for window in sorted(windows):
             markers.setdefault((rule, box.left, box.bottom, box.right, box.top), polygon)
             reported[rule] += 1
 
-# sign-off counts a marker once, and only those in its list; the rest lie in the margins
-# that each window adds around itself
+# sign-off counts each marker once and only those of its list. The rest lie in the
+# margin around each window
 counted = set()
 listing = os.path.join(folder, "violations.txt")
 for number, line in enumerate(read_lines(listing), 1):
@@ -193,7 +194,7 @@ for lef in arguments.lef:
         elif words[:1] == ["ORIGIN"] and macro and (float(words[1]), float(words[2])) != (0.0, 0.0):
             fail(f"{lef}: macro {macro} has its origin off (0, 0)")
 
-# grid vias from the DEF's special nets
+# the GDS gives vias no net name, so the DEF's special nets tell grid vias apart
 grid_vias = set()
 units = None
 inside = False
@@ -219,7 +220,7 @@ if units is None or not grid_vias:
     fail(f"{arguments.def_file} has no grid vias in its special nets")
 scale = 1 / (units * dbu)
 
-# final layout: wires by net, vias by the DEF, every other instance a kit cell
+# final layout, wires sorted by net and vias by the DEF
 layout = db.Layout()
 try:
     layout.read(arguments.gds)
@@ -255,8 +256,8 @@ for layer in wanted:
         label = "grid" if shape.property(1) in ("VDD", "VSS") else "signal"
         shapes[label][layer].insert(shape.polygon)
 
-# each marker of sign-off's list by what it touches: the grid first, then signal
-# wires, and kit cells only when the marker lies within their outlines
+# a marker counts as grid if it touches the grid, else as signal if it touches a
+# routed wire, and as cells only within the cell outlines
 sources = ("cells", "grid", "signal", "other")
 table = collections.defaultdict(collections.Counter)
 mixed = collections.Counter()

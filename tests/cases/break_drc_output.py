@@ -22,7 +22,7 @@ if arguments.fault == "no_deck":
 with open(os.path.join(arguments.output, "report.json"), "w") as stream:
     json.dump(report, stream)
 
-# window 3 stands for any window; the copy replaces the link
+# a copy of window 3 takes the place of its link
 if arguments.fault in ("truncated_lyrdb", "bad_marker"):
     path = os.path.join(arguments.output, "drc", "window3.lyrdb")
     with open(path) as stream:
