@@ -62,7 +62,10 @@ Other targets: `make place`, `make cts`, `make route`, `make eco`, `make finish`
 `make views`, `make signoff` (the whole flow to GDS and views, then the whole
 `signoff` run and the project's own checks), `make scan-sim`,
 `make four-state-sim`, `make measure-placed`, `make measure-cts`,
-`make measure-routed`, `make verify-faults`.
+`make measure-routed`, `make verify-faults`, `make drc-classes` (sign-off's
+DRC markers by rule and by what they lie on, from its output in
+`build/signoff/isolation_unit` and the final GDS and DEF) and
+`make verify-drc-classes` (its planted faults).
 
 ## Tools
 
@@ -131,9 +134,13 @@ holds every generated file.
   leaf. In r08 every SRAM had a real leaf nearer than its neighbour's buffer,
   so the tree is right, but with the units fenced all eight SRAMs ended on one
   net at up to 364 ps. Commit dc3a9b2 in the history finds the leaves once.
-- The denser M5 straps nearly doubled the DRC markers of classes that stock
-  blocks also have (15,237 in r06 to 28,291 in r08) and added one such class; sign-off does
-  not judge those classes.
+- The DRC markers of classes that stock blocks also have rose from 15,237 in
+  r06 to 28,291 in r08. Sign-off does not judge those classes. Most of the
+  rise is the via stacks under the denser M5 straps, and the one added class
+  (V6.M7.AUX.2) comes from the wider M7 straps, for which the kit has no bar
+  via. The run record *DRC marker classes of run r08* sorts them by source and
+  proposes M7 at 0.288 um and 8.1 um pitch and 1.0 um between the M8 and M9
+  straps, tried on the grid alone with the static drop not yet measured.
 - Four mutants survive. None of them changes a port in any cycle, so no test
   at the ports can catch them.
   - `seed_buffer.sv` line 131, the seed count comparison of `engine_present`
