@@ -43,8 +43,9 @@ set pdn(rail_pitch) 0.54
 set pdn(m5) {width 0.12 spacing 0.072 pitch 2.16 offset 0.300}
 set pdn(m6) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set pdn(m7) {width 0.544 spacing 0.32 pitch 16.2 offset 4.0}
-set pdn(m8) {width 1.6 spacing 0.4 pitch 16.2 offset 4.0}
-set pdn(m9) {width 1.6 spacing 0.4 pitch 16.2 offset 4.0}
+# the deck asks 1 um between M8 or M9 edges of 1 um or more
+set pdn(m8) {width 1.6 spacing 1.0 pitch 16.2 offset 4.0}
+set pdn(m9) {width 1.6 spacing 1.0 pitch 16.2 offset 4.0}
 set pdn(cut_pitch_m6_m7) 0.078
 set pdn(cut_pitch_m8_m9) 0.114
 set pdn(layer_resistance) {M8 8.4e-3 M9 8.9e-3}
