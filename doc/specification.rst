@@ -517,8 +517,8 @@ Power grid
      - straps
    * - M7
      - vertical
-     - 0.544 um
-     - 16.2 um
+     - 0.288 um
+     - 8.1 um
      - straps that join M6 to M8
    * - M8
      - horizontal

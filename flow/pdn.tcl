@@ -12,7 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails, straps and the top mesh, whose M9 straps are the block's supply pins.
 # M6 and M8 run alike, so sparse M7 straps join them. The SRAMs draw most of
 # the power, and at a 5.4 um M5 pitch each had one VDD strap over it (3.9% drop
-# at an SRAM in run r05), hence M5 at 2.16 um and M7 at 0.544 um width
+# at an SRAM in run r05), hence M5 at 2.16 um and M7 at 8.1 um. M7 is 0.288 um
+# wide, because only that width gets the kit's bar via from M6, whose cut the
+# deck accepts. A wider strap gets square cuts, each of which breaks V6.M7.AUX.2
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $pdn(rail_width) -pitch $pdn(rail_pitch) -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $pdn(rail_width) -pitch $pdn(rail_pitch) -offset 0 -followpins

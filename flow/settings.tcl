@@ -42,7 +42,7 @@ set pdn(rail_width) 0.018
 set pdn(rail_pitch) 0.54
 set pdn(m5) {width 0.12 spacing 0.072 pitch 2.16 offset 0.300}
 set pdn(m6) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set pdn(m7) {width 0.544 spacing 0.32 pitch 16.2 offset 4.0}
+set pdn(m7) {width 0.288 spacing 0.32 pitch 8.1 offset 4.0}
 # the deck asks 1 um between M8 or M9 edges of 1 um or more
 set pdn(m8) {width 1.6 spacing 1.0 pitch 16.2 offset 4.0}
 set pdn(m9) {width 1.6 spacing 1.0 pitch 16.2 offset 4.0}
