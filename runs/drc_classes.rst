@@ -305,8 +305,10 @@ block.
 Proposal
 ~~~~~~~~
 
-The settings change is a separate commit on this branch (M8 and M9 spacing 1.0
-um, M7 0.288 um at 8.1 um pitch). It was run only through the grid stage.
+The proposal is 1.0 um between the ``VDD`` and ``VSS`` straps of M8 and M9,
+and M7 straps of 0.288 um at 8.1 um pitch, as two separate changes of the
+grid settings. They were run only through the grid stage, and the static drop
+must be measured by sign-off's ``ir`` before they are taken.
 
 Not checked
 ~~~~~~~~~~~
