@@ -162,11 +162,11 @@ Cause and fix
 Each cause was read from markers in the final GDS and then tested on the power
 grid alone. The grid stage ran on the floorplan database of the r08 build with
 changed settings, was streamed to GDS without the unplaced cells, and the deck
-ran on the window from (60, 60) to (92.4, 80) um. The column r06 grid of the
-table below has the M5 and M7 straps of r06 on that floorplan. That window is
-two M7, M8 and M9 periods wide and holds the lower ends of two SRAMs. Only
-markers whose box centre lies in the window were counted, because the layout
-was clipped 1 um outside it.
+ran on the window from (60, 60) to (92.4, 80) um. That window is two M7, M8
+and M9 periods wide and holds the lower ends of two SRAMs. Only markers whose
+box centre lies in the window were counted, because the layout was clipped 1
+um outside it. The column r06 grid of the table below has the M5 and M7 straps
+of r06 on the same floorplan.
 
 On the grid, V6.M7.AUX.2 is the class that r07 added. It comes from the M7
 straps, which r07 widened from 0.288 um to 0.544 um, not from the M5 straps.
