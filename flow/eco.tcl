@@ -75,7 +75,11 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+# a new cell keeps a site clear on each side, so that the pins of its locked
+# neighbours keep the access points that their routes use
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }

@@ -82,7 +82,10 @@ set cts(macro_buffer) BUFx8_ASAP7_75t_SL
 set cts(trunk_width) {}
 set cts(trunk_spacing) {}
 set cts(setup_margin) 0.0
-set cts(hold_margin) 12
+# the placement estimate misses the extracted hold slack by up to 34 ps either way
+# (run r08 at FF), so the tree stage repairs to the constraints alone and the
+# global route stage, within 6.4 ps of the extraction at the 99th percentile, adds 7
+set cts(hold_margin) 0
 set cts(max_utilization) 80
 set cts(worst_paths) 20
 
