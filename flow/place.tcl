@@ -14,9 +14,11 @@ buffer_ports -buffer_cell $place(port_buffer)
 foreach tie_pin $place(tie_pins) {
     repair_tie_fanout -separation 1.0 $tie_pin
 }
-# the placer's own buffers can drive 60 to 150 loads, whose routed slew then breaks the
-# limit, so the fanout bound is set here and not in the constraints, because the
-# timing-driven global placement stops on it (RSZ-2008)
+# the placer's own buffers can drive 60 to 150 loads, and in run r08 two of 74 and 83
+# loads broke the slew limit once routed. The fanout bound is set here and not in
+# the constraints, because the timing-driven global placement stops on it (RSZ-2008).
+# A bound of 40 split a 481-load select into a chain of eight buffers that cost
+# 22 ps of setup, so it sits just under the smallest net that failed
 set_max_fanout $place(max_fanout) [current_design]
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin) \
     -max_utilization $place(max_utilization)

@@ -64,8 +64,8 @@ set place(density) 0.62
 set place(port_buffer) BUFx2_ASAP7_75t_L
 set place(tie_pins) {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 set place(setup_margin) 0.0
-set place(max_fanout) 40
-set place(slew_margin) 10
+set place(max_fanout) 64
+set place(slew_margin) 20
 set place(cap_margin) 10
 set place(max_utilization) 80
 set place(clock_wire_layer) M5
@@ -95,7 +95,8 @@ set route(top_signal_layer) M7
 set route(bottom_clock_layer) M4
 set route(layer_adjustments) {M2 0.4 M3 0.3 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set route(congestion_iterations) 50
-set route(slew_margin) 10
+# routed slew came out about 30% above the global route estimate on the largest nets
+set route(slew_margin) 30
 set route(cap_margin) 10
 set route(setup_margin) 0.0
 set route(hold_margin) 7
