@@ -20,6 +20,12 @@ export PYTHON_EXE
 .PHONY: all synth floorplan pdn scan gpl place cts route eco finish views signoff clean FORCE
 all: place
 
+# the text views are committed in views/, the netlist and parasitics stay in the build
+VIEW_CORNERS := $(shell printf 'source flow/settings.tcl\nputs $$views(corners)\n' | tclsh)
+VIEW_MODES := $(shell printf 'source flow/settings.tcl\nputs $$views(modes)\n' | tclsh)
+COMMITTED_VIEWS := README.md $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
@@ -31,6 +37,11 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(DESIGN)_ff.lib
+	@test -n "$(VIEW_MODES)" -a -n "$(VIEW_CORNERS)" || { echo "views: flow/settings.tcl gives no modes or corners"; exit 1; }
+	@mkdir -p views
+	@for file in $(COMMITTED_VIEWS); do \
+		if ! cmp -s $(BUILD)/views/$$file views/$$file; then cp $(BUILD)/views/$$file views/$$file; echo "views/$$file written"; fi; \
+	done
 
 # stage keys hold a hash of what a stage reads and change only with that content,
 # so a fresh checkout with its file dates does not rerun a stage
@@ -112,8 +123,10 @@ $(BUILD)/finish.key: $(BUILD)/5_eco.odb FORCE
 $(BUILD)/6_final.gds: $(BUILD)/finish.key
 	$(call run_stage,$(OPENROAD_RUN) flow/finish.tcl,6_final)
 
+# the mode constraints source the sign-off's clock arrival helper, whose figures go into the views
 $(BUILD)/views.key: $(BUILD)/6_final.gds FORCE
-	$(call update_key, cat $(BUILD)/finish.key flow/views.tcl constraints/func.sdc $(SDC_INPUTS); $(call settings,views))
+	$(call update_key, cat $(BUILD)/finish.key flow/views.tcl $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) $(SDC_INPUTS) \
+		/opt/signoff/sdc.tcl signoff/$(DESIGN).limits.toml; $(call settings,views scan))
 
 $(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/views.key
 	$(call run_stage,$(OPENROAD_RUN) flow/views.tcl,7_views)
@@ -122,7 +135,8 @@ $(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/views.key
 SIGNOFF_SCRIPTS := scan-sim four-state-sim measure-routed
 SIGNOFF_VARS := FOUR_STATE_NETLISTS="$(BUILD)/1_synth.v $(BUILD)/6_final.v" SPEF=$(BUILD)/5_eco.spef
 
-signoff: views
+# the committed views are judged against these, so they are not copied over here
+signoff: $(BUILD)/views/$(DESIGN)_ff.lib
 	@failed=""; \
 	$(or $(SIGNOFF),signoff) run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
 	for target in $(SIGNOFF_SCRIPTS); do \

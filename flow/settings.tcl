@@ -115,4 +115,6 @@ set finish(empty_cells) {fake.*}
 
 # hand-off views
 set views(corners) {ss ff}
-set views(sdc) constraints/func.sdc
+set views(modes) {func shift}
+set views(timing_mode) func
+set views(obstruction_layers) {M1 M2 M3 M4 M5 M6 M7 M8}
