@@ -58,6 +58,35 @@ reason = "after a core reset the request level is taken into the ring domain by 
 [power]
 workload = "test=workload"
 
+# hand-off views, written by make views from the final database
+[[rebuilt]]
+committed = "views/isolation_unit.lef"
+built = "build/isolation_unit/views/isolation_unit.lef"
+
+[[rebuilt]]
+committed = "views/isolation_unit_ss.lib"
+built = "build/isolation_unit/views/isolation_unit_ss.lib"
+
+[[rebuilt]]
+committed = "views/isolation_unit_ff.lib"
+built = "build/isolation_unit/views/isolation_unit_ff.lib"
+
+[[rebuilt]]
+committed = "views/isolation_unit_func_ss.sdc"
+built = "build/isolation_unit/views/isolation_unit_func_ss.sdc"
+
+[[rebuilt]]
+committed = "views/isolation_unit_func_ff.sdc"
+built = "build/isolation_unit/views/isolation_unit_func_ff.sdc"
+
+[[rebuilt]]
+committed = "views/isolation_unit_shift_ss.sdc"
+built = "build/isolation_unit/views/isolation_unit_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "views/isolation_unit_shift_ff.sdc"
+built = "build/isolation_unit/views/isolation_unit_shift_ff.sdc"
+
 [[fault]]
 name = "pin_on_wrong_edge"
 build = "openroad -no_init -exit tests/faults/pin_on_wrong_edge.tcl"
