@@ -132,7 +132,7 @@ $(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/views.key
 	$(call run_stage,$(OPENROAD_RUN) flow/views.tcl,7_views)
 
 # every check runs even after a failure, and the target fails if any of them did
-SIGNOFF_SCRIPTS := scan-sim four-state-sim measure-routed
+SIGNOFF_SCRIPTS := scan-sim four-state-sim measure-routed check-views
 SIGNOFF_VARS := FOUR_STATE_NETLISTS="$(BUILD)/1_synth.v $(BUILD)/6_final.v" SPEF=$(BUILD)/5_eco.spef
 
 # the committed views are judged against these, so they are not copied over here

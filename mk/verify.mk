@@ -17,7 +17,7 @@ define write_netlist
 		|| { echo "scan-sim: FAIL, no netlist from $$db, see $(VERIFY)/scan/$$stage.netlist.log"; exit 1; }
 endef
 
-.PHONY: scan-sim four-state-sim measure-placed measure-cts measure-routed verify-faults
+.PHONY: scan-sim four-state-sim measure-placed measure-cts measure-routed verify-faults check-views
 
 # scan shift through every chain of a placed database (DB), in Verilator
 scan-sim:
@@ -48,6 +48,10 @@ measure-routed:
 	@test -n "$(or $(DB),$(ROUTED_DB))" || { echo "measure: FAIL, no routed database"; exit 1; }
 	DB=$(or $(DB),$(ROUTED_DB)) MEASURE="cells vt pins clock density" SPEF=$(SPEF) \
 		$(VERIFY_RUN) scripts/measure_layout.tcl
+
+# the committed views against the interface document and the routed database, one corner a session
+check-views:
+	$(PYTHON) scripts/check_views.py --views views --work $(VERIFY)/views --threads $(VERIFY_THREADS)
 
 # passes only when every check fails on its bad input, with the expected message
 define expect_failure
