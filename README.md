@@ -60,7 +60,7 @@ on the placed database.
 
 Other targets: `make place`, `make cts`, `make route`, `make eco`, `make finish`,
 `make views`, `make signoff` (the whole flow to GDS and views, then the whole
-`signoff` run and the project's own checks), `make scan-sim`,
+`signoff` run and the project's own checks), `make check-views`, `make scan-sim`,
 `make four-state-sim`, `make measure-placed`, `make measure-cts`,
 `make measure-routed`, `make verify-faults`.
 
@@ -81,9 +81,10 @@ holds every generated file.
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
 | `flow/` | Tcl flow, one script per stage, settings by stage |
-| `scripts/` | scan shift simulation, four-state simulation, measurements, floorplan check |
+| `scripts/` | scan shift simulation, four-state simulation, measurements, floorplan check, view check |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
+| `views/` | hand-off LEF, Liberty and SDC, written by `make views` |
 | `runs/` | run table, run records and the layout picture |
 | `tests/` | inputs for the project's own checks and their planted faults |
 
@@ -98,10 +99,12 @@ holds every generated file.
 - Flow from synthesis to GDS and views with content-keyed stages: scan
   (nine chains), clock tree, routing on M2 to M7, an ECO stage for slew and
   timing on the routed database, fill, GDS, and views (LEF, Liberty at SS and
-  FF, each written with one corner loaded, netlist, SPEF, SDC).
+  FF for both modes, each written with one corner loaded, netlist, SPEF, and
+  SDC for each mode and corner that sources no other file).
 - The project's own checks on the final database: the scan shift simulation
   through every chain, the four-state simulation of the RTL and both netlists,
-  and the layout measurements.
+  the layout measurements, and the check of the committed views against the
+  interface and the routed timing.
 
 ## Open items
 
@@ -116,6 +119,11 @@ holds every generated file.
   violations, so it has no sign-off. An SLVT swap of the two remaining slew
   misses' drivers did not mend them. Next: lower the engine row's
   utilization and buffer the large engine nets before routing.
+- The timing views carry no on-chip variation, because `write_timing_model`
+  does not apply the constraints' derates. The routed database needs up to
+  23 ps more setup and hold at the data and scan inputs at SS (14 ps at FF) than the
+  views state, and its outputs change up to 18 ps earlier. The integration
+  notes list the margins by port group for the top level.
 - The locked limits give a planned size of 100,000 cells, where the
   requirements estimate about 50,000 placed cells; the design places at
   50,710 (`signoff/pending`, planned_cells).
