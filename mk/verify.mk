@@ -24,7 +24,7 @@ define write_netlist
 		|| { echo "scan-sim: FAIL, no netlist from $$db, see $(VERIFY)/scan/$$stage.netlist.log"; exit 1; }
 endef
 
-.PHONY: scan-sim four-state-sim measure-placed measure-cts measure-routed hold-gap verify-faults
+.PHONY: scan-sim four-state-sim measure-placed measure-cts measure-routed hold-gap verify-faults check-views
 
 # scan shift through every chain of a placed database (DB), in Verilator
 scan-sim:
@@ -60,6 +60,10 @@ measure-routed:
 # hold slack at global route against the extracted figure, per endpoint
 hold-gap:
 	$(PYTHON) scripts/hold_gap.py $(BUILD)/reports/5_1_global_route_hold.txt $(BUILD)/reports/5_route_hold.txt
+
+# the committed views against the interface document and the routed database, one corner a session
+check-views:
+	$(PYTHON) scripts/check_views.py --views views --work $(VERIFY)/views --threads $(VERIFY_THREADS)
 
 # passes only when every check fails on its bad input, with the expected message
 define expect_failure
