@@ -434,8 +434,12 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop (``SDFH``), and the chains are inserted
-after synthesis. Chains 0 to 7 hold the ``clk`` registers, about 875 each, and
-chain 8 holds the ``ring_clk`` registers, about 130. The kit's scan flip-flop
+after synthesis. Chains 0 to 7 hold the ``clk`` registers, about 925 each, and
+chain 8 holds the ``ring_clk`` registers, 127. The chains are stitched by
+location after global placement and stitched again after the clock tree, so
+that flip-flops on the same leaf buffer of the tree follow each other and a
+shift link rarely spans two leaves. A synchronizer's first stage is always
+followed by its second, so no chain ends on it. The kit's scan flip-flop
 has an inverting output, so a chain may invert the data that it shifts. The
 scan ports are declared in the RTL with ``scan_out`` tied low until insertion
 connects them. Clock gates pass the clock whenever ``scan_en`` is 1.

@@ -131,6 +131,26 @@ and FF. Area is the standard-cell area without taps and fill.
      - 92 in the ECO route
      - not measured
      - not measured
+   * - r12, chains by leaf buffer, hold after the tree
+     - bccf9b1
+     - ECO stage
+     - +7.6 (routed, flow)
+     - 0
+     - +1.1 (FF, routed, flow)
+     - 0
+     - 0
+     - not measured
+     - not measured
+   * - r12b, no hold margin at the tree
+     - bccf9b1 with ``cts(hold_margin)`` 0
+     - global route, stopped
+     - +3.1 at global route
+     - 0
+     - +3.7 (FF) at global route
+     - 0
+     - not routed
+     - not measured
+     - not measured
 
 ``signoff.csv`` holds the main figures of run r08, written by
 ``signoff run signoff/isolation_unit.toml --record``; the sign-off's record
@@ -157,3 +177,6 @@ Records
   same flow without fences for comparison (r10).
 * ``r11_slew_margin.rst``: slew margins before routing, and the ECO route of
   the arranged layout that stopped again.
+* ``r12_hold_by_cause.rst``: where r08's hold buffers were, the estimate's
+  error against extraction, the chains restitched after the tree, and the
+  fanout bound that cost setup (r12 and r12b).
