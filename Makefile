@@ -135,10 +135,11 @@ $(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/views.key
 SIGNOFF_SCRIPTS := scan-sim four-state-sim measure-routed check-views
 SIGNOFF_VARS := FOUR_STATE_NETLISTS="$(BUILD)/1_synth.v $(BUILD)/6_final.v" SPEF=$(BUILD)/5_eco.spef
 
-# the committed views are judged against these, so they are not copied over here
+# the committed views are judged against these, so they are not copied over here;
+# a release passes SIGNOFF_ARGS=--release
 signoff: $(BUILD)/views/$(DESIGN)_ff.lib
 	@failed=""; \
-	$(or $(SIGNOFF),signoff) run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
+	$(or $(SIGNOFF),signoff) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 		echo "== make $$target"; \
 		$(MAKE) --no-print-directory $$target $(SIGNOFF_VARS) || failed="$$failed $$target"; \
