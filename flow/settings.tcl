@@ -110,7 +110,9 @@ set route(worst_paths) 20
 set eco(slew_margin) 10
 set eco(cap_margin) 10
 set eco(setup_margin) 0.0
-set eco(hold_margin) 0.0
+# hold inside a block reads 4 to 6 ps worse in flat timing at the top than alone,
+# so the block keeps 4 ps over the constraints on its extracted parasitics
+set eco(hold_margin) 4
 set eco(max_utilization) 80
 set eco(worst_paths) 20
 
