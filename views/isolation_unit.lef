@@ -2239,16 +2239,16 @@ MACRO isolation_unit
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  153.16 2.151 154.76 103.689 ;
-        RECT  136.96 2.151 138.56 103.689 ;
-        RECT  120.76 2.151 122.36 103.689 ;
-        RECT  104.56 2.151 106.16 103.689 ;
-        RECT  88.36 2.151 89.96 103.689 ;
-        RECT  72.16 2.151 73.76 103.689 ;
-        RECT  55.96 2.151 57.56 103.689 ;
-        RECT  39.76 2.151 41.36 103.689 ;
-        RECT  23.56 2.151 25.16 103.689 ;
-        RECT  7.36 2.151 8.96 103.689 ;
+        RECT  153.76 2.151 155.36 103.689 ;
+        RECT  137.56 2.151 139.16 103.689 ;
+        RECT  121.36 2.151 122.96 103.689 ;
+        RECT  105.16 2.151 106.76 103.689 ;
+        RECT  88.96 2.151 90.56 103.689 ;
+        RECT  72.76 2.151 74.36 103.689 ;
+        RECT  56.56 2.151 58.16 103.689 ;
+        RECT  40.36 2.151 41.96 103.689 ;
+        RECT  24.16 2.151 25.76 103.689 ;
+        RECT  7.96 2.151 9.56 103.689 ;
     END
   END VDD
   OBS

@@ -1,2 +1,2 @@
 Hand-off views of `isolation_unit`, written by `make views` from `build/isolation_unit/6_final.odb`
-(finish key fd0212df44d5). Do not edit them, run `make views` again.
+(finish key 19fd6983f5c7). Do not edit them, run `make views` again.
