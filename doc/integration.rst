@@ -6,11 +6,11 @@ phi wedge. Each copy is the same hard macro with the same views. It is placed
 as a block with signal pins on all four edges and supply pins on M9, and the
 die times it through its Liberty views.
 
-The figures in these notes are those of run r08. Each table names the run and
-the report it is read from, so that the figures can be renewed from the final
-run. Report paths are relative to ``build/isolation_unit/``, and sign-off
-figures are read from ``build/signoff/isolation_unit/report.json``. Limits
-are the specification's.
+The figures in these notes are those of run r13, the release build. Each table
+names the run and the report it is read from, so that the figures can be
+renewed from a later run. Report paths are relative to
+``build/isolation_unit/``, and sign-off figures are read from
+``build/signoff/isolation_unit/report.json``. Limits are the specification's.
 
 Views
 -----
@@ -20,7 +20,7 @@ Views
 and copies the text views into ``views/``, where they are committed. The
 netlist, the parasitics and the layout stay in the build, because the
 repository holds no netlist, SPEF or GDS. The committed views come from the
-database of finish key ``fd0212df44d5``, built with the flow of run r08, and
+database of finish key ``19fd6983f5c7``, built with the flow of run r13, and
 the first line of each constraints file names that key. They are regenerated
 from the final run by ``make views``, which reports each file of ``views/``
 that it changes. ``make signoff`` writes the views into the build alone, so
@@ -100,55 +100,55 @@ for example as clock uncertainty on those paths.
      - setup, FF
      - hold, FF
    * - ``cell_front_*``, ``cell_back_*``
-     - 23.1
-     - 23.4
-     - 13.6
-     - 13.7
+     - 20.2
+     - 20.4
+     - 12.0
+     - 12.2
    * - ``seed_valid``, ``seed_data``
+     - 19.0
      - 19.2
-     - 19.4
-     - 11.5
-     - 11.6
-   * - ``ring_in``, ``ring_shift``, ``ring_load``
-     - 19.8
-     - 14.8
-     - 12.6
-     - 10.0
-   * - ``scan_in``
-     - 19.2
-     - 19.5
      - 11.4
+     - 11.5
+   * - ``ring_in``, ``ring_shift``, ``ring_load``
+     - 20.4
+     - 15.1
+     - 12.6
+     - 10.1
+   * - ``scan_in``
+     - 18.9
+     - 19.4
      - 11.6
+     - 11.9
    * - ``scan_en``
-     - 161.4
-     - 78.3
-     - 91.8
-     - 45.7
+     - 163.6
+     - 78.0
+     - 91.1
+     - 45.4
    * - ``rst_n``, ``ring_rst_n``
-     - 13.7
+     - 13.8
      - none
-     - 8.9
+     - 9.0
      - none
    * - ``result_valid``, ``result_data``
      - none
-     - 17.6
+     - 15.9
      - none
-     - 9.5
+     - 8.6
    * - ``seed_ready``
      - none
-     - 14.6
+     - 15.0
      - none
-     - 7.7
+     - 7.8
    * - ``ring_out``
      - none
-     - 12.2
+     - 14.0
      - none
-     - 6.7
+     - 7.6
    * - ``scan_out``
      - none
-     - 16.4
+     - 14.8
      - none
-     - 8.5
+     - 8.2
 
 Each constraints file stands alone. It sources no file, and every port delay
 that the mode's constraints count from the mean clock arrival at the registers
@@ -157,7 +157,7 @@ for each mode and corner. The second line of each file states the figures,
 measured in the views' session of that mode and corner. The files set no
 driving cell, like the timing views, because the integrating level drives the
 ports from its own cells and a port driver would count into every arc. Without
-it the mean arrival of ``clk`` at SS is 44 ps lower than sign-off's, which
+it the mean arrival of ``clk`` at SS is 45 ps lower than sign-off's, which
 puts a buffer on every input. In mode ``shift`` the mean leaves out the
 registers behind clock gates, for the reason given above.
 
@@ -168,17 +168,17 @@ registers behind clock gates, for the reason given above.
      - ``clk`` (ps)
      - ``ring_clk`` (ps)
    * - ``func``, SS
-     - 196.96
-     - 134.57
+     - 196.74
+     - 136.69
    * - ``func``, FF
-     - 133.37
-     - 99.17
+     - 133.30
+     - 100.79
    * - ``shift``, SS
-     - 198.64
-     - 130.83
+     - 199.32
+     - 134.43
    * - ``shift``, FF
-     - 135.55
-     - 96.92
+     - 136.04
+     - 99.61
 
 The parasitics come from one extraction, which serves SS and FF alike, since
 the kit has one set of RC rules for both corners. The SRAM has only a typical
@@ -261,11 +261,11 @@ rebuilt one, so a view that passes there can be that far off. A
 clock-to-output table has loads of 5.76 and 11.52 fF around the 10 fF, and its
 linear interpolation errs by at most half the second derivative times
 (x - a)(b - x), which the check takes from the table's own second differences
-(up to 0.27 ps here). The model builds that table from the arrival at the
+(up to 0.26 ps here). The model builds that table from the arrival at the
 port's driver and leaves out the wire from the driver to the pin, which the
-check measures at each output (1.1 to 2.5 ps, ``ring_out`` the longest). In
+check measures at each output (1.0 to 2.3 ps, ``ring_out`` the longest). In
 the committed views the setup and hold figures agree within 0.01 ps, and the
-clock-to-output within 3.4 ps (``ring_out`` at SS, 2.5 ps of it its wire).
+clock-to-output within 3.4 ps (``ring_out`` at SS, 2.3 ps of it its wire).
 The margins of the table under Views are printed as notes and not judged.
 
 The check fails on three planted faults, each a ``[[fault]]`` of the sign-off
@@ -283,7 +283,7 @@ layout that sign-off judges.
 Outline
 -------
 
-.. list-table:: Outline, run r08
+.. list-table:: Outline, run r13
    :header-rows: 1
    :widths: 18 50 32
 
@@ -302,7 +302,7 @@ Outline
      - eight in a row along the north edge of the core, y 70.08 to 103.68 um
      - ``6_final.def``
    * - utilization
-     - 58.45% (cells, taps and SRAMs over the core area)
+     - 56.28% (cells, taps and SRAMs over the core area)
      - ``reports/measure_6_final_cells.txt``
 
 Coordinates are given in um from the south-west corner of the outline, with
@@ -357,7 +357,7 @@ two neighbouring copies face to face in one channel, with their stream edges
 outside, which suits a die that collects results between the two copies of a
 pair. The pins are not placed symmetrically along an edge, so mirroring also
 moves them, from x to 158.112 - x in FN and from y to 105.84 - y in FS
-(outline of run r08).
+(outline of run r13).
 
 The abstract has no ``SYMMETRY`` statement. A tool that takes the allowed
 orientations from it will offer N alone, so a mirrored copy needs
@@ -382,12 +382,12 @@ Pin access
 The flow assigns every port group to an edge (``place_io_pins`` in
 ``flow/common.tcl``). Pins on the west and east edges lie on the horizontal
 layers M4 and M6, and pins on the north and south edges on the vertical
-layers M5 and M7. In run r08 each pin is a rectangle at the outline, 0.084 x
+layers M5 and M7. In run r13 each pin is a rectangle at the outline, 0.084 x
 0.024 um on M4, 0.069 x 0.032 um on M6, 0.024 x 0.084 um on M5 and 0.032 x
 0.069 um on M7. The pin placer chooses the positions along an edge in every run, so the
 die must take them from the final abstract.
 
-.. list-table:: Pins in orientation N, run r08 (``reports/measure_6_final_pins.txt``, ``views/isolation_unit.lef``)
+.. list-table:: Pins in orientation N, run r13 (``reports/measure_6_final_pins.txt``, ``views/isolation_unit.lef``)
    :header-rows: 1
    :widths: 10 44 8 12 26
 
@@ -435,7 +435,7 @@ The block's supply pins are the M9 straps of ``VDD`` and ``VSS``, which run
 the full height of the core. Below them the block has its own M8 mesh and
 straps down to the rails (*Specification of the isolation unit*, Power grid).
 
-.. list-table:: M9 straps, run r08 (``pdn(m9)`` in ``flow/settings.tcl``, ``views/isolation_unit.lef``)
+.. list-table:: M9 straps, run r13 (``pdn(m9)`` in ``flow/settings.tcl``, ``views/isolation_unit.lef``)
    :header-rows: 1
 
    * - figure
@@ -447,11 +447,11 @@ straps down to the rails (*Specification of the isolation unit*, Power grid).
    * - pitch per net
      - 16.2 um
    * - spacing within a pair
-     - 0.4 um, ``VSS`` west of ``VDD``
+     - 1.0 um, ``VSS`` west of ``VDD``
    * - first pair
-     - ``VSS`` at x 5.36 to 6.96, ``VDD`` at x 7.36 to 8.96
+     - ``VSS`` at x 5.36 to 6.96, ``VDD`` at x 7.96 to 9.56
    * - last pair
-     - ``VSS`` at x 151.16 to 152.76, ``VDD`` at x 153.16 to 154.76
+     - ``VSS`` at x 151.16 to 152.76, ``VDD`` at x 153.76 to 155.36
    * - extent
      - y 2.151 to 103.689
 
@@ -460,7 +460,7 @@ was computed with every strap held at the supply. The abstract obstructs M9
 over the rest of the outline. The die therefore reaches the straps from the
 Pad layer through V9, or it runs its own M9 straps onto them at the same x, in
 which case each of those straps crosses 2.15 um of obstruction between the
-strap end and the outline (run r08). In FN and S the straps lie at 158.112 - x, so
+strap end and the outline (run r13). In FN and S the straps lie at 158.112 - x, so
 ``VDD`` is west of ``VSS`` in each pair, and the die's M9 over a mirrored copy
 differs from that over an unmirrored one.
 
@@ -471,24 +471,24 @@ The specification's limit of 3% static drop per rail is shared by the die and
 the block, because the two drops add. The block's share is its own drop at the
 workload, fed over all of its M9 straps from an ideal supply.
 
-.. list-table:: Static drop at the workload, run r08 (sign-off ``ir``, mode ``func``, TT, 0.7 V)
+.. list-table:: Static drop at the workload, run r13 (sign-off ``ir``, mode ``func``, TT, 0.7 V)
    :header-rows: 1
 
    * - figure
      - ``VDD``
      - ``VSS``
    * - drop inside the block
-     - 2.26% (15.8 mV)
-     - 2.01% (14.1 mV)
+     - 1.61% (11.3 mV)
+     - 1.84% (12.9 mV)
    * - worst at
      - ``layer_group[2].u_sram.u_macro``
      - ``layer_group[2].u_sram.u_macro``
    * - left to the die
-     - 0.74% (5.2 mV)
-     - 0.99% (6.9 mV)
+     - 1.39% (9.7 mV)
+     - 1.16% (8.1 mV)
 
-At the workload each copy draws 87.5 mW, which is 125 mA at 0.7 V, and the
-six copies together draw 750 mA (run r08). The die's own drop must stay within
+At the workload each copy draws 87.4 mW, which is 125 mA at 0.7 V, and the
+six copies together draw 750 mA (run r13). The die's own drop must stay within
 the share above at every strap of every copy.
 
 Clocks
@@ -517,7 +517,7 @@ The block has its own tree from the ``clk`` pin to its flip-flops and to the
 ``rclk`` and ``wclk`` pins of its eight SRAMs. The specification limits the
 insertion delay to 350 ps at SS.
 
-.. list-table:: Insertion delay at SS, run r08 (``reports/measure_6_final_clock.txt``, late rising arrival with the constraints' port driver and derates)
+.. list-table:: Insertion delay at SS, run r13 (``reports/measure_6_final_clock.txt``, late rising arrival with the constraints' port driver and derates)
    :header-rows: 1
 
    * - sinks
@@ -527,19 +527,19 @@ insertion delay to 350 ps at SS.
      - skew (ps)
    * - ``clk`` flip-flops
      - 7,413
-     - 244.2
-     - 278.9
-     - 34.7
+     - 243.4
+     - 282.3
+     - 38.9
    * - ``clk`` SRAM clock pins
      - 16
-     - 282.1
-     - 296.5
-     - 14.4
+     - 284.7
+     - 305.0
+     - 20.3
    * - ``ring_clk`` flip-flops
      - 127
-     - 216.6
-     - 231.5
-     - 14.9
+     - 220.0
+     - 231.6
+     - 11.6
 
 The port budgets are set against the clock arrival at one register of the
 block, the one nearest the mean arrival over all of its registers at each
@@ -560,7 +560,7 @@ views give the block's insertion delay at the ``clk`` pin as its minimum and
 maximum clock tree path (see Port timing), for the die's clock tree to balance
 against.
 
-.. list-table:: Mean clock arrival at the block's registers, run r08 (sign-off ``clocks``)
+.. list-table:: Mean clock arrival at the block's registers, run r13 (sign-off ``clocks``)
    :header-rows: 1
 
    * - clock
@@ -569,15 +569,15 @@ against.
      - FF (ps)
      - port registers, largest distance from the mean at SS (ps)
    * - ``clk``
-     - 240.9
-     - 181.9
-     - 151.3
-     - 11.4
+     - 241.8
+     - 182.5
+     - 151.8
+     - 14.4
    * - ``ring_clk``
-     - 208.6
-     - 151.6
-     - 123.8
-     - 6.5
+     - 210.4
+     - 153.2
+     - 125.3
+     - 5.0
 
 .. list-table:: Port budgets outside the block (``constraints/functional_ports.tcl``, ``constraints/shift.sdc``)
    :header-rows: 1
@@ -627,7 +627,7 @@ against.
 the two clocks inside the block passes a synchronizer, so the die needs no
 timing relation between them. Between two copies, the path from ``ring_out``
 to the next copy's ``ring_in`` runs from register to register, since
-``ring_out`` is bit 0 of the ring. From the views of run r08 it has about
+``ring_out`` is bit 0 of the ring. From the views of run r13 it has about
 19.6 ns of setup margin at SS and about 190 ps of hold margin at FF, before
 the die's wire, uncertainty and ``ring_clk`` skew between the two copies. The
 die's ``ring_clk`` tree must keep that skew well inside the hold margin.
@@ -638,7 +638,7 @@ Scan shift
 In mode ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Every port
 then has half the period, 5 ns, as input and output delay. The views are of
 mode ``func`` alone, so the die times scan shift from these budgets. In run
-r08 sign-off closed ``shift`` at +705.7 ps of setup slack at SS and +8.0 ps of
+r13 sign-off closed ``shift`` at +714.9 ps of setup slack at SS and +4.0 ps of
 hold slack at FF.
 
 Resets
@@ -721,11 +721,10 @@ the isolation unit*, Scan).
 The flow stitches the chains at global placement and stitches them again by
 leaf buffer after the clock tree. It writes the final chains, with their order
 and lengths, to ``build/isolation_unit/reports/4_cts_scan_chains.txt``, and
-the lengths of a run must be read there. Run r08 was built before the chains
-were stitched again after the tree, so its lengths, from its placement
-report, serve only as an example.
+the lengths of a run must be read there. The lengths below are those of run
+r13.
 
-.. list-table:: Scan chains, run r08 (``reports/scan_chains.txt``)
+.. list-table:: Scan chains, run r13 (``reports/4_cts_scan_chains.txt``)
    :header-rows: 1
 
    * - chain
@@ -735,7 +734,7 @@ report, serve only as an example.
    * - 0 to 7
      - ``clk``
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 927, 926, 927, 927, 926, 927, 926, 927
+     - 936, 919, 940, 915, 923, 933, 936, 911
    * - 8
      - ``ring_clk``
      - ``scan_in[8]``, ``scan_out[8]``
@@ -746,7 +745,7 @@ report, serve only as an example.
      - 7,540
 
 The project's scan shift simulation (``make scan-sim``) shifted through all
-nine chains of run r08 and passed. Where the die joins the chains of the six
+nine chains of run r13 and passed. Where the die joins the chains of the six
 copies, chain 8 goes with the other ``ring_clk`` chains.
 
 Port timing
@@ -755,7 +754,7 @@ Port timing
 The Liberty views model each input by a setup and a hold constraint against
 the rising edge at the block's clock pin, and each output by a clock-to-output
 delay from that edge, tabulated against the load (1.44 to 92.16 fF in run
-r08). Every
+r13). Every
 figure includes the block's own insertion delay, which is why the setups are
 small or negative and the holds large. The constraints are single values that
 do not depend on the input slew.
@@ -763,11 +762,12 @@ do not depend on the input slew.
 The tables give the worst of rise and fall and of every bit of a group. The
 minimum clock-to-output is read at 1.44 fF, the smallest load of the tables,
 and the maximum at 10 fF, the load of the block's constraints, interpolated
-in the tables. ``scan_en`` has no arc in either view, because mode ``func``
-holds it at 0. The two resets have a setup arc only, which is their
+in the tables. ``scan_en`` has setup and hold arcs to ``clk`` and
+``ring_clk`` in both views, because the views are written with its case
+analysis removed, but it is not in the tables. The two resets have a setup arc only, which is their
 ``set_max_delay`` bound.
 
-.. list-table:: Ports at SS (0.63 V, 100 C), run r08 (``views/isolation_unit_ss.lib``)
+.. list-table:: Ports at SS (0.63 V, 100 C), run r13 (``views/isolation_unit_ss.lib``)
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -779,61 +779,61 @@ holds it at 0. The two resets have a setup arc only, which is their
      - clock to output, max (ps)
    * - ``cell_front_*``
      - ``clk``
-     - 86.9
-     - 117.2
+     - 26.2
+     - 108.5
      -
      -
    * - ``cell_back_*``
      - ``clk``
-     - 85.7
-     - 113.7
-     -
-     -
-   * - ``seed_valid``, ``seed_data``
-     - ``clk``
-     - 2.7
-     - 73.9
-     -
-     -
-   * - ``scan_in[7:0]``
-     - ``clk``
-     - 13.1
-     - 131.9
-     -
-     -
-   * - ``ring_in``
-     - ``ring_clk``
      - 27.9
-     - 3.9
+     - 110.5
+     -
+     -
+   * - ``seed_valid``, ``seed_data``
+     - ``clk``
+     - -1.2
+     - 75.8
+     -
+     -
+   * - ``scan_in[7:0]``
+     - ``clk``
+     - 47.8
+     - 114.2
+     -
+     -
+   * - ``ring_in``
+     - ``ring_clk``
+     - 33.1
+     - -1.4
      -
      -
    * - ``ring_shift``
      - ``ring_clk``
-     - 172.6
-     - -11.1
+     - 171.9
+     - -21.6
      -
      -
    * - ``ring_load``
      - ``ring_clk``
-     - 104.1
-     - 10.5
+     - 106.8
+     - 10.7
      -
      -
    * - ``scan_in[8]``
      - ``ring_clk``
-     - 25.9
-     - 19.4
+     - 33.9
+     - 13.0
      -
      -
    * - ``rst_n``
      - ``clk``
-     - -155.9
+     - -158.4
      -
      -
      -
    * - ``ring_rst_n``
      - ``clk``, ``ring_clk``
-     - -77.7, -2.0
+     - -79.3, -5.3
      -
      -
      -
@@ -841,34 +841,34 @@ holds it at 0. The two resets have a setup arc only, which is their
      - ``clk``
      -
      -
-     - 331.0
-     - 355.5
+     - 317.0
+     - 341.4
    * - ``result_valid``, ``result_data``
      - ``clk``
      -
      -
-     - 305.6
-     - 369.7
+     - 303.4
+     - 388.5
    * - ``scan_out[7:0]``
      - ``clk``
      -
      -
-     - 313.5
-     - 428.5
+     - 314.5
+     - 427.8
    * - ``ring_out``
      - ``ring_clk``
      -
      -
-     - 342.6
-     - 373.4
+     - 335.1
+     - 365.5
    * - ``scan_out[8]``
      - ``ring_clk``
      -
      -
-     - 334.3
-     - 367.0
+     - 333.0
+     - 355.9
 
-.. list-table:: Ports at FF (0.77 V, 25 C), run r08 (``views/isolation_unit_ff.lib``)
+.. list-table:: Ports at FF (0.77 V, 25 C), run r13 (``views/isolation_unit_ff.lib``)
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -880,61 +880,61 @@ holds it at 0. The two resets have a setup arc only, which is their
      - clock to output, max (ps)
    * - ``cell_front_*``
      - ``clk``
-     - 8.2
-     - 96.8
+     - -24.1
+     - 92.9
      -
      -
    * - ``cell_back_*``
      - ``clk``
-     - 8.2
-     - 92.8
+     - -23.6
+     - 94.0
      -
      -
    * - ``seed_valid``, ``seed_data``
      - ``clk``
-     - -36.2
-     - 73.9
+     - -38.0
+     - 73.8
      -
      -
    * - ``scan_in[7:0]``
      - ``clk``
-     - -24.5
-     - 87.7
+     - -0.1
+     - 89.3
      -
      -
    * - ``ring_in``
      - ``ring_clk``
-     - -1.8
-     - 22.1
+     - 1.2
+     - 19.9
      -
      -
    * - ``ring_shift``
      - ``ring_clk``
-     - 79.3
-     - 11.2
+     - 77.2
+     - 13.4
      -
      -
    * - ``ring_load``
      - ``ring_clk``
-     - 42.5
-     - 22.5
+     - 43.8
+     - 23.1
      -
      -
    * - ``scan_in[8]``
      - ``ring_clk``
-     - -12.3
-     - 37.7
+     - -0.3
+     - 28.0
      -
      -
    * - ``rst_n``
      - ``clk``
-     - -113.0
+     - -114.1
      -
      -
      -
    * - ``ring_rst_n``
      - ``clk``, ``ring_clk``
-     - -67.1, -25.4
+     - -68.7, -28.5
      -
      -
      -
@@ -942,34 +942,34 @@ holds it at 0. The two resets have a setup arc only, which is their
      - ``clk``
      -
      -
-     - 206.1
-     - 216.6
+     - 199.6
+     - 210.2
    * - ``result_valid``, ``result_data``
      - ``clk``
      -
      -
-     - 190.5
-     - 222.0
+     - 188.9
+     - 232.8
    * - ``scan_out[7:0]``
      - ``clk``
      -
      -
-     - 193.2
-     - 260.7
+     - 194.8
+     - 263.2
    * - ``ring_out``
      - ``ring_clk``
      -
      -
-     - 212.6
-     - 225.6
+     - 211.1
+     - 225.3
    * - ``scan_out[8]``
      - ``ring_clk``
      -
      -
-     - 207.3
-     - 220.3
+     - 202.1
+     - 212.9
 
-.. list-table:: Clock tree path at the clock pins, run r08 (``views/isolation_unit_ss.lib``, ``views/isolation_unit_ff.lib``)
+.. list-table:: Clock tree path at the clock pins, run r13 (``views/isolation_unit_ss.lib``, ``views/isolation_unit_ff.lib``)
    :header-rows: 1
 
    * - pin
@@ -978,15 +978,15 @@ holds it at 0. The two resets have a setup arc only, which is their
      - FF, min (ps)
      - FF, max (ps)
    * - ``clk``
-     - 176.1
-     - 248.1
-     - 116.9
-     - 164.1
+     - 174.3
+     - 255.9
+     - 115.5
+     - 171.1
    * - ``ring_clk``
-     - 124.8
-     - 155.0
-     - 91.7
-     - 113.8
+     - 128.5
+     - 155.6
+     - 94.4
+     - 114.4
 
 These are lower than the insertion delays under Clocks, which include the
 constraints' port driver and derates.
@@ -994,7 +994,7 @@ constraints' port driver and derates.
 Power
 -----
 
-.. list-table:: Power at the workload, run r08 (sign-off ``power``, bench ``test=workload``, mode ``func``, TT)
+.. list-table:: Power at the workload, run r13 (sign-off ``power``, bench ``test=workload``, mode ``func``, TT)
    :header-rows: 1
 
    * - part
@@ -1002,18 +1002,18 @@ Power
    * - SRAMs, with 3 mW added to each
      - 73.41
    * - sequential cells
-     - 5.97
+     - 5.96
    * - combinational cells
-     - 4.21
+     - 4.15
    * - clock tree
      - 3.92
    * - total
-     - 87.52
+     - 87.45
    * - leakage, included above
      - 1.12
 
-The SRAMs take 84% of the power of a copy, and six copies take 525.1 mW
-(run r08). The activity comes from a simulation without cell delays over the
+The SRAMs take 84% of the power of a copy, and six copies take 524.7 mW
+(run r13). The activity comes from a simulation without cell delays over the
 9,325 ns of the workload, so glitch power is left out. Power is computed at TT
 alone, and no figure at SS or FF has been measured.
 
@@ -1027,8 +1027,8 @@ the cells. The following figures rest on it and are estimates.
 * Setup and hold of every path that starts or ends at an SRAM, and the
   SRAM clock pins' minimum period.
 * The power, because the SRAM's power is what its Liberty view gives, with
-  3 mW added to each of the eight (the specification's figure). In run r08,
-  73.41 of the 87.52 mW are SRAM power.
+  3 mW added to each of the eight (the specification's figure). In run r13,
+  73.41 of the 87.45 mW are SRAM power.
 * The static drop, which follows from that power and is worst at an SRAM.
 
 Limits of the checks
@@ -1041,14 +1041,14 @@ sign-off or by the project's own checks, and is left to the die.
   Liberty views, whose setup and hold are single values and whose arcs were
   written without a port driver. The views' own check (see Views) holds them
   to its tolerance, so a difference smaller than that is not seen.
-* Mode ``shift`` has no view, and ``scan_en`` has no arc in the views. Scan
-  shift at the die is timed from the budgets under Clocks.
+* Mode ``shift`` has no view of its own. Its arcs are those of the views, and
+  scan shift at the die is timed from the budgets under Clocks.
 * There is no antenna check. The kit's LEF has no antenna rules, so sign-off's
   antenna check does not apply, and neither the block's wires nor the die's
   wires to its pins are checked.
-* Not every DRC marker is judged. In run r08 the deck ran on 36 of the block's
-  176 windows, as sign-off draws them, and judged no marker of the 17 classes
-  that stock blocks also break (28,291 such markers).
+* Not every DRC marker is judged. In run r13 the deck ran on 36 of the block's
+  176 windows, as sign-off draws them, and judged no marker of the 14 classes
+  that stock blocks also break (25,700 such markers).
 * The kit's SRAM has no layout. DRC and LVS take it as its LEF pins, and the
   block's GDS holds each SRAM as an empty cell.
 * The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to

@@ -464,7 +464,7 @@ The ring pins pass through the gap between the second and third pair.
 The 512-bit spine runs west to east in a band under the SRAM row. The
 standard cells are arranged by timing-driven global placement inside this
 frame of macros, pins and power grid, with no fence or region. As built
-(run r08), the engines lie under the middle of the SRAM row with the density
+(run r13), the engines lie under the middle of the SRAM row with the density
 table beside them to the east, the cell input registers and both median units
 are in the west with the seed buffer, and the result stage is in the east.
 
@@ -544,7 +544,7 @@ Power grid
 
 The M9 straps run the full height of the core and are the pins by which the
 parent grid feeds the block. The SRAMs draw most of the power (73 of 87 mW in
-the workload at SS with 3 mW added to each), so M5 runs at 2.16 um, which puts
+the workload at TT with 3 mW added to each), so M5 runs at 2.16 um, which puts
 three or four VDD straps over every macro. At 5.4 um a single strap crossed
 each one and the static drop at an SRAM was 3.9% on VDD and 4.5% on VSS.
 
@@ -572,10 +572,10 @@ row. Vertically, the SRAM row with its 2 um halo takes 35.6 um, which leaves abo
      - measured
    * - placed cells
      - 50,000
-     - 50,710 after routing, taps and fill aside
+     - 47,381 after routing, taps and fill aside
    * - cell area
      - 6,400 um2
-     - 5,638 um2 after synthesis, 6,774 um2 after routing
+     - 5,638 um2 after synthesis, 6,435 um2 after routing
    * - SRAM area
      - 2,247 um2
      - 2,247 um2
@@ -587,9 +587,9 @@ row. Vertically, the SRAM row with its 2 um halo takes 35.6 um, which leaves abo
      - 158.1 by 105.8 um (16,735 um2), with a 2.16 um margin
    * - utilization
      - 50%
-     - 50.5% at the floorplan, 58.5% after routing
+     - 50.5% at the floorplan, 56.3% after routing
 
-The measured figures are from run r08 of the run table, with six engines.
+The measured figures are from run r13 of the run table, with six engines.
 The core is sized by the flow from the synthesized cell area and the SRAM area,
 (5,638 + 2,247) / 0.505 = 15,613 um2 at 1.515:1, rounded to whole 2.16 um
 steps so that the SRAM pins stay on their M4 tracks. Since RTL freeze the die
@@ -656,8 +656,9 @@ leaves room for local hot spots and for the assumed M8 and M9 resistance. Becaus
 share of the supply is about the same at 0.7 V. The measured figure comes
 from the routed database at the workload's activity.
 
-Measured by sign-off in run r08, the SRAMs draw far more than estimated,
+Measured by sign-off in run r13, the SRAMs draw far more than estimated,
 because their Liberty view carries internal power of its own to which the
-3 mW each is added: 73.4 of the 87.5 mW of the workload at SS. The drop is
-2.26% on VDD and 2.01% on VSS, worst at the pins of an SRAM, with M5 straps
-at 2.16 um (3.9% and 4.5% with them at 5.4 um, run r06).
+3 mW each is added: 73.4 of the 87.4 mW of the workload at TT. At TT and
+0.7 V the drop is 1.61% (11.3 mV) on VDD and 1.84% (12.9 mV) on VSS, worst at
+the pins of an SRAM, with M5 straps at 2.16 um (3.9% and 4.5% with them at
+5.4 um, run r06).

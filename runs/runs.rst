@@ -151,8 +151,18 @@ and FF. Area is the standard-cell area without taps and fill.
      - not routed
      - not measured
      - not measured
+   * - r13, release build
+     - 6be1c91, views 1739610
+     - sign-off, SIGNOFF PASS
+     - +52.5 (sign-off)
+     - 0
+     - +4.0 (FF, sign-off)
+     - 0
+     - 0
+     - 47,381
+     - 6,435
 
-``signoff.csv`` holds the main figures of run r08, written by
+``signoff.csv`` holds the main figures of run r13, written by
 ``signoff run signoff/isolation_unit.toml --record``; the sign-off's record
 check compares later runs with it.
 
@@ -177,6 +187,10 @@ Records
   same flow without fences for comparison (r10).
 * ``r11_slew_margin.rst``: slew margins before routing, and the ECO route of
   the arranged layout that stopped again.
+* ``drc_classes.rst``: run r08's DRC markers by rule and source, and the
+  grid change that removes two of their classes.
 * ``r12_hold_by_cause.rst``: where r08's hold buffers were, the estimate's
   error against extraction, the chains restitched after the tree, and the
   fanout bound that cost setup (r12 and r12b).
+* ``r13_closure.rst``: the release build, with hold buffers, large nets, the
+  ECO stage and the DRC marker classes against r08.

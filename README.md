@@ -11,44 +11,57 @@ processor die carries six of these macros, one per phi wedge.
 
 ![routed layout, cells coloured by unit](runs/layout.png)
 
-Final layout of run r08, cells coloured by unit: SRAMs in dark grey along the
+Final layout of run r13, cells coloured by unit: SRAMs in dark grey along the
 north edge, engines red, density table blue, median units green, seed buffer
 purple, result stage orange.
 
-**Status: SIGNOFF PASS in run r08.** Run r08 takes the full-size design to
-GDS and hand-off views, and the whole `signoff` run in both modes at SS, TT
-and FF gives SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels
-and record not applicable). The project's own checks pass on the final
-database. A fresh `make signoff THREADS=8` on a clean clone of commit 8ed9c87
-rebuilt it with the same figures and gave SIGNOFF PASS with the record check
-too (30 checks) and "make signoff: every check passed". The figures below
-come from commit e1bf9cd (run r08), and `runs/r08_eco.rst` has the record. The RTL is frozen at commit 4e16ad4. Runs r09
-to r11 tried the plan's unit arrangement and did not reach sign-off, so the
-tree keeps the flow of r08. Open items are listed at the end.
+**Release 1.0: SIGNOFF PASS in run r13.** Release 1.0 is the flow and views of
+commit 1739610 (the flow of 6be1c91 and the views that its build wrote). A
+clean clone with an empty build folder ran `make signoff THREADS=8` to GDS
+and views, and on that build `signoff run signoff/isolation_unit.toml` gave
+SIGNOFF PASS in both modes at SS, TT and FF with `--record` (30 checks
+passed; frozen, antenna, levels and record not applicable), and again with
+`--release`. The project's own checks pass on the final database. Nothing is
+pending in `signoff/pending`. The RTL is frozen at commit 4e16ad4.
+`runs/r13_closure.rst` has the record, and `runs/runs.rst` every run.
 
 ## Targets
 
-Figures are from the runs named; `runs/runs.rst` has every run and its commit.
-Paths through the SRAMs are timed with the kit's typical-only SRAM view and a
-10% derate, so every figure that rests on them is an estimate, as are the power
-and the IR drop, which include 3 mW per SRAM on top of its Liberty view.
+Figures are from run r13 unless the row says otherwise. Paths through the
+SRAMs are timed with the kit's typical-only SRAM view and a 10% derate, so
+every figure that rests on them is an estimate, as are the power and the IR
+drop, which include 3 mW per SRAM on top of its Liberty view.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | +29.7 ps in `func`, +705.7 ps in `shift` (sign-off, extracted) | r08 |
-| hold at SS, TT and FF | slack >= 0 | +8.0 ps at FF, +25.2 ps at SS (sign-off) | r08 |
-| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` | r08 |
-| clock insertion delay at SS | <= 350 ps | flops 244 to 279 ps, SRAM clock pins 282 to 297 ps (`make measure-routed`) | r08 |
-| SLVT share | <= 32% of cells | 1.39% of cells | r08 |
-| outline | rectangle 1.5:1, 50% starting utilization | 153.8 x 101.5 um core, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um | r08 |
-| placed cells | about 50,000 | 50,710, taps and fill aside; 58.5% utilization | r08 |
-| latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) | bench |
-| engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame | bench |
-| pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`, `make measure-routed`) | r08 |
-| layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) | r08 |
-| static IR drop | <= 3% per rail, 3 mW per SRAM | 2.26% on VDD, 2.01% on VSS (sign-off) | r08 |
-| power | (recorded) | 87.5 mW at the workload, of which 73.4 mW in the SRAMs | r08 |
-| density table | cell area and each read port's slack from the routed database | 2,213 um2; every read port at +158.7 ps or better | r08 |
+| target | specification | measured |
+|---|---|---|
+| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | +52.5 ps in `func`, +714.9 ps in `shift` (sign-off, extracted) |
+| hold at SS, TT and FF | slack >= 0 | +21.4 ps at SS, +10.5 ps at TT, +4.0 ps at FF (sign-off) |
+| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` |
+| clock insertion delay at SS | <= 350 ps | flops 243 to 282 ps, SRAM clock pins 285 to 305 ps (`make measure-routed`) |
+| SLVT share | <= 32% of cells | 1.49% of cells |
+| outline | rectangle 1.5:1, 50% starting utilization; die area at most 16,900 um2 | 153.8 x 101.5 um core, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um, 16,735 um2 |
+| placed cells | about 50,000 | 47,381, taps and fill aside, of which 974 hold buffers; 56.3% utilization |
+| latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) |
+| engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame |
+| pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`, `make measure-routed`, `make check-views`) |
+| layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) |
+| static IR drop | <= 3% per rail, 3 mW per SRAM | 1.61% on VDD, 1.84% on VSS (sign-off, TT, 0.7 V) |
+| power | (recorded) | 87.4 mW at the workload (sign-off, TT), of which 73.4 mW in the SRAMs |
+| density table | cell area and each read port's slack from the routed database | 2,091 um2; every read port at +110.0 ps or better, with no exception |
+
+## Hand-off views
+
+`views/` holds the views that integration uses, written by `make views` from
+the final database and checked by sign-off against a rebuild (`[[rebuilt]]`):
+the abstract `isolation_unit.lef`, Liberty at SS and FF
+(`isolation_unit_ss.lib`, `isolation_unit_ff.lib`, each written with one
+corner loaded, with the arcs of both modes), an SDC for each mode and corner
+that sources no other file, and the limits the block is signed off against.
+The GDS, netlist and SPEF stay in the build; the release record gives their
+sizes and checksums. `make check-views` checks the views against the pin table
+of *Interface of the isolation unit* and against the routed database's own
+port timing. `doc/integration.rst` is written for the die that places the six
+copies.
 
 ## Tests
 
@@ -59,10 +72,10 @@ placed database, the reference model's own tests, and `scripts/check_floorplan.t
 on the placed database.
 
 Other targets: `make place`, `make cts`, `make route`, `make eco`, `make finish`,
-`make views`, `make signoff` (the whole flow to GDS and views, then the whole
-`signoff` run and the project's own checks), `make check-views`, `make scan-sim`,
+`make views` (writes the views into `views/`), `make signoff` (the whole flow to GDS and views, then the whole
+`signoff` run and the project's own checks; `SIGNOFF_ARGS=--release` for a release), `make check-views`, `make scan-sim`,
 `make four-state-sim`, `make measure-placed`, `make measure-cts`,
-`make measure-routed`, `make verify-faults`, `make drc-classes` (sign-off's
+`make measure-routed`, `make hold-gap` (hold slack at global route against the extracted figure), `make verify-faults`, `make drc-classes` (sign-off's
 DRC markers by rule and by what they lie on, from its output in
 `build/signoff/isolation_unit` and the final GDS and DEF) and
 `make verify-drc-classes` (its planted faults).
@@ -108,47 +121,38 @@ holds every generated file.
   through every chain, the four-state simulation of the RTL and both netlists,
   the layout measurements, and the check of the committed views against the
   interface and the routed timing.
+- Closure at the causes (run r13). The chains are stitched again after the
+  clock tree by leaf buffer, and hold is repaired after the tree, at global
+  route with the 7 ps by which its estimate can miss the extraction, and in
+  the ECO stage to 4 ps: 974 hold buffers where r08 had 4,395. The largest
+  nets are buffered at placement (fanout bound 64) and global route (slew to
+  30% below the limit), so the ECO stage had no slew to repair. The SRAM
+  clock taps find their leaves once. The ECO stage locks unchanged cells and
+  converged in four passes (20, 1, 1 and 0 violations).
+- The floorplan as built: timing-driven placement inside the frame of macros,
+  pins and grid. The fenced arrangement of runs r09 to r11 is withdrawn
+  (*Specification of the isolation unit*, Floorplan).
+- DRC marker classes by source (`make drc-classes`). The class that the wide
+  M7 straps added (V6.M7.AUX.2) and the M8 and M9 strap spacing markers are
+  gone with M7 at 0.288 um and 8.1 um and 1.0 um between the M8 and M9
+  straps: 25,700 markers in 14 rules in r13, against 28,291 in 17 in r08.
 
 ## Open items
 
-- The placer does not follow the plan's arrangement of units (density table
-  under the middle of the spine, engines in a row under it); timing closes
-  without region constraints (`signoff/pending`, unit_arrangement). Runs r09
-  to r11 (`runs/r09_arrangement.rst`, `runs/r11_slew_margin.rst`, commits up
-  to 88e29b6 in the history, not in the tree) fenced every unit into its area
-  for global placement. That layout routes clean with 15% more wire and 8 ps
-  more setup slack at global route, but routing the ECO stage's few nets again
-  stopped on scan enable pins without an access point and then at 23 to 92
-  violations, so it has no sign-off. An SLVT swap of the two remaining slew
-  misses' drivers did not mend them. Next: lower the engine row's
-  utilization and buffer the large engine nets before routing.
 - The timing views carry no on-chip variation, because `write_timing_model`
   does not apply the constraints' derates. The routed database needs up to
-  23 ps more setup and hold at the data and scan inputs at SS (14 ps at FF) than the
-  views state, and its outputs change up to 18 ps earlier. The integration
-  notes list the margins by port group for the top level.
-- The locked limits give a planned size of 100,000 cells, where the
-  requirements estimate about 50,000 placed cells; the design places at
-  50,710 (`signoff/pending`, planned_cells).
-- Hold repair after the clock tree adds about 3,950 buffers, nearly all on
-  scan shift paths at FF, which is 8% of the cells. The flow repairs hold to
-  15 ps beyond sign-off's 8 ps uncertainty, also before the tree. In r08's
-  database 3,459 scan inputs and 938 data inputs were below 15 ps after the
-  tree, against 1,583 and 269 below 5 ps; repair only after the tree, to 8 ps,
-  gave 2,067 to 2,626 buffers in runs r09 and r10. That change is not in the
-  tree, because r10 then missed hold at an SRAM input at global route.
-- The SRAM clock taps in `flow/cts.tcl` search the leaf buffers again for each
-  SRAM after the previous SRAM's buffer was added, and that buffer counts as a
-  leaf. In r08 every SRAM had a real leaf nearer than its neighbour's buffer,
-  so the tree is right, but with the units fenced all eight SRAMs ended on one
-  net at up to 364 ps. Commit dc3a9b2 in the history finds the leaves once.
-- The DRC markers of classes that stock blocks also have rose from 15,237 in
-  r06 to 28,291 in r08. Sign-off does not judge those classes. Most of the
-  rise is the via stacks under the denser M5 straps, and the one added class
-  (V6.M7.AUX.2) comes from the wider M7 straps, for which the kit has no bar
-  via. The run record *DRC marker classes of run r08* sorts them by source and
-  proposes M7 at 0.288 um and 8.1 um pitch and 1.0 um between the M8 and M9
-  straps, tried on the grid alone with the static drop not yet measured.
+  23 ps more setup and hold at the data and scan inputs at SS (14 ps at FF)
+  than the views state, and its outputs change up to 18 ps earlier. The
+  integration notes list the margins by port group for the top level.
+- Most of the 815 functional hold buffers lie between a density table
+  `shadow` entry and its `active` copy, which hang below two different clock
+  gates and so sit on different leaf buffers. That is the floor of the hold
+  repair without a change to the tree.
+- Sign-off does not judge the 25,700 DRC markers of classes that stock blocks
+  also break. Of r08's markers, 14% lay inside the kit's cells, 76% on the
+  grid's via stacks, which the deck flags at every cut of some via layers, and
+  10% on routed wires, where the router works to the technology LEF, which
+  lacks those rules (`runs/r13_closure.rst`).
 - Four mutants survive. None of them changes a port in any cycle, so no test
   at the ports can catch them.
   - `seed_buffer.sv` line 131, the seed count comparison of `engine_present`
