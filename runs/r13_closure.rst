@@ -163,6 +163,129 @@ kind, a density read into an engine. Hold at SS and FF is 3.8 and 4.0 ps
 below r08, whose figures came from repairing every endpoint to 15 ps over the
 constraints.
 
+DRC marker classes
+------------------
+
+``make drc-classes`` sorts the markers that sign-off counted (from its marker
+database and the final GDS and DEF) by what they touch. None of them lies in
+a class that sign-off judges. Against r08, the class V6.M7.AUX.2 (2,127
+markers) is gone with the narrower M7 straps, which get the kit's bar via from
+M6, and so are M8.S.8 and M9.S.8 (15) with 1.0 um between the M8 and M9 straps.
+A marker that touches both a routed wire and a cell shape counts as signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+     - in cells
+     - on the grid
+     - on signal wires
+     - source
+   * - V4.M5.AUX.2
+     - 10,337
+     - 0
+     - 10,337
+     - 0
+     - grid: M2 to M5 via stacks under the M5 straps
+   * - V2.M3.AUX.2
+     - 4,933
+     - 0
+     - 4,933
+     - 0
+     - grid: the same stacks, V2 under the M3 landing
+   * - V7.M8.AUX.2
+     - 2,982
+     - 0
+     - 2,982
+     - 0
+     - grid: the deck checks every V7 cut on the horizontal M8
+   * - V5.M6.AUX.2
+     - 2,395
+     - 0
+     - 1,110
+     - 1,285
+     - deck: every V5 cut on the horizontal M6, the router's too
+   * - M1.S.2
+     - 1,815
+     - 1,763
+     - 0
+     - 52
+     - kit cells
+   * - LIG.S.4-5
+     - 1,760
+     - 1,760
+     - 0
+     - 0
+     - kit cells
+   * - M4.S.5
+     - 617
+     - 0
+     - 1
+     - 616
+     - router: rule not in the technology LEF
+   * - V1.S.4
+     - 353
+     - 0
+     - 0
+     - 353
+     - router: rule not in the technology LEF
+   * - LIG.LISD.S.7
+     - 256
+     - 256
+     - 0
+     - 0
+     - kit cells
+   * - M5.S.5
+     - 80
+     - 0
+     - 0
+     - 80
+     - router: rule not in the technology LEF
+   * - V0.S.1
+     - 71
+     - 71
+     - 0
+     - 0
+     - kit cells
+   * - M1.S.6
+     - 61
+     - 0
+     - 0
+     - 61
+     - router: rule not in the technology LEF
+   * - M4.S.3
+     - 28
+     - 0
+     - 17
+     - 11
+     - grid M4 pads off the M4 tracks, and the router
+   * - M4.S.4
+     - 12
+     - 0
+     - 9
+     - 3
+     - grid M4 pads off the M4 tracks, and the router
+   * - total
+     - 25,700
+     - 3,850
+     - 19,389
+     - 2,461
+     -
+
+The grid's classes come from the M2 to M5 via stacks at every rail and M5
+strap crossing, whose cuts the deck wants exactly as wide as the metal above,
+and from the deck's check of V5 and V7 cuts against the vertical edges of the
+horizontal M6 and M8, which flags every such cut, the router's VIA56 too. An
+M5 strap of 0.216 um removes V4.M5.AUX.2 but doubles V2.M3.AUX.2 and breaks
+M4.W.3, which the design does not break now, so the straps stay at 0.12 um.
+The router's classes are rules that the kit's technology LEF does not carry.
+The cells' classes lie inside the kit's standard cells and touch only their
+shapes. The windows also reported 6,676 markers outside sign-off's list, in
+the margin that each window adds around itself, among them rules of area and
+width where the window cuts a shape (``runs/drc_classes.rst`` has r08's
+table).
+
 Project checks
 --------------
 

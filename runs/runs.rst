@@ -194,3 +194,5 @@ Records
   fanout bound that cost setup (r12 and r12b).
 * ``r13_closure.rst``: the release build, with hold buffers, large nets, the
   ECO stage and the DRC marker classes against r08.
+* ``release_1.0.rst``: release 1.0, its sign-off summary and the views with
+  their checksums.

@@ -23,7 +23,8 @@ SIGNOFF PASS in both modes at SS, TT and FF with `--record` (30 checks
 passed; frozen, antenna, levels and record not applicable), and again with
 `--release`. The project's own checks pass on the final database. Nothing is
 pending in `signoff/pending`. The RTL is frozen at commit 4e16ad4.
-`runs/r13_closure.rst` has the record, and `runs/runs.rst` every run.
+`runs/r13_closure.rst` has the run record, `runs/release_1.0.rst` the release
+record with the views' checksums, and `runs/runs.rst` every run.
 
 ## Targets
 
@@ -149,10 +150,11 @@ holds every generated file.
   gates and so sit on different leaf buffers. That is the floor of the hold
   repair without a change to the tree.
 - Sign-off does not judge the 25,700 DRC markers of classes that stock blocks
-  also break. Of r08's markers, 14% lay inside the kit's cells, 76% on the
-  grid's via stacks, which the deck flags at every cut of some via layers, and
-  10% on routed wires, where the router works to the technology LEF, which
-  lacks those rules (`runs/r13_closure.rst`).
+  also break. In r13, 15% lie inside the kit's cells, 75% on the grid's via
+  stacks, whose cuts the deck wants exactly as wide as the metal above and
+  which it flags at every cut of some via layers, and 10% on routed wires,
+  where the router works to the technology LEF, which lacks those rules
+  (`runs/r13_closure.rst`).
 - Four mutants survive. None of them changes a port in any cycle, so no test
   at the ports can catch them.
   - `seed_buffer.sv` line 131, the seed count comparison of `engine_present`
