@@ -34,7 +34,7 @@ straps above them::
     Rect Only            0    186    121      0    576      0    255      0      0
     eolKeepOut           0    382     33      0     35      0      0      0      0
 
-The run had not finished when the session that started it stopped, so no
+The run was stopped before it had finished, so no
 routed database, GDS, parasitics or whole ``signoff`` run exists yet from this
 run. The slow fall of the rectangle-only markers on M4 and M5 is the first
 thing to locate in the next run, from the router's marker report, before it is

@@ -333,3 +333,10 @@ synthesis to the tree 16 minutes, routing 43, the ECO stage 18, fill and GDS
 1, and views 5. A sign-off run took about 20 minutes. The ``make signoff`` of the build was
 started with ``--release --record``, which sign-off refuses together, so the
 record and the release were run again on their own on the same build.
+
+The build folder was empty when the build began, at commit 22d53c2. It was
+stopped and started again at commit 0c43ecf (the fanout bound and slew margins,
+after run r12 had shown the cost of the bound of 40) and at 6be1c91 (the ECO
+stage's hold margin), and each start reused only the stages whose inputs had
+the same content: synthesis to scan insertion the first time, everything up to
+detailed routing the second.

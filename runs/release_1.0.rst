@@ -132,3 +132,10 @@ stage, 1 for fill and GDS and 5 for the views. Each sign-off run took about
 20 minutes, its faults included, and the project's checks about 15. The first ``make signoff`` was
 given ``--release --record`` together, which sign-off refuses, so the record
 and the release were run on their own on the same build.
+
+The build folder was empty when the build began, at commit 22d53c2. It was
+stopped and started again at commit 0c43ecf (the fanout bound and slew margins,
+after run r12 had shown the cost of the bound of 40) and at 6be1c91 (the ECO
+stage's hold margin), and each start reused only the stages whose inputs had
+the same content: synthesis to scan insertion the first time, everything up to
+detailed routing the second.

@@ -18,10 +18,10 @@ purple, result stage orange.
 **Release 1.0: SIGNOFF PASS in run r13.** Release 1.0 is the flow and views of
 commit 1739610 (the flow of 6be1c91 and the views that its build wrote). A
 clean clone with an empty build folder ran `make signoff THREADS=8` to GDS
-and views, and on that build `signoff run signoff/isolation_unit.toml` gave
+and views (restarted twice on the way, reusing unchanged stages), and on that build `signoff run signoff/isolation_unit.toml` gave
 SIGNOFF PASS in both modes at SS, TT and FF with `--record` (30 checks
 passed; frozen, antenna, levels and record not applicable), and again with
-`--release`. The project's own checks pass on the final database. Nothing is
+`--release` (31 checks, the record among them). The project's own checks pass on the final database. Nothing is
 pending in `signoff/pending`. The RTL is frozen at commit 4e16ad4.
 `runs/r13_closure.rst` has the run record, `runs/release_1.0.rst` the release
 record with the views' checksums, and `runs/runs.rst` every run.
