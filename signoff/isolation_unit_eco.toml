@@ -1,0 +1,22 @@
+include = "signoff/isolation_unit.common.toml"
+design = "build/eco.json"
+
+# release 1.1, an ECO on the routed database of release 1.0; make eco-sources
+# writes the patched copy that eco.json names
+[files]
+synth = "build/eco/build/isolation_unit/1_synth.v"
+odb = "build/eco/build/isolation_unit/6_final.odb"
+gds = "build/eco/build/isolation_unit/6_final.gds"
+
+[frozen]
+start = "build/isolation_unit/6_final.odb"
+keep = ["placement", "pins", "outline", "clock_tree"]
+reason = "the pass-bit rule of release 1.1 is patched into the routed database of release 1.0"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
