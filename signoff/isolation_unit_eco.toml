@@ -11,8 +11,11 @@ gds = "build/eco/build/isolation_unit/6_final.gds"
 [frozen]
 start = "build/isolation_unit/6_final.odb"
 keep = ["placement", "pins", "outline", "clock_tree"]
-reason = "the pass-bit rule of release 1.1 is patched into the routed database of release 1.0"
+reason = "the pass-bit rule of release 1.1 is patched into the routed database of release 1.0; fill cells (FILLER_*) are taken out only where new cells go, and carry no logic"
+# fill is removed beside the new cells
+except = ["FILLER_*"]
 
+# ECO bounds of a production block; nets_rerouted is 2% of the 47,923 nets of release 1.0
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -20,3 +23,16 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 958
+
+# margins of release 1.0: the block's own 4 ps of hold, and setup within 5 ps of +52.5
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0475
