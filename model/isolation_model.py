@@ -143,9 +143,9 @@ class Result:
         return value
 
     def mask(self):
-        # a stream error leaves sum, pass bits and saturation unspecified
+        # a stream error leaves the sum and saturation unspecified
         if self.stream_error:
-            return ((1 << 64) - 1) & ~((1 << 24) - 1)
+            return ((1 << 64) - 1) & ~(SUM_MAX | 1 << 23)
         return (1 << 64) - 1
 
     @classmethod
@@ -237,7 +237,7 @@ def event_results(cells, seeds, configuration: Optional[Configuration], event_nu
             result.sum = isolation_sum(cells, densities, seed, in_use)
         result.saturated = result.sum == SUM_MAX
 
-        if not (result.seed_error or result.no_configuration):
+        if not (result.seed_error or result.no_configuration or result.stream_error):
             result.absolute_pass = result.sum <= in_use.absolute and not result.saturated
             result.relative_pass = result.sum * 256 <= in_use.relative * seed.energy
 

@@ -194,10 +194,29 @@ def test_result_word_layout():
     assert Result.from_word(result.word()) == result
 
 
-def test_stream_error_masks_sum_and_pass_bits():
+def test_stream_error_masks_sum_and_saturation():
     result = Result(sum=5, stream_error=True)
-    assert result.matches(result.word() ^ 0xFFFFFF)
-    assert not result.matches(result.word() ^ (1 << 52))
+    assert result.matches(result.word() ^ 0x8FFFFF)
+    for bit in (20, 21, 22, 52):
+        assert not result.matches(result.word() ^ (1 << bit))
+
+
+def test_stream_error_clears_pass_bits():
+    cells = window_cells(5, 7)
+    seeds = [Seed.make(65535, 7, 5, 0).word, Seed.make(65535, 4, 9, 1).word]
+    config = configuration(3, 1, absolute=1000, relative=255)
+    for cycle, result in event_results(cells, seeds, config, 3):
+        assert result.isolated
+    for cycle, result in event_results(cells, seeds, config, 3, stream_error=True):
+        assert result.stream_error and result.sum > 0
+        assert result.word() >> 20 & 0x7 == 0, "pass bits set in %016x" % result.word()
+
+    unit = IsolationUnit()
+    front, back = frame_of(cells, 6)
+    unit.frame(front, back, seeds, config)
+    results = unit.frame(front[:-1], back, seeds, config)
+    assert len(results) == 2
+    assert all(result.stream_error and not result.isolated for cycle, result in results)
 
 
 # timing
