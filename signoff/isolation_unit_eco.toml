@@ -20,3 +20,14 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 100
+
+# the changed line of the result stage, planted in build/eco, so make eco-sources runs before this check
+[[fault]]
+name = "pass_stream_error_stuck_at_0"
+patch = "tests/faults/pass_stream_error_stuck_at_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "relative_pass_without_stream_error"
+patch = "tests/faults/relative_pass_without_stream_error.patch"
+fails = "bench"
