@@ -161,9 +161,7 @@ missing at frame cycle 0, the back stream's number is used, and if both are
 missing the previous event number plus one (modulo 256).
 
 A frame with any of the following is a stream error, which is flagged in every
-result of the event (bit 61). Its sums, ``saturated`` bits and pass bits are
-then not specified, except that the pass bits are still 0 where ``seed_error``
-or ``no_configuration`` is set.
+result of the event (bit 61):
 
 * a stream without a first beat at frame cycle 0;
 * a first beat in any other frame cycle (it is taken as an ordinary beat, and
@@ -172,6 +170,12 @@ or ``no_configuration`` is set.
   are dropped);
 * ``tlast`` on any beat other than the 192nd, or missing on the 192nd;
 * first beats at frame cycle 0 whose event numbers differ.
+
+From release 1.1, ``absolute_pass``, ``relative_pass`` and ``isolated`` are 0
+in every result of an event with a stream error, so that no seed of a broken
+event is reported isolated. The sums and ``saturated`` bits of these results
+are not specified. Release 1.0 leaves their pass bits unspecified as well,
+except that they are 0 where ``seed_error`` or ``no_configuration`` is set.
 
 Seeds
 -----
@@ -280,7 +284,8 @@ configuration in use (see Register ring), and ``Ec`` the seed's cluster energy:
 
 * ``absolute_pass`` is ``sum <= A``, and is 0 when ``saturated`` is set;
 * ``relative_pass`` is ``sum * 256 <= R * Ec``;
-* both are 0 when ``seed_error`` or ``no_configuration`` is set;
+* both are 0 when ``seed_error`` or ``no_configuration`` is set, and from
+  release 1.1 also when ``stream_error`` is set (see Frames);
 * ``isolated`` is the AND of the two pass bits.
 
 Equality passes in both tests.

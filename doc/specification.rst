@@ -206,6 +206,12 @@ in the output register. Result ``k`` of round ``q`` is presented in cycle
 0, as the interface document (Result timing) requires. The output register
 holds zero when no result is presented.
 
+From release 1.1 the third stage also clears both pass bits, and with them
+``isolated``, in every result of an event with ``stream_error`` (interface
+document, Frames). The flag is the OR of the two streams' checks and the event
+number check, each latched at the end of the event's frame, so it is stable in
+cycles 195 to 368 of the processing frame, while the event's results leave.
+
 Frame schedule and latency
 --------------------------
 
