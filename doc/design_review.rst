@@ -7,9 +7,12 @@ for none, and the testbench run, flow measurement or reference model test that
 covers it. Rows R1 to R11 come from the first reading of the plan against the
 requirements, and rows R12 and R13 from a second reading. Row R14 covers the
 architecture changes made since, with the case that each change answers, and
-row R15 a fault that gate-level simulation found. Every
-fix is stated as settled in the interface document (*Interface of the isolation
-unit*) and in the specification.
+row R15 a fault that gate-level simulation found. Row R16 is the one change of
+function in release 1.1. Every fix of rows R1 to R16 is stated as settled in
+the interface document (*Interface of the isolation unit*) and in the
+specification. Rows E1 to E5 come from the reading of the plan for release
+1.1, which is built as an ECO on the routed database of release 1.0. Where a
+covering run names the release 1.1 build, its figures are still to come.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +183,84 @@ unit*) and in the specification.
        the pin is held low for three ``ring_clk`` cycles.
      - Gate-level runs of every bench test from random starts
        (``signoff`` check gatesim).
+   * - R16
+     - The pass bits of an event with ``stream_error`` were not specified, and
+       the result stage of release 1.0 tests such an event like any other.
+       When the front stream loses a beat, every later cell of groups 0 to 3 is
+       written one word early, so a seed's annulus is summed from cells of
+       other columns and rings, and a seed inside a shower can pass both tests.
+       The result sorter takes ``isolated`` as final and keeps that seed. On
+       the release 1.0 result stage, the bench run below sees seeds of its
+       broken events leave with both pass bits and ``isolated`` set.
+     - serious
+     - From release 1.1 ``stream_error`` clears ``absolute_pass``,
+       ``relative_pass`` and ``isolated``. The sum and ``saturated`` stay
+       unspecified, and the ports, the other fields and the result timing do
+       not change. The frozen RTL is left as it is, and the change of one line
+       in ``result_stage`` is a patch applied to a copy.
+     - Bench run ``stream_error_pass``, with every kind of stream error of the
+       interface document (Frames) on seeds that would pass both tests, fails
+       on the result stage of release 1.0. Every other run checks the pass bits
+       as 0 under ``stream_error``. Faults of the ECO configuration on the
+       changed line (the term stuck at 0, and dropped from ``relative_pass``
+       alone), both caught by the bench. Model test of the rule.
+   * - E1
+     - A single views folder cannot serve both releases. The 1.1 views, with
+       derates, would differ from the rebuilt 1.0 views by about 20 ps at SS.
+       A derate step, or a GDS writer that leaves the date out, added to the
+       view or finish scripts of 1.0 would change their stage keys, which the
+       views print, and 1.0 would no longer rebuild to its record.
+     - serious
+     - The flow, view and finish scripts and the settings of 1.0 stay
+       byte-identical. The ECO has its own script, build folder and committed
+       views folder (``eco/views``), with its own ``[[rebuilt]]`` entries, and
+       ``make check-views`` runs once for each database. The GDS and SPEF of
+       1.0 get checksums of their content that leave the date out.
+     - Clean ``make signoff`` in which both configurations pass, each with its
+       own checksums (release 1.1 build).
+   * - E2
+     - The ``[frozen]`` bounds cannot be sized from the patch alone. The router
+       moves neighbouring wires, and ``nets_rerouted`` counts every net whose
+       shapes differ. A start cell that is resized and then legalized with
+       padding at 56% utilization moves a neighbour.
+     - serious
+     - Bounds that a production ECO keeps: no cell moved, at most 100 cells
+       added, and at most 2% of the nets rerouted. Resized start cells keep
+       their place (threshold voltage swaps and sizes that fit in place), and
+       new cells go only into free sites. If the router still disturbs more
+       nets, the other wires are held as special nets.
+     - ECO sign-off with ``[frozen]`` and its goals (release 1.1 build).
+   * - E3
+     - The mutants that sign-off draws reach the changed line only by chance,
+       and CI builds no patched copy, so a patch that lost the rule would pass
+       CI.
+     - serious
+     - Two ``[[fault]]`` entries on the changed line with ``fails = "bench"``.
+       ``make check`` applies the patch and runs lock, design, bench, mutants
+       and coverage of the ECO configuration. The time that CI takes is
+       measured.
+     - Faults of the ECO configuration, both caught by the bench. CI and its
+       time (release 1.1 build).
+   * - E4
+     - A clock-to-output arc has one table, which the top uses for setup and
+       for hold alike, so it cannot carry both derated values. The late value
+       hides about 16 ps of hold at SS, and the early one makes setup
+       optimistic.
+     - serious
+     - Derates go into setup and hold arcs only. Clock-to-output arcs carry
+       none, and the output rows of the margin table stay in *Integration
+       notes*. ``make check-views`` compares each kind of arc with the matching
+       figure.
+     - ``make check-views`` with a planted view that lacks the derates
+       (release 1.1 build).
+   * - E5
+     - A bound of "no worse than the previous run by 5 ps" would admit hold at
+       FF below the block's own margin of 4 ps. Release 1.0 has +4.0 ps, so
+       -1.0 ps would pass.
+     - serious
+     - Fixed bounds: hold at SS and FF at least +4.0 ps, and setup at SS at
+       least +47.5 ps.
+     - Figures of the ECO sign-off (release 1.1 build).
 
 The same readings worked these cases through without a fault. The 168-step
 schedule visits every layer group, ring offset and word exactly once, and each
