@@ -131,7 +131,7 @@ proc add_cell {master name x y} {
     return $inst
 }
 
-set inverter [add_cell INVx1_ASAP7_75t_L eco_stream_error_n $x $y]
+set inverter [add_cell INVx1_ASAP7_75t_L eco_stream_error_inverter $x $y]
 [$inverter findITerm A] connect $best
 set clear [odb::dbNet_create $block eco_stream_error_n]
 [$inverter findITerm Y] connect $clear
