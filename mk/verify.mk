@@ -24,7 +24,7 @@ define write_netlist
 		|| { echo "scan-sim: FAIL, no netlist from $$db, see $(VERIFY)/scan/$$stage.netlist.log"; exit 1; }
 endef
 
-.PHONY: scan-sim four-state-sim measure-placed measure-cts measure-routed hold-gap verify-faults check-views
+.PHONY: scan-sim four-state-sim measure-placed measure-cts measure-routed hold-gap verify-faults check-views check-views-eco
 
 # scan shift through every chain of a placed database (DB), in Verilator
 scan-sim:
@@ -64,6 +64,12 @@ hold-gap:
 # the committed views against the interface document and the routed database, one corner a session
 check-views:
 	$(PYTHON) scripts/check_views.py --views views --work $(VERIFY)/views --threads $(VERIFY_THREADS)
+
+# the views of release 1.1 against the ECO build, setup and hold with the derates
+check-views-eco:
+	$(PYTHON) scripts/check_views.py --derated --views eco/views --database $(ECO)/$(BUILD)/6_final.odb \
+		--spef $(ECO)/$(BUILD)/views/$(DESIGN).spef --run-key $(ECO)/$(BUILD)/finish.key \
+		--work $(VERIFY)/views_eco --threads $(VERIFY_THREADS)
 
 # passes only when every check fails on its bad input, with the expected message
 define expect_failure

@@ -374,7 +374,7 @@ def sdc_early_derate(path):
     return 1.0
 
 
-def compare(corner, pins, figures, loads, early_derate):
+def compare(corner, pins, figures, loads, early_derate, derated=False):
     # worst difference and tolerance by group, each failing arc printed
     worst = {}
     gaps = {}
@@ -402,8 +402,8 @@ def compare(corner, pins, figures, loads, early_derate):
                 else:
                     values = timing.get("%s_constraint" % edge, {}).get("values", [])
                     figure, bound = (values[0], 0.0) if len(values) == 1 else (None, None)
-                    routed = figures.get(("nominal", port, clock, kind, edge))
-                    early = late = figures.get(("ocv", port, clock, kind, edge))
+                    routed = figures.get(("ocv" if derated else "nominal", port, clock, kind, edge))
+                    early = late = figures.get(("nominal" if derated else "ocv", port, clock, kind, edge))
                     wire = 0.0
                     label = kind
                 if figure is None:
@@ -419,24 +419,32 @@ def compare(corner, pins, figures, loads, early_derate):
                 key = (group, label)
                 if key not in worst or abs(difference) - tolerance > worst[key][0] - worst[key][1]:
                     worst[key] = (abs(difference), tolerance, port, edge, wire)
+                against = "the routed database with the derates" if derated and label in ("setup", "hold") else "the routed database"
                 if abs(difference) > tolerance:
-                    result(False, "timing %s" % corner, "%s %s %s %s differs from the routed database: %.2f ps in the Liberty, %.2f ps routed (%s), tolerance %.2f ps"
-                           % (port, label, edge, clock, figure, routed[0], routed[1], tolerance))
+                    result(False, "timing %s" % corner, "%s %s %s %s differs from %s: %.2f ps in the Liberty, %.2f ps routed (%s), tolerance %.2f ps"
+                           % (port, label, edge, clock, against, figure, routed[0], routed[1], tolerance))
                     problems += 1
                 if early and late:
-                    gap = (late[0] - figure) if label in ("setup", "hold") else (early_derate * figure - early[0])
+                    if label not in ("setup", "hold"):
+                        gap = early_derate * figure - early[0]
+                    else:
+                        gap = figure - late[0] if derated else late[0] - figure
                     if key not in gaps or gap > gaps[key][0]:
                         gaps[key] = (gap, port, edge)
     for (group, label), (difference, tolerance, port, edge, wire) in sorted(worst.items()):
         if difference <= tolerance:
             allowance = ", %.2f ps of it the pin's wire" % wire if label == "clock-to-output" else ""
-            result(True, "timing %s" % corner, "%s %s agrees with the routed database, worst %.2f ps at %s %s (tolerance %.2f ps%s)"
-                   % (group, label, difference, port, edge, tolerance, allowance))
+            against = "the routed database with the derates" if derated and label in ("setup", "hold") else "the routed database"
+            result(True, "timing %s" % corner, "%s %s agrees with %s, worst %.2f ps at %s %s (tolerance %.2f ps%s)"
+                   % (group, label, against, difference, port, edge, tolerance, allowance))
     # the model is written without the derates, which a top level applies to its delay arcs alone
     for (group, label), (gap, port, edge) in sorted(gaps.items()):
         if label == "clock-to-output":
             print("note: timing %s: with the derates, %s change up to %.1f ps before the Liberty's clock-to-output derated by %.2f (%s %s)"
                   % (corner, group, gap, early_derate, port, edge))
+        elif derated:
+            print("note: timing %s: the derates add up to %.1f ps to the %s of %s over the routed figure without them (%s %s)"
+                  % (corner, gap, label, group, port, edge))
         else:
             print("note: timing %s: with the derates, %s need up to %.1f ps more %s than the Liberty states (%s %s)"
                   % (corner, group, gap, label, port, edge))
@@ -453,6 +461,8 @@ def main():
     parser.add_argument("--work", default="build/verify/views")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
+    # setup and hold arcs against the routed figures with the constraints' derates, clock-to-output without
+    parser.add_argument("--derated", action="store_true")
     arguments = parser.parse_args()
 
     for path in (arguments.database, arguments.spef, arguments.run_key):
@@ -499,7 +509,10 @@ def main():
                "the functional constraints state %s; the routed database gives %s"
                % (", ".join("%s %.2f ps" % (clock, figure.get(clock, float("nan"))) for clock in sorted(means)),
                   ", ".join("%s %.2f ps" % (clock, mean) for clock, mean in sorted(means.items()))))
-        compare(corner, libraries[corner], figures, sdc_loads(sdcs[corner]), sdc_early_derate(sdcs[corner]))
+        if arguments.derated and not any(line.startswith("set_timing_derate ") for line in open(sdcs[corner])):
+            result(False, "timing %s" % corner, "%s sets no derate, so a derated view cannot be told from an un-derated one"
+                   % os.path.basename(sdcs[corner]))
+        compare(corner, libraries[corner], figures, sdc_loads(sdcs[corner]), sdc_early_derate(sdcs[corner]), arguments.derated)
 
     if failures:
         print("view check: %d failures in %s" % (failures, arguments.views))
