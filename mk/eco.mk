@@ -22,10 +22,9 @@ eco-sources:
 # final database, then the unchanged finish and view scripts run in the copy
 ECO_BUILD := $(ECO)/$(BUILD)
 ECO_LOGS := $(ECO_BUILD)/logs
-ECO_VIEWS := $(ECO)/views
 ECO_SCRIPT := flow/eco_stream_error_pass.tcl
 
-.PHONY: eco-synth eco-layout eco-finish eco-views signoff-eco
+.PHONY: eco-synth eco-layout eco-finish signoff-eco
 
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory -C $(ECO) synth
@@ -53,7 +52,7 @@ $(ECO_BUILD)/finish.key: $(ECO_BUILD)/5_eco.odb FORCE
 
 # the ECO's layout and parasitics are written without dates, so that they repeat
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/finish.key
-	$(call eco_stage,cd $(ECO) && $(OPENROAD_RUN) flow/finish.tcl,6_final)
+	$(call eco_stage,(cd $(ECO) && $(OPENROAD_RUN) flow/finish.tcl),6_final)
 	$(PYTHON) scripts/undated.py clear $@ $(ECO_BUILD)/5_eco.spef
 
 $(ECO_BUILD)/views.key: $(ECO_BUILD)/6_final.gds FORCE
@@ -61,8 +60,12 @@ $(ECO_BUILD)/views.key: $(ECO_BUILD)/6_final.gds FORCE
 		/opt/signoff/sdc.tcl signoff/$(DESIGN).limits.toml; $(call settings,views scan))
 
 $(ECO_BUILD)/views/$(DESIGN)_ff.lib: $(ECO_BUILD)/views.key
-	$(call eco_stage,cd $(ECO) && $(OPENROAD_RUN) flow/views.tcl,7_views)
+	$(call eco_stage,(cd $(ECO) && $(OPENROAD_RUN) flow/views.tcl),7_views)
 	$(PYTHON) scripts/undated.py clear $(ECO_BUILD)/views/$(DESIGN).spef
+
+# views with the constraints' derates in their setup and hold arcs, from the ECO's own views
+$(ECO)/views/$(DESIGN)_ff.lib: $(ECO_BUILD)/views/$(DESIGN)_ff.lib
+	$(MAKE) --no-print-directory derated-views
 
 eco-layout: $(ECO_BUILD)/5_eco.odb
 eco-finish: $(ECO_BUILD)/6_final.gds
@@ -71,7 +74,7 @@ eco-finish: $(ECO_BUILD)/6_final.gds
 # and build folder are the ECO's
 ECO_SIGNOFF_VARS := FOUR_STATE_NETLISTS="$(BUILD)/1_synth.v $(BUILD)/6_final.v" SPEF=$(BUILD)/5_eco.spef
 
-signoff-eco: $(ECO_VIEWS)/$(DESIGN)_ff.lib
+signoff-eco: eco-synth $(ECO)/views/$(DESIGN)_ff.lib
 	@failed=""; \
 	$(or $(SIGNOFF),signoff) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for target in scan-sim four-state-sim measure-routed; do \

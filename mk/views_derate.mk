@@ -3,7 +3,7 @@ DERATE_FROM = $(or $(VIEWS_FROM),$(ECO)/$(BUILD)/views)
 DERATE_DB = $(or $(DB),$(ECO)/$(BUILD)/6_final.odb)
 DERATE_TO = $(or $(VIEWS_TO),$(ECO)/views)
 DERATE_WORK ?= build/derate
-DERATE_THREADS ?= 4
+DERATE_THREADS ?= $(THREADS)
 DERATE_SLEW ?= 80
 ECO_VIEWS := eco/views
 VIEW_TIMING_MODE := $(shell printf 'source flow/settings.tcl\nputs $$views(timing_mode)\n' | tclsh)
@@ -29,7 +29,7 @@ derated-views:
 		--work $(DERATE_WORK) --transition $(DERATE_SLEW) --corners $(VIEW_CORNERS) --mode $(VIEW_TIMING_MODE) --modes $(VIEW_MODES)
 
 # the committed views of release 1.1, renewed from the ECO build like make views does for views/
-eco-views: derated-views
+eco-views: $(DERATE_TO)/$(DESIGN)_ff.lib
 	@mkdir -p $(ECO_VIEWS)
 	@for file in $(COMMITTED_VIEWS); do \
 		if ! cmp -s $(DERATE_TO)/$$file $(ECO_VIEWS)/$$file; then cp $(DERATE_TO)/$$file $(ECO_VIEWS)/$$file; echo "$(ECO_VIEWS)/$$file written"; fi; \

@@ -37,6 +37,42 @@ min = 0.004
 figure = "setup_slack_func_SS_ns"
 min = 0.0475
 
+# hand-off views of release 1.1, with the derates in the setup and hold arcs (make eco-views)
+[[rebuilt]]
+committed = "eco/views/isolation_unit.lef"
+built = "build/eco/views/isolation_unit.lef"
+
+[[rebuilt]]
+committed = "eco/views/isolation_unit_ss.lib"
+built = "build/eco/views/isolation_unit_ss.lib"
+
+[[rebuilt]]
+committed = "eco/views/isolation_unit_ff.lib"
+built = "build/eco/views/isolation_unit_ff.lib"
+
+[[rebuilt]]
+committed = "eco/views/isolation_unit_func_ss.sdc"
+built = "build/eco/views/isolation_unit_func_ss.sdc"
+
+[[rebuilt]]
+committed = "eco/views/isolation_unit_func_ff.sdc"
+built = "build/eco/views/isolation_unit_func_ff.sdc"
+
+[[rebuilt]]
+committed = "eco/views/isolation_unit_shift_ss.sdc"
+built = "build/eco/views/isolation_unit_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "eco/views/isolation_unit_shift_ff.sdc"
+built = "build/eco/views/isolation_unit_shift_ff.sdc"
+
+[[fault]]
+name = "eco_view_without_derates"
+build = "cp build/eco/build/isolation_unit/views/isolation_unit_ss.lib eco/views/isolation_unit_ss.lib"
+command = "make check-views-eco"
+says = "FAIL timing ss: cell_front_tvalid setup rise clk differs from the routed database with the derates"
+needs = ["build/eco/build/isolation_unit/6_final.odb", "build/eco/build/isolation_unit/views/isolation_unit.spef", "build/eco/build/isolation_unit/views/isolation_unit_ss.lib"]
+
 # the changed line of the result stage, planted in build/eco, so make eco-sources runs before this check
 [[fault]]
 name = "pass_stream_error_stuck_at_0"
