@@ -24,7 +24,7 @@ ECO_BUILD := $(ECO)/$(BUILD)
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_SCRIPT := flow/eco_stream_error_pass.tcl
 
-.PHONY: eco-synth eco-layout eco-finish signoff-eco
+.PHONY: eco-synth eco-layout eco-finish signoff-eco eco-map
 
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory -C $(ECO) synth
@@ -85,3 +85,7 @@ signoff-eco: eco-synth $(ECO)/views/$(DESIGN)_ff.lib
 	$(MAKE) --no-print-directory check-views-eco || failed="$$failed check-views-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-eco: every check passed"
+
+# layout picture of the ECO, new cells red and the start cells on their nets blue
+eco-map:
+	$(OPENROAD) -python -no_splash -exit scripts/eco_map.py $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb runs/release_1.1_eco.png 900

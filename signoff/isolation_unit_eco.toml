@@ -11,9 +11,7 @@ gds = "build/eco/build/isolation_unit/6_final.gds"
 [frozen]
 start = "build/isolation_unit/6_final.odb"
 keep = ["placement", "pins", "outline", "clock_tree"]
-reason = "the pass-bit rule of release 1.1 is patched into the routed database of release 1.0; fill cells (FILLER_*) are taken out only where new cells go, and carry no logic"
-# fill is removed beside the new cells
-except = ["FILLER_*"]
+reason = "the pass-bit rule of release 1.1 is patched into the routed database of release 1.0"
 
 # ECO bounds of a production block; nets_rerouted is 2% of the 47,923 nets of release 1.0
 [[goal]]
