@@ -12,6 +12,52 @@ renewed from a later run. Report paths are relative to
 ``build/isolation_unit/``, and sign-off figures are read from
 ``build/signoff/isolation_unit/report.json``. Limits are the specification's.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the function and the timing views. From
+release 1.1 a result whose ``stream_error`` bit (61) is set has
+``absolute_pass``, ``relative_pass`` and ``isolated`` at 0 (*Interface of the
+isolation unit*, Frames). Release 1.0 leaves them unspecified, so a seed of a
+broken event could be reported isolated. The ports, the pin places, the
+abstract, the result timing and the other fields of the result word do not
+change. The result sorter may therefore take ``isolated`` as final for every
+event.
+
+The change is an ECO on the routed database of release 1.0 (run r14): an
+inverter and three AND gates beside the pass-bit registers of the result
+stage, with no cell of release 1.0 moved, resized or removed. The die, the
+pins, the grid and the clock tree are those of release 1.0. The top level
+replaces these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.0
+     - release 1.1
+   * - Liberty, SS and FF
+     - ``views/isolation_unit_ss.lib``, ``_ff.lib``
+     - ``eco/views/isolation_unit_ss.lib``, ``_ff.lib``, with the derates in
+       the setup and hold arcs (see On-chip variation in the timing views)
+   * - constraints, by mode and corner
+     - ``views/isolation_unit_*_*.sdc``
+     - ``eco/views/isolation_unit_*_*.sdc``, the same constraints with the
+       mean clock arrivals of the ECO database
+   * - abstract
+     - ``views/isolation_unit.lef``
+     - ``eco/views/isolation_unit.lef``, equal to that of release 1.0
+   * - GDS, netlist, SPEF
+     - ``build/isolation_unit/``
+     - ``build/eco/build/isolation_unit/``, written without dates
+
+With the derated Liberty of release 1.1 the top level adds no margin of its
+own at the block's inputs. The output rows of the margin table under Views
+still apply, because the clock-to-output arcs carry no derates. Figures in the
+rest of these notes are those of release 1.0 (run r13) unless they say
+otherwise. The ECO changes them by less than their last digit, except where
+the README's table of release 1.1 says so.
+
 Views
 -----
 
@@ -82,7 +128,7 @@ the results, of every ``scan_in`` and of ``scan_out[0]`` to ``scan_out[7]``.
 An arc's figures depend on the layout and the corner, not on a mode's periods
 or port budgets, which stay in the constraints.
 
-The timing views hold the block's timing at their corner without on-chip
+The timing views of release 1.0 hold the block's timing at their corner without on-chip
 variation, because ``write_timing_model`` does not apply the derates of the
 constraints. A top level applies its own derates to the views' clock-to-output
 arcs, but not to their setup and hold arcs. With the block's 5% derates the
@@ -149,6 +195,157 @@ for example as clock uncertainty on those paths.
      - 14.8
      - none
      - 8.2
+
+On-chip variation in the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the setup and hold arcs of both timing views carry the
+block's on-chip variation, which is the derates of its constraints (0.95 early
+and 1.05 late on cells and nets, 0.90 and 1.10 on the cell delays of the
+SRAM). A top level that times the block through the views therefore needs no
+margin of its own on the block's inputs, and the input rows of the margin
+table under Views do not apply to these views. The clock-to-output arcs stay
+as ``write_timing_model`` wrote them, without derates, because one table
+serves the top level's setup and hold alike and cannot hold both derated
+values. The top level applies its own derates to them, and the output rows of
+the margin table still apply. The clock tree path arcs of ``clk`` and
+``ring_clk`` are unchanged as well. The first comment lines of each derated
+Liberty file say so and name the derates.
+
+``make derated-views`` writes the views of release 1.1 from a folder that the
+unchanged ``make views`` wrote and from the database it was written from. In
+one OpenROAD session for each corner, with that corner alone loaded, every
+input is timed against each clock from a delay of zero, once without the
+derates and once with those of the corner's ``func`` constraints. The setup
+figure of an arc is the arrival at the worst register plus its setup time,
+less the clock latency to that register, for each data edge. The hold figure
+is the hold time plus the latency, less the arrival. With the derates the
+data path of a setup figure is late (1.05) and its clock path early (0.95),
+and the other way round for hold. The difference between the two figures is
+added to every value of the arc's table. The abstract and the constraints
+files are copied unchanged. A ``README.md`` in the output folder names the
+source folder, the database and its finish key, and the figures added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``VIEWS_FROM``
+     - ``build/eco/build/isolation_unit/views``
+     - views written by ``make views`` (abstract, Liberty at SS and FF, four
+       constraints files, SPEF, ``README.md``)
+   * - ``DB``
+     - ``build/eco/build/isolation_unit/6_final.odb``
+     - database of those views
+   * - ``VIEWS_TO``
+     - ``build/eco/views``
+     - derated views
+   * - ``DERATE_WORK``
+     - ``build/derate``
+     - measured figures (``derates_ss.tsv``, ``derates_ff.tsv``) and logs
+   * - ``DERATE_SLEW``
+     - 80
+     - transition at the pins (ps) at which every arc is timed again
+   * - ``DERATE_THREADS``
+     - ``THREADS``
+     - OpenROAD threads
+
+``make eco-views`` runs the step with these defaults and copies each file that
+changed into ``eco/views/``, where the views of release 1.1 are committed. On
+the ECO database of run r14 the step took about 9 minutes at 8 threads.
+
+Each addition is exact at the figure that the views' check compares, the
+routed figure of the arc with no transition at the input and clock pins and
+no port driver, which is also how ``write_timing_model`` writes the model. The
+model's setup and hold arcs are single values without a slew or load index,
+so one addition serves the whole arc. The addition is approximate across the
+transitions that a top level gives the pins, because the derates also scale
+the delay that a slower transition adds inside the block. The step therefore
+times every arc again at a transition of 80 ps on every input and clock pin.
+The additions then grow by 0.4 to 1.8 ps at SS and 0.6 to 1.4 ps at FF, and
+none shrinks, so at a real transition the views understate the derated
+setup and hold by that much at most. Sign-off's port driver
+(``BUFx2_ASAP7_75t_R``) gives the data inputs up to 23 ps at SS and 11 ps at
+FF, and the clock pins up to 89 ps (``clk``) and 196 ps (``ring_clk``) at SS.
+Where the derates move the worst register of a port to another register, the
+addition follows the worst register with the derates, so the view still
+states the derated requirement.
+
+.. list-table:: Setup and hold added to the views of release 1.1 (run r14, finish key ``8d1eb1b865d5``, ``build/derate/derates_*.tsv``)
+   :header-rows: 1
+
+   * - ports
+     - setup, SS (ps)
+     - hold, SS (ps)
+     - setup, FF (ps)
+     - hold, FF (ps)
+   * - ``cell_front_*``, ``cell_back_*``
+     - 20.2
+     - 20.4
+     - 12.0
+     - 12.2
+   * - ``seed_valid``, ``seed_data``
+     - 19.0
+     - 19.2
+     - 11.4
+     - 11.5
+   * - ``ring_in``, ``ring_shift``, ``ring_load``
+     - 20.4
+     - 15.1
+     - 12.6
+     - 10.1
+   * - ``scan_in``
+     - 18.9
+     - 19.3
+     - 11.6
+     - 11.8
+   * - ``scan_en``
+     - 163.6
+     - 78.0
+     - 91.1
+     - 45.4
+   * - ``rst_n``, ``ring_rst_n``
+     - 13.8
+     - none
+     - 9.0
+     - none
+   * - median of every value
+     - 15.9
+     - 16.3
+     - 9.8
+     - 10.1
+   * - least of every value
+     - 9.8
+     - 13.2
+     - 6.8
+     - 8.9
+
+The rows give the largest addition of each port group. ``scan_en`` arrives
+at the last of its scan flip-flops and clock gates about 3.0 ns after the pin
+at SS (its setup arc is 2,936 ps without derates), and 5% of that path is most
+of its addition. With the derates its worst register for a falling edge moves
+from a clock gate of the density table to a register of the crossbar.
+
+``make check-views-eco`` runs the views' check with ``--derated`` on
+``eco/views/`` against ``build/eco/build/isolation_unit/6_final.odb`` and the
+SPEF of its views. It compares the setup and hold arcs with the routed figures
+with the derates and the clock-to-output arcs with those without, at the
+tolerances of ``make check-views``. It fails when the ``func`` constraints of
+a corner set no derate, since a derated view could not then be told from one
+without, and its notes give the largest addition of each port group.
+``make check-views`` still checks the release 1.0 views in ``views/``
+without derates. The step and the check compute the routed figure by the same
+definition in separate scripts, so the check holds the tables to the database
+but does not test the definition. Without the derates that definition agrees
+with ``write_timing_model`` within 0.01 ps. A Liberty view without the derates
+fails at every setup and hold value (1,588 on the release 1.0 database, where
+the step was first run), for example with the following line.
+
+.. code-block:: text
+
+   FAIL timing ss: cell_front_tvalid setup rise clk differs from the routed database with the derates: -3.11 ps in the Liberty, 15.05 ps routed (u_cell_input_front.present$_SDFF_PP0_/D), tolerance 0.50 ps
 
 Each constraints file stands alone. It sources no file, and every port delay
 that the mode's constraints count from the mean clock arrival at the registers
