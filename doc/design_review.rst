@@ -11,8 +11,8 @@ row R15 a fault that gate-level simulation found. Row R16 is the one change of
 function in release 1.1. Every fix of rows R1 to R16 is stated as settled in
 the interface document (*Interface of the isolation unit*) and in the
 specification. Rows E1 to E5 come from the reading of the plan for release
-1.1, which is built as an ECO on the routed database of release 1.0. Where a
-covering run names the release 1.1 build, its figures are still to come.
+1.1, which is built as an ECO on the routed database of release 1.0. The
+release 1.1 build is run r14.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,8 @@ covering run names the release 1.1 build, its figures are still to come.
        ``make check-views`` runs once for each database. The GDS and SPEF of
        1.0 get checksums of their content that leave the date out.
      - Clean ``make signoff`` in which both configurations pass, each with its
-       own checksums (release 1.1 build).
+       own checksums (run r14: netlist 46789300a5c80374 as recorded for 1.0,
+       GDS and SPEF of 1.0 equal without their dates).
    * - E2
      - The ``[frozen]`` bounds cannot be sized from the patch alone. The router
        moves neighbouring wires, and ``nets_rerouted`` counts every net whose
@@ -225,11 +226,13 @@ covering run names the release 1.1 build, its figures are still to come.
        padding at 56% utilization moves a neighbour.
      - serious
      - Bounds that a production ECO keeps: no cell moved, at most 100 cells
-       added, and at most 2% of the nets rerouted. Resized start cells keep
-       their place (threshold voltage swaps and sizes that fit in place), and
-       new cells go only into free sites. If the router still disturbs more
-       nets, the other wires are held as special nets.
-     - ECO sign-off with ``[frozen]`` and its goals (release 1.1 build).
+       added, and at most 2% of the nets rerouted. The ECO script holds every
+       start cell dont_touch, so repair can only add cells, and stops if a
+       start cell moved, was resized or was removed. New cells go only into
+       sites freed of fill. If the router had disturbed more nets, the other
+       wires would have been held as special nets.
+     - ECO sign-off with ``[frozen]`` and its goals (run r14: no cell moved,
+       resized or removed, 4 added, 8 nets rerouted).
    * - E3
      - The mutants that sign-off draws reach the changed line only by chance,
        and CI builds no patched copy, so a patch that lost the rule would pass
@@ -240,7 +243,8 @@ covering run names the release 1.1 build, its figures are still to come.
        and coverage of the ECO configuration. The time that CI takes is
        measured.
      - Faults of the ECO configuration, both caught by the bench. CI and its
-       time (release 1.1 build).
+       time (``make check`` passed 6 steps in 15.5 minutes on a clean clone,
+       with a release build beside it).
    * - E4
      - A clock-to-output arc has one table, which the top uses for setup and
        for hold alike, so it cannot carry both derated values. The late value
@@ -250,9 +254,10 @@ covering run names the release 1.1 build, its figures are still to come.
      - Derates go into setup and hold arcs only. Clock-to-output arcs carry
        none, and the output rows of the margin table stay in *Integration
        notes*. ``make check-views`` compares each kind of arc with the matching
-       figure.
-     - ``make check-views`` with a planted view that lacks the derates
-       (release 1.1 build).
+       figure, once for each database (``make check-views`` for 1.0,
+       ``make check-views-eco`` for 1.1).
+     - ``make check-views-eco`` with a planted view that lacks the derates,
+       a fault of the ECO configuration (run r14).
    * - E5
      - A bound of "no worse than the previous run by 5 ps" would admit hold at
        FF below the block's own margin of 4 ps. Release 1.0 has +4.0 ps, so
@@ -260,7 +265,8 @@ covering run names the release 1.1 build, its figures are still to come.
      - serious
      - Fixed bounds: hold at SS and FF at least +4.0 ps, and setup at SS at
        least +47.5 ps.
-     - Figures of the ECO sign-off (release 1.1 build).
+     - Goals of the ECO configuration (run r14: hold +4.009 ps at FF and
+       +21.4 ps at SS, setup +52.3 ps at SS).
 
 The same readings worked these cases through without a fault. The 168-step
 schedule visits every layer group, ring offset and word exactly once, and each

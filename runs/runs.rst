@@ -161,10 +161,22 @@ and FF. Area is the standard-cell area without taps and fill.
      - 0
      - 47,381
      - 6,435
+   * - r14, ECO of release 1.1 on r13
+     - RELEASE_1_1_COMMIT
+     - sign-off, SIGNOFF PASS
+     - +52.3 (sign-off)
+     - 0
+     - +4.0 (FF, sign-off)
+     - 0
+     - 0
+     - 47,385
+     - 6,435
 
 ``signoff.csv`` holds the main figures of run r13, written by
-``signoff run signoff/isolation_unit.toml --record``; the sign-off's record
-check compares later runs with it.
+``signoff run signoff/isolation_unit.toml --record``, and those of run r14
+under the name ``isolation_unit_eco``, written by
+``signoff run signoff/isolation_unit_eco.toml --record``. The sign-off's record
+check compares later runs with them.
 
 Records
 -------
@@ -195,4 +207,8 @@ Records
 * ``r13_closure.rst``: the release build, with hold buffers, large nets, the
   ECO stage and the DRC marker classes against r08.
 * ``release_1.0.rst``: release 1.0, its sign-off summary and the views with
+  their checksums.
+* ``r14_eco.rst``: the pass-bit rule as an ECO on the routed database of
+  release 1.0, its changes and bounds, and timing against release 1.0.
+* ``release_1.1.rst``: release 1.1, its sign-off summaries and the views with
   their checksums.

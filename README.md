@@ -11,37 +11,54 @@ processor die carries six of these macros, one per phi wedge.
 
 ![routed layout, cells coloured by unit](runs/layout.png)
 
-Final layout of run r13, cells coloured by unit: SRAMs in dark grey along the
+Final layout of run r13 (release 1.0), cells coloured by unit: SRAMs in dark grey along the
 north edge, engines red, density table blue, median units green, seed buffer
 purple, result stage orange.
 
-**Release 1.0: SIGNOFF PASS in run r13.** Release 1.0 is the flow and views of
-commit 1739610 (the flow of 6be1c91 and the views that its build wrote). A
-clean clone with an empty build folder ran `make signoff THREADS=8` to GDS
-and views (restarted twice on the way, reusing unchanged stages), and on that build `signoff run signoff/isolation_unit.toml` gave
-SIGNOFF PASS in both modes at SS, TT and FF with `--record` (30 checks
-passed; frozen, antenna, levels and record not applicable), and again with
-`--release` (31 checks, the record among them). The project's own checks pass on the final database. Nothing is
-pending in `signoff/pending`. The RTL is frozen at commit 4e16ad4.
-`runs/r13_closure.rst` has the run record, `runs/release_1.0.rst` the release
-record with the views' checksums, and `runs/runs.rst` every run.
+## Releases
+
+| release | commit | run | what it is | sign-off |
+|---|---|---|---|---|
+| 1.0 | 1739610 | r13 | the flow of 6be1c91 and the views in `views/` that its build wrote; RTL frozen at 4e16ad4 | SIGNOFF PASS, `signoff/isolation_unit.toml`, `--record` and `--release` |
+| 1.1 | RELEASE_1_1_COMMIT | r14 | the pass-bit rule as an ECO on the routed database of 1.0, views in `eco/views/` | SIGNOFF PASS, `signoff/isolation_unit_eco.toml` with `[frozen]`, `--record` and `--release` |
+
+Release 1.1 changes one rule of the function. When `stream_error` (bit 61 of a
+result) is set, `absolute_pass`, `relative_pass` and `isolated` are 0, so a
+seed of a broken event is never reported isolated (*Interface of the isolation
+unit*, Frames). Release 1.0 leaves those bits unspecified. The RTL and flow of
+1.0 are unchanged and `make` still rebuilds its database bit for bit. The
+change of one line in the result stage is a patch, `eco/stream_error_pass.patch`,
+which `make eco-sources` applies to a copy in `build/eco/`. The ECO script
+`flow/eco_stream_error_pass.tcl` adds an inverter and three AND gates beside
+the pass-bit registers of the 1.0 database. It moves, resizes or removes no
+cell, and reroutes 8 nets. The unchanged finish and view scripts then run in
+the copy. The Liberty views of 1.1 carry the constraints' 5% derates in their
+setup and hold arcs (`make derated-views`), which those of 1.0 lack.
+
+`make signoff` builds and signs off both releases from a clean checkout.
+`runs/release_1.0.rst` and `runs/release_1.1.rst` are the release records with
+the checksums of the views, `runs/r13_closure.rst` and `runs/r14_eco.rst` the
+run records, and `runs/runs.rst` lists every run. Nothing is pending in
+`signoff/pending`.
 
 ## Targets
 
-Figures are from run r13 unless the row says otherwise. Paths through the
+Figures are sign-off's on run r14 (release 1.1) unless the row says
+otherwise. Where run r13 (release 1.0) differs, its figure is given in
+parentheses. Paths through the
 SRAMs are timed with the kit's typical-only SRAM view and a 10% derate, so
 every figure that rests on them is an estimate, as are the power and the IR
 drop, which include 3 mW per SRAM on top of its Liberty view.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | +52.5 ps in `func`, +714.9 ps in `shift` (sign-off, extracted) |
-| hold at SS, TT and FF | slack >= 0 | +21.4 ps at SS, +10.5 ps at TT, +4.0 ps at FF (sign-off) |
+| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0; release 1.1 at least +47.5 ps | +52.3 ps (+52.5) in `func`, +714.9 ps in `shift` (sign-off, extracted) |
+| hold at SS, TT and FF | slack >= 0; release 1.1 at least +4.0 ps | +21.4 ps at SS, +10.5 ps at TT, +4.0 ps at FF (+4.009 ps; sign-off) |
 | uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` |
 | clock insertion delay at SS | <= 350 ps | flops 243 to 282 ps, SRAM clock pins 285 to 305 ps (`make measure-routed`) |
 | SLVT share | <= 32% of cells | 1.49% of cells |
 | outline | rectangle 1.5:1, 50% starting utilization; die area at most 16,900 um2 | 153.8 x 101.5 um core, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um, 16,735 um2 |
-| placed cells | about 50,000 | 47,381, taps and fill aside, of which 974 hold buffers; 56.3% utilization |
+| placed cells | about 50,000 | 47,385 (47,381), taps and fill aside, of which 974 hold buffers; 56.3% utilization |
 | latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) |
 | engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame |
 | pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`, `make measure-routed`, `make check-views`) |
@@ -49,32 +66,41 @@ drop, which include 3 mW per SRAM on top of its Liberty view.
 | static IR drop | <= 3% per rail, 3 mW per SRAM | 1.61% on VDD, 1.84% on VSS (sign-off, TT, 0.7 V) |
 | power | (recorded) | 87.4 mW at the workload (sign-off, TT), of which 73.4 mW in the SRAMs |
 | density table | cell area and each read port's slack from the routed database | 2,091 um2; every read port at +110.0 ps or better, with no exception |
+| ECO of release 1.1 | no cell moved, at most 100 added, at most 2% of the nets rerouted | none moved, resized or removed, 4 added, 8 of 47,923 nets rerouted (sign-off's `frozen`) |
+| timing views | setup and hold arcs with OCV (release 1.1) | derates in every setup and hold arc of `eco/views/`, clock-to-output without (`make check-views-eco`) |
 
 ## Hand-off views
 
-`views/` holds the views that integration uses, written by `make views` from
-the final database and checked by sign-off against a rebuild (`[[rebuilt]]`):
+`views/` holds the views of release 1.0, written by `make views` from the
+final database and checked by sign-off against a rebuild (`[[rebuilt]]`):
 the abstract `isolation_unit.lef`, Liberty at SS and FF
 (`isolation_unit_ss.lib`, `isolation_unit_ff.lib`, each written with one
 corner loaded, with the arcs of both modes), an SDC for each mode and corner
 that sources no other file, and the limits the block is signed off against.
-The GDS, netlist and SPEF stay in the build; the release record gives their
-sizes and checksums. `make check-views` checks the views against the pin table
-of *Interface of the isolation unit* and against the routed database's own
-port timing. `doc/integration.rst` is written for the die that places the six
-copies.
+`eco/views/` holds the same views of release 1.1, written by the same script
+from the ECO database, with the derates of the constraints added to every
+setup and hold arc of the Liberty files by `make derated-views`. Integration
+replaces the views of 1.0 with those. The GDS, netlist and SPEF stay in the
+build, and the release records give their sizes and checksums, for the GDS
+and SPEF with their write dates left out (`scripts/undated.py`). `make
+check-views` checks the views of 1.0 against the pin table of *Interface of
+the isolation unit* and against the routed database's own port timing, and
+`make check-views-eco` checks those of 1.1 against the ECO database, setup
+and hold with the derates. `doc/integration.rst` is written for the die that
+places the six copies.
 
 ## Tests
 
 `make check` is the test command that CI runs (`.ci/run`). It runs
 `signoff run signoff/isolation_unit.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement (`make gpl`), `signoff run --early` on the
+the same checks of `signoff/isolation_unit_eco.toml` on the patched copy of
+release 1.1 (with its two faults on the changed line), the flow through global placement (`make gpl`), `signoff run --early` on the
 placed database, the reference model's own tests, and `scripts/check_floorplan.tcl`
 on the placed database.
 
 Other targets: `make place`, `make cts`, `make route`, `make eco`, `make finish`,
 `make views` (writes the views into `views/`), `make signoff` (the whole flow to GDS and views, then the whole
-`signoff` run and the project's own checks; `SIGNOFF_ARGS=--release` for a release), `make check-views`, `make scan-sim`,
+`signoff` run and the project's own checks, for release 1.0 and then release 1.1; `SIGNOFF_ARGS=--release` for a release), `make eco-sources`, `make eco-layout`, `make eco-finish`, `make eco-views` (writes the views of 1.1 into `eco/views/`), `make signoff-eco`, `make eco-map`, `make check-views`, `make check-views-eco`, `make scan-sim`,
 `make four-state-sim`, `make measure-placed`, `make measure-cts`,
 `make measure-routed`, `make hold-gap` (hold slack at global route against the extracted figure), `make verify-faults`, `make drc-classes` (sign-off's
 DRC markers by rule and by what they lie on, from its output in
@@ -101,7 +127,8 @@ holds every generated file.
 | `scripts/` | scan shift simulation, four-state simulation, measurements, floorplan check, view check |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | hand-off LEF, Liberty and SDC, written by `make views` |
+| `views/` | hand-off LEF, Liberty and SDC of release 1.0, written by `make views` |
+| `eco/` | release 1.1: the patch of RTL, testbench and design file, and its views in `eco/views/` |
 | `runs/` | run table, run records and the layout picture |
 | `tests/` | inputs for the project's own checks and their planted faults |
 
@@ -109,7 +136,8 @@ holds every generated file.
 
 - Specification, interface and design review table (`doc/`), with R15 found
   by gate-level simulation from a random start and fixed in the RTL.
-- Reference model with 27 tests, seen to fail on a patched density rule.
+- Reference model with 28 tests, seen to fail on a patched density rule, and
+  its test of the pass-bit rule seen to fail under the rule of release 1.0.
 - RTL at full size, six engines, frozen at commit 4e16ad4; testbench with ten
   runs; mutants 28 of 30 and 18 of 20 caught; line and branch coverage 100%.
 - Constraints by mode, with every exception named and explained.
@@ -140,11 +168,23 @@ holds every generated file.
 
 ## Open items
 
-- The timing views carry no on-chip variation, because `write_timing_model`
-  does not apply the constraints' derates. The routed database needs up to
-  23 ps more setup and hold at the data and scan inputs at SS (14 ps at FF)
-  than the views state, and its outputs change up to 18 ps earlier. The
-  integration notes list the margins by port group for the top level.
+- The Liberty views of release 1.0 carry no on-chip variation, because
+  `write_timing_model` does not apply the constraints' derates. With them the
+  routed database needs up to 20.4 ps more setup and hold at the data inputs
+  at SS (12.6 ps at FF) than those views state, and its outputs change up to
+  15.9 ps earlier. The views of release 1.1 carry the derates in their setup
+  and hold arcs. Their clock-to-output arcs cannot, since one table serves the
+  top's setup and hold, so the output rows of the margin table in the
+  integration notes still apply. Each addition is exact at no transition on
+  the pins and grows by up to 1.8 ps at SS at 80 ps.
+- The derate step and `make check-views-eco` compute the routed figure of an
+  arc by one definition in two scripts, so the check holds the tables to the
+  database but does not test that definition on its own. Without the derates
+  it agrees with `write_timing_model` within 0.01 ps.
+- Sign-off's mutant draw does not reach the line that release 1.1 changes, so
+  two `[[fault]]` entries of the ECO configuration (the `stream_error` term
+  stuck at 0, and dropped from `relative_pass`) stand in for it. Both are
+  caught by the bench.
 - Most of the 815 functional hold buffers lie between a density table
   `shadow` entry and its `active` copy, which hang below two different clock
   gates and so sit on different leaf buffers. That is the floor of the hold
