@@ -22,7 +22,10 @@ out within 2 um of each new cell, and every start cell is locked while the new
 cells are legalized into the freed sites with one free site on each side. New
 fill closes the gaps that are left. Only the nets whose pins changed lose
 their wires, and the detailed router runs with the retry of the ECO stage.
-The script stops if a start cell moved, was resized or was removed.
+The script stops if a start cell moved, was resized or was removed. The net
+signatures, the route and its retry repeat those of ``flow/eco.tcl``, which
+cannot be shared out because the content of the released script keys the
+stages of release 1.0.
 ``signoff/isolation_unit_eco.toml`` signs the result off against the start
 database with ``[frozen]``, keeping placement, pins, outline and clock tree.
 

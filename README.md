@@ -14,6 +14,8 @@ processor die carries six of these macros, one per phi wedge.
 Final layout of run r13 (release 1.0), cells coloured by unit: SRAMs in dark grey along the
 north edge, engines red, density table blue, median units green, seed buffer
 purple, result stage orange.
+The four cells of the release 1.1 ECO, beside the result stage at the
+south-east corner, are drawn in `runs/release_1.1_eco.png`.
 
 ## Releases
 
