@@ -162,7 +162,7 @@ and FF. Area is the standard-cell area without taps and fill.
      - 47,381
      - 6,435
    * - r14, ECO of release 1.1 on r13
-     - RELEASE_1_1_COMMIT
+     - 6f92a0e
      - sign-off, SIGNOFF PASS
      - +52.3 (sign-off)
      - 0

@@ -22,7 +22,7 @@ south-east corner, are drawn in `runs/release_1.1_eco.png`.
 | release | commit | run | what it is | sign-off |
 |---|---|---|---|---|
 | 1.0 | 1739610 | r13 | the flow of 6be1c91 and the views in `views/` that its build wrote; RTL frozen at 4e16ad4 | SIGNOFF PASS, `signoff/isolation_unit.toml`, `--record` and `--release` |
-| 1.1 | RELEASE_1_1_COMMIT | r14 | the pass-bit rule as an ECO on the routed database of 1.0, views in `eco/views/` | SIGNOFF PASS, `signoff/isolation_unit_eco.toml` with `[frozen]`, `--record` and `--release` |
+| 1.1 | 6f92a0e | r14 | the pass-bit rule as an ECO on the routed database of 1.0, views in `eco/views/` | SIGNOFF PASS, `signoff/isolation_unit_eco.toml` with `[frozen]`, `--record` and `--release` |
 
 Release 1.1 changes one rule of the function. When `stream_error` (bit 61 of a
 result) is set, `absolute_pass`, `relative_pass` and `isolated` are 0, so a
@@ -113,7 +113,7 @@ DRC markers by rule and by what they lie on, from its output in
 
 The project needs the machine's `signoff` command (its sign-off: only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout with its Python module, Python 3, GNU make, jq, and the
+Icarus Verilog, KLayout with its Python module, Python 3, GNU make, jq, GNU patch, and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `build/`
 holds every generated file.
 
@@ -167,6 +167,16 @@ holds every generated file.
   M7 straps added (V6.M7.AUX.2) and the M8 and M9 strap spacing markers are
   gone with M7 at 0.288 um and 8.1 um and 1.0 um between the M8 and M9
   straps: 25,700 markers in 14 rules in r13, against 28,291 in 17 in r08.
+
+- Release 1.1 (run r14): the pass-bit rule of *Interface of the isolation
+  unit* (Frames) as a patch to a copy of the sources, with a bench run that
+  fails on the release 1.0 RTL (`BENCH FAIL cycle 1717: result of event 2 seed
+  0 ... differs in 0000000000700000`), a model test, and two faults on the
+  changed line. The ECO on the routed database of 1.0 added 4 cells, moved,
+  resized and removed none, and rerouted 8 nets, in 17 minutes against 83 for
+  the full build. Both releases rebuild and pass sign-off from one clean
+  `make signoff`. `make check` runs the ECO configuration's function checks
+  too, and passed on a clean clone in 15.5 minutes.
 
 ## Open items
 
