@@ -243,8 +243,8 @@ release 1.1 build is run r14.
        and coverage of the ECO configuration. The time that CI takes is
        measured.
      - Faults of the ECO configuration, both caught by the bench. CI and its
-       time (``make check`` passed 6 steps in 15.5 minutes on a clean clone,
-       with a release build beside it).
+       time (``make check`` passed 6 steps on a clean clone in 15.5 and 19.3
+       minutes, each with another run beside it).
    * - E4
      - A clock-to-output arc has one table, which the top uses for setup and
        for hold alike, so it cannot carry both derated values. The late value

@@ -16,9 +16,13 @@ release 1.0 was signed off. The ECO stages ran on the files of fddd331, which
 differ from the release commit only in documents and in the record file, and
 the record file came in before the ECO's sign-off. It rebuilt the database of release 1.0, signed it off, built
 the ECO in ``build/eco/`` and signed that off. The ECO configuration's record
-had been written before by ``signoff run signoff/isolation_unit_eco.toml
---record`` on a working build of the same ECO, whose GDS, SPEF and netlist
-are byte for byte those of the release build.
+was written by ``signoff run signoff/isolation_unit_eco.toml --record`` on a
+working build of the same ECO, whose GDS, SPEF and netlist are byte for byte
+those of the release build. That first run failed only ``frozen``, on an
+exception for fill cells that matched no change (sign-off does not count fill
+as placement), so the exception was removed. A second ``--record`` run on the
+working build then gave SIGNOFF PASS (31 checks; antenna, levels and record
+not applicable) and left the record file unchanged.
 
 Start database
 --------------

@@ -176,7 +176,8 @@ holds every generated file.
   resized and removed none, and rerouted 8 nets, in 17 minutes against 83 for
   the full build. Both releases rebuild and pass sign-off from one clean
   `make signoff`. `make check` runs the ECO configuration's function checks
-  too, and passed on a clean clone in 15.5 minutes.
+  too, and passed on a clean clone in 15.5 and 19.3 minutes, each with a sign-off
+  run beside it.
 
 ## Open items
 
