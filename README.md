@@ -28,8 +28,9 @@ Release 1.1 changes one rule of the function. When `stream_error` (bit 61 of a
 result) is set, `absolute_pass`, `relative_pass` and `isolated` are 0, so a
 seed of a broken event is never reported isolated (*Interface of the isolation
 unit*, Frames). Release 1.0 leaves those bits unspecified. The RTL and flow of
-1.0 are unchanged, and `make` rebuilds its database to the checksums of the
-1.0 release record (GDS and SPEF with their dates left out). The
+1.0 are unchanged, and `make` rebuilds its netlist and views to the checksums
+of the 1.0 release record, and its GDS and SPEF to the same content with the
+dates left out (`runs/release_1.1.rst`). The
 change of one line in the result stage is a patch, `eco/stream_error_pass.patch`,
 which `make eco-sources` applies to a copy in `build/eco/`. The ECO script
 `flow/eco_stream_error_pass.tcl` adds an inverter and three AND gates beside
