@@ -68,7 +68,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.key
 	$(call run_stage,$(YOSYS) -c flow/synth.tcl,1_synth)
 
 $(BUILD)/floorplan.key: $(BUILD)/1_synth.v FORCE
-	$(call update_key, cat $(BUILD)/synth.key flow/floorplan.tcl flow/common.tcl flow/libraries.tcl; $(call settings,floorplan); $(OPENROAD) -version)
+	$(call update_key, cat $(BUILD)/synth.key flow/floorplan.tcl flow/common.tcl flow/libraries.tcl floorplan/isolation_unit_frame.def; $(call settings,floorplan); $(OPENROAD) -version)
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.key
 	$(call run_stage,$(OPENROAD_RUN) flow/floorplan.tcl,2_1_floorplan)
@@ -92,7 +92,7 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/gpl.key
 	$(call run_stage,$(OPENROAD_RUN) flow/global_place.tcl,3_1_global_place)
 
 $(BUILD)/place.key: $(BUILD)/3_1_global_place.odb FORCE
-	$(call update_key, cat $(BUILD)/gpl.key flow/place.tcl flow/unit_map.py $(SDC_INPUTS); $(call settings,place))
+	$(call update_key, cat $(BUILD)/gpl.key flow/place.tcl flow/spares.tcl flow/unit_map.py $(SDC_INPUTS); $(call settings,place spares floorplan))
 
 $(BUILD)/3_place.odb: $(BUILD)/place.key
 	$(call run_stage,$(OPENROAD_RUN) flow/place.tcl,3_place)

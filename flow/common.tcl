@@ -54,58 +54,23 @@ proc check_constraints {report} {
     }
 }
 
+# spare cells are unclocked and stay off the chains, so every script that sets
+# them aside holds their number to what the flow has inserted by then
+proc spare_cells {block expected} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    if {[llength $cells] != $expected} {
+        error "[llength $cells] cells named spare_*, $expected expected here"
+    }
+    return $cells
+}
+
 proc write_stage {name} {
     global build
     write_db $build/$name.odb.tmp
     file rename -force $build/$name.odb.tmp $build/$name.odb
-}
-
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        set ports [get_ports -quiet $pattern]
-        if {[llength $ports] == 0} {
-            error "no port matches $pattern"
-        }
-        foreach port $ports {
-            lappend names [get_full_name $port]
-        }
-    }
-    return $names
-}
-
-proc place_io_pins {} {
-    global floorplan
-
-    # clock and reset at the middle of the south edge
-    set block [ord::get_db_block]
-    set die [$block getDieArea]
-    set dbu [$block getDbUnitsPerMicron]
-    set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-    set pitch 0.048
-    set offset 0.012
-    set x [expr {round(($middle - $offset) / $pitch) * $pitch + $offset}]
-    place_pin -pin_name clk -layer M5 -location [list $x 0] -force_to_die_boundary
-    place_pin -pin_name rst_n -layer M5 -location [list [expr {$x + 20 * $pitch}] 0] -force_to_die_boundary
-
-    set sides {
-        left   {cell_front_* cell_back_* seed_*}
-        right  {result_*}
-        top    {ring_*}
-        bottom {scan_*}
-    }
-    set assigned {clk rst_n}
-    foreach {side patterns} $sides {
-        set names [port_names $patterns]
-        set_io_pin_constraint -pin_names $names -region $side:*
-        lappend assigned {*}$names
-    }
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $assigned} {
-            error "port [$bterm getName] has no edge"
-        }
-    }
-
-    place_pins -hor_layers $floorplan(pin_layers_horizontal) -ver_layers $floorplan(pin_layers_vertical) \
-        -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 }

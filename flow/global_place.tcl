@@ -7,12 +7,13 @@ read_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $place(clock_wire_layer)
 
-# pins follow the cells, then the whole design is placed again
-global_placement -skip_io -density $place(density)
-place_io_pins
+# the pins are fixed by the frame
 global_placement -timing_driven -routability_driven -density $place(density)
 
 set block [ord::get_db_block]
+
+# spares come in at the placement stage, after this stitching
+spare_cells $block 0
 
 proc clock_port {net} {
     for {set depth 0} {$depth < 32} {incr depth} {

@@ -14,6 +14,32 @@ buffer_ports -buffer_cell $place(port_buffer)
 foreach tie_pin $place(tie_pins) {
     repair_tie_fanout -separation 1.0 $tie_pin
 }
+
+# spares go in after the tie repair, which would give every spare input a tie of its own
+source flow/spares.tcl
+set block [ord::get_db_block]
+set spare_cells [insert_spares $block]
+set spare_count [llength [lsearch -all -glob [lmap inst $spare_cells {$inst getName}] spare_*]]
+if {$spare_count != $spares(count)} {
+    error "$spare_count spare cells inserted, $spares(count) planned"
+}
+set planned {}
+foreach inst $spare_cells {
+    dict set planned [$inst getName] [$inst getLocation]
+}
+global_connect
+detailed_placement
+set file [open $reports/3_place_spares.txt w]
+set moved 0.0
+foreach inst $spare_cells {
+    lassign [dict get $planned [$inst getName]] x y
+    lassign [$inst getLocation] placed_x placed_y
+    set moved [expr {max($moved, double(abs($placed_x - $x) + abs($placed_y - $y)) / [$block getDbUnitsPerMicron])}]
+    $inst setPlacementStatus FIRM
+}
+puts $file [format "spare cells %d and tie cells %d, fixed; largest move in legalization %.2f um" \
+    $spare_count [expr {[llength $spare_cells] - $spare_count}] $moved]
+close $file
 # the placer's own buffers can drive 60 to 150 loads, and in run r08 two of 74 and 83
 # loads broke the slew limit once routed. The fanout bound is set here and not in
 # the constraints, because the timing-driven global placement stops on it (RSZ-2008).

@@ -26,16 +26,10 @@ set synth(tie_high) {TIEHIx1_ASAP7_75t_L H}
 set synth(tie_low) {TIELOx1_ASAP7_75t_L L}
 set synth(buffer) {BUFx2_ASAP7_75t_L A Y}
 
-# floorplan
-set floorplan(aspect) 1.5
-set floorplan(utilization) 0.50
-set floorplan(die_margin) 2.16
-set floorplan(macro_channel) 15.0
+# floorplan; scripts/write_frame.tcl wrote the frame from the release 1.1 database
+set floorplan(frame) floorplan/isolation_unit_frame.def
 set floorplan(macro_halo) 2.0
-set floorplan(row_grid) 2.16
 set floorplan(tapcell) TAPCELL_ASAP7_75t_L
-set floorplan(pin_layers_horizontal) {M4 M6}
-set floorplan(pin_layers_vertical) {M5 M7}
 
 # power grid
 set pdn(rail_width) 0.018
@@ -70,6 +64,17 @@ set place(cap_margin) 10
 set place(max_utilization) 80
 set place(clock_wire_layer) M5
 set place(worst_paths) 20
+
+# spare cells, inserted after the tie repair of the placement stage; the first two
+# rows of a cluster are filled in the order given
+set spares(rows) {
+    {SDFHx1 2 TIELOx1 1 INVx2 2 BUFx4 2}
+    {NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 XOR2x1 1 AO22x1 1}
+}
+set spares(vt) L
+set spares(tie) TIELOx1
+set spares(grid) {6 5}
+set spares(count) 544
 
 # clock tree
 set cts(clock_wire_layer) M5
