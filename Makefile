@@ -98,7 +98,7 @@ $(BUILD)/3_place.odb: $(BUILD)/place.key
 	$(call run_stage,$(OPENROAD_RUN) flow/place.tcl,3_place)
 
 $(BUILD)/cts.key: $(BUILD)/3_place.odb FORCE
-	$(call update_key, cat $(BUILD)/place.key flow/cts.tcl flow/scan_order.tcl $(SDC_INPUTS); $(call settings,cts floorplan); echo $(THREADS))
+	$(call update_key, cat $(BUILD)/place.key flow/cts.tcl flow/scan_order.tcl $(SDC_INPUTS); $(call settings,cts floorplan spares); echo $(THREADS))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.key
 	$(call run_stage,$(OPENROAD_RUN) flow/cts.tcl,4_cts)

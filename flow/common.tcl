@@ -46,11 +46,40 @@ proc read_constraints {} {
     set_timing_derate -cell_delay -late 1.10 $macro_cells
 }
 
+# the spare flops' clock pins are tied low, so check_setup lists exactly those
+# as unclocked and nothing else may remain
 proc check_constraints {report} {
     tee -quiet -file $report -variable ::setup_checks {check_setup -verbose}
-    if {[string trim $::setup_checks] ne ""} {
+    set spare_flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+            lappend spare_flops [$inst getName]/CLK
+        }
+    }
+    set remaining {}
+    set unclocked {}
+    set section ""
+    foreach line [split $::setup_checks "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^\S} $line]} {
+            set section $line
+            if {![regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+                lappend remaining $line
+            }
+        } elseif {[string match "*unclocked register/latch*" $section]} {
+            lappend unclocked [string trim $line]
+        } else {
+            lappend remaining $line
+        }
+    }
+    if {[lsort $unclocked] ne [lsort $spare_flops]} {
+        lappend remaining "unclocked pins other than the [llength $spare_flops] spare flops"
+    }
+    if {[llength $remaining]} {
         puts $::setup_checks
-        error "check_setup is not clean, see $report"
+        error "check_setup is not clean, see $report: [lindex $remaining 0]"
     }
 }
 

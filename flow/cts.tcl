@@ -130,6 +130,36 @@ source flow/scan_order.tcl
 set removed [restitch_chains $block $reports/scan_chains.txt $reports/4_cts_scan_chains.txt]
 puts "scan: chains restitched by leaf buffer, $removed buffers of the old links removed"
 
+# every scan flop but the spares is on a chain and clocked
+set spare_names [dict create]
+foreach inst [spare_cells $block $spares(count)] {
+    dict set spare_names [$inst getName] 1
+}
+set chained [dict create]
+foreach chain [read_chain_report $reports/4_cts_scan_chains.txt] {
+    foreach name [dict get $chain flops] {
+        dict set chained $name 1
+    }
+}
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[dict exists $spare_names $name]} {
+        incr spare_flops
+        if {[[$inst findITerm SI] getNet] ne [[$inst findITerm CLK] getNet]} {
+            error "spare flop $name is not tied like the others"
+        }
+    } elseif {![dict exists $chained $name]} {
+        error "scan flop $name is on no chain"
+    } elseif {[llength [get_property [get_pins $name/CLK] clocks]] != 1} {
+        error "scan flop $name is unclocked"
+    }
+}
+puts "scan: $spare_flops spare flops set aside"
+
 # port budgets now count from the tree
 set ::clock_tree_built 1
 read_constraints

@@ -27,7 +27,6 @@ set planned {}
 foreach inst $spare_cells {
     dict set planned [$inst getName] [$inst getLocation]
 }
-global_connect
 detailed_placement
 set file [open $reports/3_place_spares.txt w]
 set moved 0.0

@@ -86,11 +86,13 @@ set cts(macro_clock_pins) {rclk wclk}
 set cts(macro_buffer) BUFx8_ASAP7_75t_SL
 set cts(trunk_width) {}
 set cts(trunk_spacing) {}
-set cts(setup_margin) 0.0
-# the placement estimate misses the extracted hold slack by up to 34 ps either way
-# (run r08 at FF), so the tree stage repairs to the constraints alone and the
-# global route stage, within 6.4 ps of the extraction at the 99th percentile, adds 7
-set cts(hold_margin) 0
+# margins in ps over the goals of +47.5 setup at SS and +4 hold, so that the goals
+# hold with room. In run r13 the tree stage's setup estimate came within 1 ps of
+# the extracted figure and global route's read 26 ps low, so global route aims
+# lower. Hold at the tree stage misses the extraction by up to 34 ps either way
+# (run r08 at FF), so it aims just over the goal and the later stages repair more.
+set cts(setup_margin) 60
+set cts(hold_margin) 6
 set cts(max_utilization) 80
 set cts(worst_paths) 20
 
@@ -103,8 +105,8 @@ set route(congestion_iterations) 50
 # routed slew came out about 30% above the global route estimate on the largest nets
 set route(slew_margin) 30
 set route(cap_margin) 10
-set route(setup_margin) 0.0
-set route(hold_margin) 7
+set route(setup_margin) 30
+set route(hold_margin) 10
 set route(max_utilization) 80
 set route(least_setup_slack) -30
 set route(antenna_iterations) 5
@@ -114,10 +116,8 @@ set route(worst_paths) 20
 # timing repair on the routed database
 set eco(slew_margin) 10
 set eco(cap_margin) 10
-set eco(setup_margin) 0.0
-# hold inside a block reads 4 to 6 ps worse in flat timing at the top than alone,
-# so the block keeps 4 ps over the constraints on its extracted parasitics
-set eco(hold_margin) 4
+set eco(setup_margin) 55
+set eco(hold_margin) 8
 set eco(max_utilization) 80
 set eco(worst_paths) 20
 

@@ -101,16 +101,20 @@ proc insert_spares {block} {
             }
         }
 
-        # a dont_touch flop stops the tree builder, so only the gates and the tie carry it
-        $tie setDoNotTouch 1
-        $tie_net setDoNotTouch 1
-        foreach inst $cells {
-            if {![[$inst getMaster] isSequential]} {
-                $inst setDoNotTouch 1
-            }
-        }
         lappend inserted $tie {*}$cells
         incr cluster
+    }
+
+    # supplies first, because global_connect skips a dont_touch cell. A dont_touch
+    # flop stops the tree builder, so only the gates, the ties and their nets carry it.
+    global_connect
+    foreach inst $inserted {
+        if {![[$inst getMaster] isSequential]} {
+            $inst setDoNotTouch 1
+        }
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            [[$inst findITerm L] getNet] setDoNotTouch 1
+        }
     }
     return $inserted
 }

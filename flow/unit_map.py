@@ -19,6 +19,7 @@ colours = [
     ("u_frame_control", (120, 120, 120)),
     ("u_config_", (194, 165, 207)),
 ]
+spare = (230, 0, 170)
 other = (200, 200, 200)
 macro = (60, 60, 60)
 background = (255, 255, 255)
@@ -43,6 +44,7 @@ def fill(box, colour):
             row[x] = colour
 
 
+spares = []
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
@@ -51,12 +53,20 @@ for inst in block.getInsts():
     if master.getType() not in ("CORE", "CORE_TIEHIGH", "CORE_TIELOW"):
         continue
     name = inst.getName().replace("\\", "")
+    if name.startswith(("spare_", "tie_spare_")):
+        spares.append(inst.getBBox())
+        continue
     colour = other
     for prefix, unit_colour in colours:
         if name.startswith(prefix):
             colour = unit_colour
             break
     fill(inst.getBBox(), colour)
+
+# spare clusters last and a pixel wider, so that they show at any scale
+for box in spares:
+    odb_box = odb.Rect(box.xMin() - int(1 / scale), box.yMin() - int(1 / scale), box.xMax() + int(1 / scale), box.yMax() + int(1 / scale))
+    fill(odb_box, spare)
 
 # png, eight-bit rgb
 raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
