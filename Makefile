@@ -23,6 +23,7 @@ all: place
 # the text views are committed in views/, the netlist and parasitics stay in the build
 VIEW_CORNERS := $(shell printf 'source flow/settings.tcl\nputs $$views(corners)\n' | tclsh)
 VIEW_MODES := $(shell printf 'source flow/settings.tcl\nputs $$views(modes)\n' | tclsh)
+RAW_VIEWS := $(shell printf 'source flow/settings.tcl\nputs $$views(raw_folder)\n' | tclsh)
 COMMITTED_VIEWS := README.md $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
 
@@ -128,7 +129,8 @@ $(BUILD)/views.key: $(BUILD)/6_final.gds FORCE
 	$(call update_key, cat $(BUILD)/finish.key flow/views.tcl $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) $(SDC_INPUTS) \
 		/opt/signoff/sdc.tcl signoff/$(DESIGN).limits.toml; $(call settings,views scan))
 
-$(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/views.key
+# views without the derates, which mk/views_derate.mk adds into $(BUILD)/views
+$(RAW_VIEWS)/$(DESIGN)_ff.lib: $(BUILD)/views.key
 	$(call run_stage,$(OPENROAD_RUN) flow/views.tcl,7_views)
 
 # every check runs even after a failure, and the target fails if any of them did

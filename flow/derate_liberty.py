@@ -12,13 +12,14 @@ CONSTRAINT_KINDS = {"setup_rising": "setup", "hold_rising": "hold"}
 DELAY_TYPES = {"combinational", "combinational_rise", "combinational_fall", "rising_edge", "falling_edge",
                "min_clock_tree_path", "max_clock_tree_path", "three_state_enable", "three_state_disable"}
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+MARK = "Setup and hold arcs carry the OCV derates of the constraints, clock-to-output and clock tree arcs do not."
 
 # the derate can only add to a requirement, so a smaller figure means the measurement went wrong
 SLACK_PS = 0.005
 
 
 def fail(text):
-    sys.exit("derated-views: %s" % text)
+    sys.exit("derate: %s" % text)
 
 
 def read_table(path):
@@ -167,7 +168,8 @@ def main():
     run = run.group(1)
 
     copies = ["%s.lef" % DESIGN] + ["%s_%s_%s.sdc" % (DESIGN, mode, corner)
-                                     for mode in arguments.modes for corner in arguments.corners]
+                                     for mode in arguments.modes for corner in arguments.corners] \
+        + ["%s.v" % DESIGN, "%s.spef" % DESIGN, "%s.limits.toml" % DESIGN]
     for name in copies:
         if not os.path.exists(os.path.join(arguments.views_from, name)):
             fail("no %s in %s" % (name, arguments.views_from))
@@ -184,15 +186,15 @@ def main():
         if not derates:
             fail("%s sets no derate" % sdc)
         header = "\n".join([
-            "/* Setup and hold arcs carry the OCV derates of the constraints, clock-to-output and clock tree arcs do not. */",
+            "/* %s */" % MARK,
             "/* Derates of %s: %s. */" % (sdc, describe(derates)),
-            "/* Written by make derated-views (flow/derate_views.tcl, flow/derate_liberty.py) from %s, finish key %s. */"
+            "/* Written by make views (flow/derate_views.tcl, flow/derate_liberty.py) from %s, finish key %s. */"
             % (os.path.join(arguments.views_from, name), run)])
         try:
             text = open(os.path.join(arguments.views_from, name)).read()
         except OSError as error:
             fail(str(error))
-        if "make derated-views" in "".join(text.splitlines()[:3]):
+        if MARK in "".join(text.splitlines()[:3]):
             fail("%s already carries the derates" % name)
         figures = read_table(os.path.join(arguments.work, "derates_%s.tsv" % corner))
         written[name], additions = derate_liberty(text, figures, header)
@@ -206,7 +208,7 @@ def main():
             where = "%s %s to %s" % (worst[2], worst[4], worst[3])
             slewed = "%s %s to %s" % (moved[2], moved[4], moved[3])
             rows.append((corner, kind, count, largest, median, smallest, where, moved[5], slewed))
-            print("derated-views: %s %s, %d values, added %.2f ps at most (%s), median %.2f, least %.2f; "
+            print("derate: %s %s, %d values, added %.2f ps at most (%s), median %.2f, least %.2f; "
                   "at a transition of %.0f ps the addition moves by %+.2f ps at most (%s)"
                   % (corner, kind, count, largest, where, median, smallest, arguments.transition, moved[5], slewed))
         driver = figures.get("driver")
@@ -216,7 +218,7 @@ def main():
         data = max((slew, port) for (port, edge), slew in driver.items() if port not in clocks)
         clock = max((slew, port) for (port, edge), slew in driver.items() if port in clocks)
         drivers.append((corner, data, clock))
-        print("derated-views: %s, sign-off's port driver gives transitions up to %.1f ps at the data inputs (%s) and %.1f ps at the clock pins (%s)"
+        print("derate: %s, sign-off's port driver gives transitions up to %.1f ps at the data inputs (%s) and %.1f ps at the clock pins (%s)"
               % ((corner,) + data + clock))
 
     os.makedirs(arguments.views_to, exist_ok=True)
@@ -227,13 +229,13 @@ def main():
         shutil.copyfile(os.path.join(arguments.views_from, name), os.path.join(arguments.views_to, name))
 
     with open(os.path.join(arguments.views_to, "README.md"), "w") as note:
-        note.write("Hand-off views of `%s`, written by `make derated-views` from the views in `%s`\n"
-                   "(finish key %s) and from `%s`. Do not edit them, run `make derated-views` again.\n\n"
+        note.write("Hand-off views of `%s`, written by `make views` from the views in `%s`\n"
+                   "(finish key %s) and from `%s`. Do not edit them, run `make views` again.\n\n"
                    % (DESIGN, arguments.views_from, run, arguments.database))
-        note.write("The Liberty views are those of `make views` with the derates of the `%s` constraints\n"
+        note.write("The Liberty views are those of `flow/views.tcl` with the derates of the `%s` constraints\n"
                    "added to every setup and hold arc, by the difference between the routed figures with and\n"
                    "without the derates (`flow/derate_views.tcl`, `flow/derate_liberty.py`). The clock-to-output\n"
-                   "and clock tree arcs are unchanged. The abstract and the constraints files are copies.\n\n"
+                   "and clock tree arcs are unchanged. The other files are copies.\n\n"
                    % arguments.mode)
         note.write("Each addition is exact at the routed figure for no transition at the pins, as the model\n"
                    "is written. At a transition of %.0f ps on every input and clock pin the additions move by\n"
@@ -247,7 +249,7 @@ def main():
         note.write("\nSign-off's port driver gives transitions up to %s.\n"
                    % ", and ".join("%.1f ps at the data inputs (`%s`) and %.1f ps at the clock pins (`%s`) at %s"
                                   % (data + clock + (corner.upper(),)) for corner, data, clock in drivers))
-    print("derated-views: %d Liberty views derated and %d files copied into %s"
+    print("derate: %d Liberty views derated and %d files copied into %s"
           % (len(written), len(copies), arguments.views_to))
 
 

@@ -125,3 +125,5 @@ set views(corners) {ss ff}
 set views(modes) {func shift}
 set views(timing_mode) func
 set views(obstruction_layers) {M1 M2 M3 M4 M5 M6 M7 M8}
+# views before the derates
+set views(raw_folder) $build/raw_views

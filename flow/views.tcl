@@ -5,7 +5,7 @@ source flow/common.tcl
 # clock-to-output; the first session writes the abstract, netlist and parasitics and starts the others
 set task [expr {[info exists ::env(VIEW_TASK)] ? $::env(VIEW_TASK) : "layout"}]
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : [lindex $views(corners) 0]}]
-set folder $build/views
+set folder $views(raw_folder)
 file mkdir $folder
 set file [open $build/finish.key]
 set run [string range [gets $file] 0 11]
@@ -124,8 +124,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $folder/$design.spef
 
 set note [open $folder/README.md w]
-puts $note "Hand-off views of `$design`, written by `make views` from `$build/6_final.odb`"
-puts $note "(finish key $run). Do not edit them, run `make views` again."
+puts $note "Views of `$design` without the derates, written by `make views` from `$build/6_final.odb`"
+puts $note "(finish key $run). `make views` adds the derates to their setup and hold arcs in `$build/views`."
 close $note
 
 foreach task {sdc liberty} {
