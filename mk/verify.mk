@@ -24,7 +24,7 @@ define write_netlist
 		|| { echo "scan-sim: FAIL, no netlist from $$db, see $(VERIFY)/scan/$$stage.netlist.log"; exit 1; }
 endef
 
-.PHONY: scan-sim four-state-sim measure-placed measure-cts measure-routed hold-gap verify-faults check-views check-views-eco
+.PHONY: scan-sim four-state-sim measure-placed measure-cts measure-routed hold-gap verify-faults verify-view-faults check-views
 
 # scan shift through every chain of a placed database (DB), in Verilator
 scan-sim:
@@ -61,15 +61,11 @@ measure-routed:
 hold-gap:
 	$(PYTHON) scripts/hold_gap.py $(BUILD)/reports/5_1_global_route_hold.txt $(BUILD)/reports/5_route_hold.txt
 
-# the committed views against the interface document and the routed database, one corner a session
+# the committed views against the interface document and the routed database, one corner a session,
+# setup and hold with the derates and clock-to-output without
+CHECKED_VIEWS ?= views
 check-views:
-	$(PYTHON) scripts/check_views.py --views views --work $(VERIFY)/views --threads $(VERIFY_THREADS)
-
-# the views of release 1.1 against the ECO build, setup and hold with the derates
-check-views-eco:
-	$(PYTHON) scripts/check_views.py --derated --views eco/views --database $(ECO)/$(BUILD)/6_final.odb \
-		--spef $(ECO)/$(BUILD)/views/$(DESIGN).spef --run-key $(ECO)/$(BUILD)/finish.key \
-		--work $(VERIFY)/views_eco --threads $(VERIFY_THREADS)
+	$(PYTHON) scripts/check_views.py --derated --views $(CHECKED_VIEWS) --work $(VERIFY)/views --threads $(VERIFY_THREADS)
 
 # passes only when every check fails on its bad input, with the expected message
 define expect_failure
@@ -99,5 +95,21 @@ verify-faults:
 	sed 's/(MET)$$/(MAT)/' $(BUILD)/reports/5_route_hold.txt > $(VERIFY)/faults/unread_hold.txt; \
 	$(call expect_failure,hold_gap,$(PYTHON) scripts/hold_gap.py $(BUILD)/reports/5_1_global_route_hold.txt \
 		$(VERIFY)/faults/unread_hold.txt,hold-gap: FAIL$(comma) .* cannot read); \
+	$(MAKE) --no-print-directory verify-view-faults || failed="$$failed view_without_derates"; \
 	if [ -n "$$failed" ]; then echo "verify-faults: a bad input was not caught:$$failed"; exit 1; fi; \
 	echo "verify-faults: every check failed on its bad input"
+
+# the built views with the SS Liberty from before the derates, checked in a folder of their own;
+# every setup and hold arc at SS fails, so only the count and the expected line are printed
+VIEW_FAULT_SAYS := FAIL timing ss: cell_front_tvalid setup rise clk differs from the routed database with the derates
+
+verify-view-faults:
+	@planted=$(VERIFY)/faults/views_without_derates; log=$(VERIFY)/faults/view_without_derates.log; \
+	rm -rf $$planted; mkdir -p $$planted; \
+	for file in $(COMMITTED_VIEWS); do cp $(BUILD)/views/$$file $$planted/; done; \
+	cp $(RAW_VIEWS)/$(DESIGN)_ss.lib $$planted/; \
+	if $(MAKE) --no-print-directory check-views CHECKED_VIEWS=$$planted VERIFY=$(VERIFY)/faults > $$log 2>&1; then \
+		echo "verify-view-faults: check-views passed a view without the derates, see $$log"; exit 1; \
+	fi; \
+	echo "verify-view-faults: $$(grep -c '^FAIL' $$log) failures in $$log"; \
+	grep -F "$(VIEW_FAULT_SAYS)" $$log || { echo "verify-view-faults: check-views failed without the expected line, see $$log"; exit 1; }
