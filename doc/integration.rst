@@ -212,19 +212,23 @@ the margin table still apply. The clock tree path arcs of ``clk`` and
 ``ring_clk`` are unchanged as well. The first comment lines of each derated
 Liberty file say so and name the derates.
 
-``make derated-views`` writes the views of release 1.1 from a folder that the
-unchanged ``make views`` wrote and from the database it was written from. In
-one OpenROAD session for each corner, with that corner alone loaded, every
-input is timed against each clock from a delay of zero, once without the
-derates and once with those of the corner's ``func`` constraints. The setup
-figure of an arc is the arrival at the worst register plus its setup time,
-less the clock latency to that register, for each data edge. The hold figure
-is the hold time plus the latency, less the arrival. With the derates the
-data path of a setup figure is late (1.05) and its clock path early (0.95),
-and the other way round for hold. The difference between the two figures is
-added to every value of the arc's table. The abstract and the constraints
-files are copied unchanged. A ``README.md`` in the output folder names the
-source folder, the database and its finish key, and the figures added.
+``make views`` writes the views in two stages, each with a key of its own.
+``flow/views.tcl`` writes them from the final database into
+``build/isolation_unit/raw_views/`` as ``write_timing_model`` gives them. The
+derate stage then takes that folder and the database. In one OpenROAD session
+for each corner, with that corner alone loaded, every input is timed against
+each clock from a delay of zero, once without the derates and once with those
+of the corner's ``func`` constraints. The setup figure of an arc is the
+arrival at the worst register plus its setup time, less the clock latency to
+that register, for each data edge. The hold figure is the hold time plus the
+latency, less the arrival. With the derates the data path of a setup figure is
+late (1.05) and its clock path early (0.95), and the other way round for hold.
+The difference between the two figures is added to every value of the arc's
+table, and the derated Liberty files go into ``build/isolation_unit/views/``
+with copies of the other files. ``make views`` then copies each text view that
+changed into ``views/``. A ``README.md`` beside the views names the source
+folder, the database and its finish key, and the figures added. The views of
+release 1.1 were derated by the same scripts from the ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -232,29 +236,19 @@ source folder, the database and its finish key, and the figures added.
    * - variable
      - default
      - meaning
-   * - ``VIEWS_FROM``
-     - ``build/eco/build/isolation_unit/views``
-     - views written by ``make views`` (abstract, Liberty at SS and FF, four
-       constraints files, SPEF, ``README.md``)
-   * - ``DB``
-     - ``build/eco/build/isolation_unit/6_final.odb``
-     - database of those views
-   * - ``VIEWS_TO``
-     - ``build/eco/views``
-     - derated views
-   * - ``DERATE_WORK``
-     - ``build/derate``
-     - measured figures (``derates_ss.tsv``, ``derates_ff.tsv``) and logs
    * - ``DERATE_SLEW``
      - 80
      - transition at the pins (ps) at which every arc is timed again
    * - ``DERATE_THREADS``
      - ``THREADS``
-     - OpenROAD threads
+     - OpenROAD threads of the derate stage
 
-``make eco-views`` runs the step with these defaults and copies each file that
-changed into ``eco/views/``, where the views of release 1.1 are committed. On
-the ECO database of run r14 the step took about 9 minutes at 8 threads.
+The key of the derate stage changes with the key of the raw views, the derate
+scripts, the libraries, the port driver and ``DERATE_SLEW``, and not with
+``DERATE_THREADS``. The measured figures are kept in
+``build/isolation_unit/derate/`` (``derates_ss.tsv``, ``derates_ff.tsv``), and
+the logs are ``logs/7_derate_ss.log`` and ``logs/7_derate_ff.log``. On the ECO
+database of run r14 the derate step took about 9 minutes at 8 threads.
 
 Each addition is exact at the figure that the views' check compares, the
 routed figure of the arc with no transition at the input and clock pins and
@@ -328,20 +322,22 @@ at SS (its setup arc is 2,936 ps without derates), and 5% of that path is most
 of its addition. With the derates its worst register for a falling edge moves
 from a clock gate of the density table to a register of the crossbar.
 
-``make check-views-eco`` runs the views' check with ``--derated`` on
-``eco/views/`` against ``build/eco/build/isolation_unit/6_final.odb`` and the
-SPEF of its views. It compares the setup and hold arcs with the routed figures
-with the derates and the clock-to-output arcs with those without, at the
-tolerances of ``make check-views``. It fails when the ``func`` constraints of
-a corner set no derate, since a derated view could not then be told from one
-without, and its notes give the largest addition of each port group.
-``make check-views`` still checks the release 1.0 views in ``views/``
-without derates. The step and the check compute the routed figure by the same
-definition in separate scripts, so the check holds the tables to the database
-but does not test the definition. Without the derates that definition agrees
-with ``write_timing_model`` within 0.01 ps. A Liberty view without the derates
-fails at every setup and hold value (1,588 on the release 1.0 database, where
-the step was first run), for example with the following line.
+``make check-views`` runs the views' check with ``--derated`` on ``views/``
+against ``build/isolation_unit/6_final.odb`` and the SPEF of its views. It
+compares the setup and hold arcs with the routed figures with the derates and
+the clock-to-output arcs with those without, at the tolerances given under
+Checking the views. It fails when the ``func`` constraints of a corner set no
+derate, since a derated view could not then be told from one without, and its
+notes give the largest addition of each port group. The step and the check
+compute the routed figure by the same definition in separate scripts, so the
+check holds the tables to the database but does not test the definition.
+Without the derates that definition agrees with ``write_timing_model`` within
+0.01 ps. A Liberty view without the derates fails at every setup and hold
+value (1,588 in the views of release 1.0 on the database of run r13, 794 of
+them at SS), for example with the following line. ``make verify-view-faults``, which
+``make verify-faults`` also runs, puts the SS Liberty of ``raw_views/`` into a
+copy of the built views and passes only when ``make check-views`` fails on it
+with this line.
 
 .. code-block:: text
 
