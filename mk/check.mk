@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PLACED_DB := $(BUILD)/3_1_global_place.odb
-CHECK_STEPS := check-signoff check-signoff-eco gpl check-early check-model check-floorplan
+CHECK_STEPS := check-signoff gpl check-early check-model check-floorplan
 
 .PHONY: check $(filter check-%,$(CHECK_STEPS))
 
@@ -21,10 +21,6 @@ check:
 
 check-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
-
-# release 1.1 on the patched copy of the sources
-check-signoff-eco: eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage
 
 check-early:
 	test -f $(PLACED_DB)

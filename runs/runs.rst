@@ -173,10 +173,10 @@ and FF. Area is the standard-cell area without taps and fill.
      - 6,435
 
 ``signoff.csv`` holds the main figures of run r13, written by
-``signoff run signoff/isolation_unit.toml --record``, and those of run r14
-under the name ``isolation_unit_eco``, written by
-``signoff run signoff/isolation_unit_eco.toml --record``. The sign-off's record
-check compares later runs with them.
+``signoff run signoff/isolation_unit.toml --record``. The sign-off's record
+check compares later runs with them. The figures of run r14, under the name
+``isolation_unit_eco``, are in the file of commit 6f92a0e and were taken out
+with the ECO configuration that read them.
 
 Records
 -------
