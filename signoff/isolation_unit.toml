@@ -1,10 +1,62 @@
-include = "signoff/isolation_unit.common.toml"
+include = "signoff/isolation_unit.limits.toml"
 design = "design.json"
 
 [files]
 synth = "build/isolation_unit/1_synth.v"
 odb = "build/isolation_unit/6_final.odb"
 gds = "build/isolation_unit/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan ports in functional operation, half the period of each chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after floorplan, and the RTL ties the scan outputs low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and each enters a two-stage synchronizer in its own domain; ring_rst_n also enters u_ring_state_sync in the core domain, whose output only blocks configuration copies"
+
+# configuration from ring_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.load_toggle*"]
+reason = "each load toggles this register, and u_toggle_sync takes the toggle into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.holding*"]
+reason = "the holding register and its valid bit are still when the core samples them, enabled by the synchronized toggle"
+
+# reload request from clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.reload_request*"]
+reason = "after a core reset the request level is taken into the ring domain by u_request_sync"
+
+[power]
+workload = "test=workload"
 
 # hand-off views, written by make views from the final database
 [[rebuilt]]
@@ -62,3 +114,14 @@ build = "python3 tests/cases/shift_liberty_figure.py views/isolation_unit_ss.lib
 command = "make check-views"
 says = "FAIL timing ss: cell_front_tvalid setup rise clk differs from the routed database"
 needs = ["build/isolation_unit/6_final.odb", "build/isolation_unit/views/isolation_unit.spef"]
+
+# the stream_error term of the pass bits, which no mutant of the draw reaches
+[[fault]]
+name = "pass_stream_error_stuck_at_0"
+patch = "tests/faults/pass_stream_error_stuck_at_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "relative_pass_without_stream_error"
+patch = "tests/faults/relative_pass_without_stream_error.patch"
+fails = "bench"
