@@ -2,6 +2,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PLACED_DB := $(BUILD)/3_1_global_place.odb
+CHECK_OUTPUT := build/signoff/$(DESIGN)_check
 CHECK_STEPS := check-signoff gpl check-early check-model check-floorplan
 
 .PHONY: check $(filter check-%,$(CHECK_STEPS))
@@ -19,12 +20,13 @@ check:
 	echo "check: $$passed passed, $$failures failed"; \
 	test -z "$$failed"
 
+# a folder of its own keeps the whole run's report in build/signoff/$(DESIGN), which make drc-classes reads
 check-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CHECK_OUTPUT)
 
 check-early:
 	test -f $(PLACED_DB)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DB)
 
 check-model:
 	$(PYTHON) model/test_isolation_model.py
