@@ -12,7 +12,8 @@ function in release 1.1. Every fix of rows R1 to R16 is stated as settled in
 the interface document (*Interface of the isolation unit*) and in the
 specification. Rows E1 to E5 come from the reading of the plan for release
 1.1, which is built as an ECO on the routed database of release 1.0. The
-release 1.1 build is run r14.
+release 1.1 build is run r14. From release 2.0 the rule of row R16 is part of
+the RTL, and the ECO of rows E1 to E5 is kept only at commit 6f92a0e.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +204,9 @@ release 1.1 build is run r14.
        on the result stage of release 1.0. Every other run checks the pass bits
        as 0 under ``stream_error``. Faults of the ECO configuration on the
        changed line (the term stuck at 0, and dropped from ``relative_pass``
-       alone), both caught by the bench. Model test of the rule.
+       alone), both caught by the bench, and from release 2.0 faults of
+       ``signoff/isolation_unit.toml`` on ``rtl/result_stage.sv``. Model test
+       of the rule.
    * - E1
      - A single views folder cannot serve both releases. The 1.1 views, with
        derates, would differ from the rebuilt 1.0 views by about 20 ps at SS.

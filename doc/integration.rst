@@ -27,7 +27,10 @@ event.
 The change is an ECO on the routed database of release 1.0 (run r14): an
 inverter and three AND gates beside the pass-bit registers of the result
 stage, with no cell of release 1.0 moved, resized or removed. The die, the
-pins, the grid and the clock tree are those of release 1.0. The top level
+pins, the grid and the clock tree are those of release 1.0. The ECO, its
+build folder ``build/eco`` and the views in ``eco/views`` are those of commit
+6f92a0e. From release 2.0 the rule is part of the RTL, and the views are
+written by ``make views`` into ``views/``. For release 1.1 the top level
 replaces these files:
 
 .. list-table::
@@ -253,8 +256,9 @@ source folder, the database and its finish key, and the figures added.
      - OpenROAD threads
 
 ``make eco-views`` runs the step with these defaults and copies each file that
-changed into ``eco/views/``, where the views of release 1.1 are committed. On
-the ECO database of run r14 the step took about 9 minutes at 8 threads.
+changed into ``eco/views/``, where the views of release 1.1 are committed at
+commit 6f92a0e. On the ECO database of run r14 the step took about 9 minutes
+at 8 threads.
 
 Each addition is exact at the figure that the views' check compares, the
 routed figure of the arc with no transition at the input and clock pins and
