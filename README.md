@@ -15,31 +15,41 @@ Final layout of run r13 (release 1.0), cells coloured by unit: SRAMs in dark gre
 north edge, engines red, density table blue, median units green, seed buffer
 purple, result stage orange.
 The four cells of the release 1.1 ECO, beside the result stage at the
-south-east corner, are drawn in `runs/release_1.1_eco.png`.
+south-east corner, are drawn in `runs/release_1.1_eco.png` (by `make eco-map`
+at commit 6f92a0e).
 
 ## Releases
 
-| release | commit | run | what it is | sign-off |
-|---|---|---|---|---|
-| 1.0 | 1739610 | r13 | the flow of 6be1c91 and the views in `views/` that its build wrote; RTL frozen at 4e16ad4 | SIGNOFF PASS, `signoff/isolation_unit.toml`, `--record` and `--release` |
-| 1.1 | 6f92a0e | r14 | the pass-bit rule as an ECO on the routed database of 1.0, views in `eco/views/` | SIGNOFF PASS, `signoff/isolation_unit_eco.toml` with `[frozen]`, `--record` and `--release` |
+| release | commit | run | build and sign-off | what changed | sign-off |
+|---|---|---|---|---|---|
+| 1.0 | 1739610 | r13 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout | first release: the flow of 6be1c91, RTL frozen at 4e16ad4, views in `views/` | SIGNOFF PASS, `signoff/isolation_unit.toml`, `--record` and `--release` |
+| 1.1 | 6f92a0e | r14 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout, which builds and signs off 1.0 and then the ECO | the pass-bit rule as an ECO on the routed database of 1.0, views with derates in `eco/views/` | SIGNOFF PASS, `signoff/isolation_unit_eco.toml` with `[frozen]`, `--record` and `--release` |
+| 2.0 | main, being built | not yet run | `make views THREADS=8` to renew `views/`, then `make signoff THREADS=8 SIGNOFF_ARGS=--release` | a new base layout from the RTL on main, which carries the pass-bit rule of 1.1 in `rtl/result_stage.sv` | not yet built |
 
 Release 1.1 changes one rule of the function. When `stream_error` (bit 61 of a
 result) is set, `absolute_pass`, `relative_pass` and `isolated` are 0, so a
 seed of a broken event is never reported isolated (*Interface of the isolation
-unit*, Frames). Release 1.0 leaves those bits unspecified. The RTL and flow of
-1.0 are unchanged, and `make` rebuilds its netlist and views to the checksums
-of the 1.0 release record, and its GDS and SPEF to the same content with the
-dates left out (`runs/release_1.1.rst`). The
-change of one line in the result stage is a patch, `eco/stream_error_pass.patch`,
-which `make eco-sources` applies to a copy in `build/eco/`. The ECO script
-`flow/eco_stream_error_pass.tcl` adds an inverter and three AND gates beside
+unit*, Frames). Release 1.0 leaves those bits unspecified. In release 1.1 the
+RTL and flow of 1.0 are unchanged, and `make` there rebuilds the netlist and
+views of 1.0 to the checksums of the 1.0 release record, and its GDS and SPEF
+to the same content with the dates left out. The change of one line in the
+result stage is a patch that `make eco-sources` applies to a copy in
+`build/eco/`, and an ECO script adds an inverter and three AND gates beside
 the pass-bit registers of the 1.0 database. It moves, resizes or removes no
-cell, and reroutes 8 nets. The unchanged finish and view scripts then run in
-the copy. The Liberty views of 1.1 carry the constraints' 5% derates in their
-setup and hold arcs (`make derated-views`), which those of 1.0 lack.
+cell, and reroutes 8 nets. The Liberty views of 1.1 carry the constraints' 5%
+derates in their setup and hold arcs, which those of 1.0 lack. The release
+build of 1.1 was a clean clone that ran `make views THREADS=8` at 0b7febf and
+then the command of the table, reusing the stages of 1.0 by content
+(`runs/release_1.1.rst`).
 
-`make signoff` builds and signs off both releases from a clean checkout.
+On main the rule is part of the RTL since commit 197ced2. The ECO with its
+patch, script, configuration and views fits only the routed database of 1.0
+and would apply the change a second time, so it was taken off main and stays
+at 6f92a0e. Release 2.0 is built from the start by the flow on main and
+signed off by the one configuration `signoff/isolation_unit.toml`. Its
+layout, timing and views are not yet built, and `views/` holds the views of
+release 1.0 until `make views` renews them.
+
 `runs/release_1.0.rst` and `runs/release_1.1.rst` are the release records with
 the checksums of the views, `runs/r13_closure.rst` and `runs/r14_eco.rst` the
 run records, and `runs/runs.rst` lists every run. Nothing is pending in
@@ -47,31 +57,32 @@ run records, and `runs/runs.rst` lists every run. Nothing is pending in
 
 ## Targets
 
-Figures are sign-off's on run r14 (release 1.1) unless the row says
-otherwise. Where run r13 (release 1.0) differs, its figure is given in
-parentheses. Paths through the
-SRAMs are timed with the kit's typical-only SRAM view and a 10% derate, so
-every figure that rests on them is an estimate, as are the power and the IR
-drop, which include 3 mW per SRAM on top of its Liberty view.
+Figures of releases 1.0 and 1.1 are sign-off's on run r14 (release 1.1)
+unless the row says otherwise. Where run r13 (release 1.0) differs, its
+figure is given in parentheses. Release 2.0 has no layout yet, so only the
+bench's figures are given for it, from `make check` at commit c118192. Paths
+through the SRAMs are timed with the kit's typical-only SRAM view and a 10%
+derate, so every figure that rests on them is an estimate, as are the power
+and the IR drop, which include 3 mW per SRAM on top of its Liberty view.
 
-| target | specification | measured |
-|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0; release 1.1 at least +47.5 ps | +52.3 ps (+52.5) in `func`, +714.9 ps in `shift` (sign-off, extracted) |
-| hold at SS, TT and FF | slack >= 0; release 1.1 at least +4.0 ps | +21.4 ps at SS, +10.5 ps at TT, +4.0 ps at FF (+4.009 ps; sign-off) |
-| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` |
-| clock insertion delay at SS | <= 350 ps | flops 243 to 282 ps, SRAM clock pins 285 to 305 ps (`make measure-routed`) |
-| SLVT share | <= 32% of cells | 1.49% of cells |
-| outline | rectangle 1.5:1, 50% starting utilization; die area at most 16,900 um2 | 153.8 x 101.5 um core, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um, 16,735 um2 |
-| placed cells | about 50,000 | 47,385 (47,381), taps and fill aside, of which 974 hold buffers; 56.3% utilization |
-| latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) |
-| engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame |
-| pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`, `make measure-routed`, `make check-views`) |
-| layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) |
-| static IR drop | <= 3% per rail, 3 mW per SRAM | 1.61% on VDD, 1.84% on VSS (sign-off, TT, 0.7 V) |
-| power | (recorded) | 87.4 mW at the workload (sign-off, TT), of which 73.4 mW in the SRAMs |
-| density table | cell area and each read port's slack from the routed database | 2,091 um2; every read port at +110.0 ps or better, with no exception |
-| ECO of release 1.1 | no cell moved, at most 100 added, at most 2% of the nets rerouted | none moved, resized or removed, 4 added, 8 of 47,923 nets rerouted (sign-off's `frozen`) |
-| timing views | setup and hold arcs with OCV (release 1.1) | derates in every setup and hold arc of `eco/views/`, clock-to-output without (`make check-views-eco`) |
+| target | specification | releases 1.0 and 1.1 | release 2.0 |
+|---|---|---|---|
+| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0; the ECO of 1.1 at least +47.5 ps | +52.3 ps (+52.5) in `func`, +714.9 ps in `shift` (sign-off, extracted) | not yet built |
+| hold at SS, TT and FF | slack >= 0; the ECO of 1.1 at least +4.0 ps | +21.4 ps at SS, +10.5 ps at TT, +4.0 ps at FF (+4.009 ps; sign-off) | not yet built |
+| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` | not yet built |
+| clock insertion delay at SS | <= 350 ps | flops 243 to 282 ps, SRAM clock pins 285 to 305 ps (`make measure-routed`) | not yet built |
+| SLVT share | <= 32% of cells | 1.49% of cells | not yet built |
+| outline | rectangle 1.5:1, 50% starting utilization; die area at most 16,900 um2 | 153.8 x 101.5 um core, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um, 16,735 um2 | not yet built |
+| placed cells | about 50,000 | 47,385 (47,381), taps and fill aside, of which 974 hold buffers; 56.3% utilization | not yet built |
+| latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) | 872 cycles (bench `test=workload`) |
+| engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame | 6 engines, 12 results a frame (bench) |
+| pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`, `make measure-routed`, `make check-views`) | not yet built |
+| layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) | not yet built |
+| static IR drop | <= 3% per rail, 3 mW per SRAM | 1.61% on VDD, 1.84% on VSS (sign-off, TT, 0.7 V) | not yet built |
+| power | (recorded) | 87.4 mW at the workload (sign-off, TT), of which 73.4 mW in the SRAMs | not yet built |
+| density table | cell area and each read port's slack from the routed database | 2,091 um2; every read port at +110.0 ps or better, with no exception | not yet built |
+| ECO of release 1.1 | no cell moved, at most 100 added, at most 2% of the nets rerouted | none moved, resized or removed, 4 added, 8 of 47,923 nets rerouted (sign-off's `frozen`) | no ECO |
+| timing views | setup and hold arcs with OCV (release 1.1) | derates in every setup and hold arc of `eco/views/` at 6f92a0e, clock-to-output without (`make check-views-eco`) | not yet built |
 
 ## Hand-off views
 
@@ -81,30 +92,35 @@ the abstract `isolation_unit.lef`, Liberty at SS and FF
 (`isolation_unit_ss.lib`, `isolation_unit_ff.lib`, each written with one
 corner loaded, with the arcs of both modes), an SDC for each mode and corner
 that sources no other file, and the limits the block is signed off against.
-`eco/views/` holds the same views of release 1.1, written by the same script
-from the ECO database, with the derates of the constraints added to every
-setup and hold arc of the Liberty files by `make derated-views`. Integration
-replaces the views of 1.0 with those. The GDS, netlist and SPEF stay in the
-build, and the release records give their sizes and checksums, for the GDS
-and SPEF with their write dates left out (`scripts/undated.py`). `make
-check-views` checks the views of 1.0 against the pin table of *Interface of
-the isolation unit* and against the routed database's own port timing, and
-`make check-views-eco` checks those of 1.1 against the ECO database, setup
-and hold with the derates. `doc/integration.rst` is written for the die that
-places the six copies.
+The views of release 1.1 are committed in `eco/views/` at commit 6f92a0e,
+written by the same script from the ECO database, with the derates of the
+constraints added to every setup and hold arc of the Liberty files by `make
+derated-views`. The GDS, netlist and SPEF stay in the build, and the release
+records give their sizes and checksums, for the GDS and SPEF with their write
+dates left out (`scripts/undated.py`). `make check-views` checks the views in
+`views/` against the pin table of *Interface of the isolation unit* and
+against the routed database's own port timing. `doc/integration.rst` is
+written for the die that places the six copies.
 
 ## Tests
 
 `make check` is the test command that CI runs (`.ci/run`). It runs
-`signoff run signoff/isolation_unit.toml --only lock,design,bench,mutants,coverage`,
-the same checks of `signoff/isolation_unit_eco.toml` on the patched copy of
-release 1.1 (with its two faults on the changed line), the flow through global placement (`make gpl`), `signoff run --early` on the
-placed database, the reference model's own tests, and `scripts/check_floorplan.tcl`
-on the placed database.
+`signoff run signoff/isolation_unit.toml --only lock,design,bench,mutants,coverage`
+into `build/signoff/isolation_unit_check`, the flow through global placement
+(`make gpl`), `signoff run --early` on the placed database, the reference
+model's own tests, and `scripts/check_floorplan.tcl` on the placed database.
+Both sign-off runs use `THREADS` cores.
 
-Other targets: `make place`, `make cts`, `make route`, `make eco`, `make finish`,
+The `[[fault]]` entries of the configuration are judged by sign-off's
+`faults` check, which `make check` does not run. The two faults on the
+pass-bit line of the result stage need only the sources and are caught by the
+bench. `pin_on_wrong_edge` needs the placed database, and the three view
+faults need the final database and its SPEF.
+
+Other targets: `make place`, `make cts`, `make route`, `make eco` (the
+timing repair stage on the routed database), `make finish`,
 `make views` (writes the views into `views/`), `make signoff` (the whole flow to GDS and views, then the whole
-`signoff` run and the project's own checks, for release 1.0 and then release 1.1; `SIGNOFF_ARGS=--release` for a release), `make eco-sources`, `make eco-layout`, `make eco-finish`, `make eco-views` (writes the views of 1.1 into `eco/views/`), `make signoff-eco`, `make eco-map`, `make check-views`, `make check-views-eco`, `make scan-sim`,
+`signoff` run and the project's own checks; `SIGNOFF_ARGS=--release` for a release), `make check-views`, `make scan-sim`,
 `make four-state-sim`, `make measure-placed`, `make measure-cts`,
 `make measure-routed`, `make hold-gap` (hold slack at global route against the extracted figure), `make verify-faults`, `make drc-classes` (sign-off's
 DRC markers by rule and by what they lie on, from its output in
@@ -115,7 +131,8 @@ DRC markers by rule and by what they lie on, from its output in
 
 The project needs the machine's `signoff` command (its sign-off: only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout with its Python module, Python 3, GNU make, jq, GNU patch, and the
+Icarus Verilog, KLayout with its Python module, Python 3, GNU make, jq, GNU
+patch for the fault patches in `tests/faults/`, and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `build/`
 holds every generated file.
 
@@ -132,7 +149,6 @@ holds every generated file.
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
 | `views/` | hand-off LEF, Liberty and SDC of release 1.0, written by `make views` |
-| `eco/` | release 1.1: the patch of RTL, testbench and design file, and its views in `eco/views/` |
 | `runs/` | run table, run records and the layout picture |
 | `tests/` | inputs for the project's own checks and their planted faults |
 
@@ -142,8 +158,10 @@ holds every generated file.
   by gate-level simulation from a random start and fixed in the RTL.
 - Reference model with 28 tests, seen to fail on a patched density rule, and
   its test of the pass-bit rule seen to fail under the rule of release 1.0.
-- RTL at full size, six engines, frozen at commit 4e16ad4; testbench with ten
-  runs; mutants 28 of 30 and 18 of 20 caught; line and branch coverage 100%.
+- RTL at full size, six engines, frozen for release 1.0 at commit 4e16ad4 and
+  changed since only by the pass-bit rule (197ced2); testbench with eleven
+  runs; mutants 28 of 30 and 18 of 20 caught, line and branch coverage 100%
+  (461 lines, 174 branches), in `make check` at commit c118192.
 - Constraints by mode, with every exception named and explained.
 - Flow from synthesis to GDS and views with content-keyed stages: scan
   (nine chains), clock tree, routing on M2 to M7, an ECO stage for slew and
@@ -177,9 +195,14 @@ holds every generated file.
   changed line. The ECO on the routed database of 1.0 added 4 cells, moved,
   resized and removed none, and rerouted 8 nets, in 17 minutes against 83 for
   the full build. Both releases rebuild and pass sign-off from one clean
-  `make signoff`. `make check` runs the ECO configuration's function checks
-  too, and passed on a clean clone in 15.5 and 19.3 minutes, each with a sign-off
-  run beside it.
+  `make signoff` at 6f92a0e. There `make check` ran the ECO configuration's
+  function checks too, and passed on a clean clone in 15.5 and 19.3 minutes,
+  each with a sign-off run beside it.
+- The ECO is off main. The pass-bit rule is in `rtl/result_stage.sv`, and its
+  two faults are `[[fault]]` entries of `signoff/isolation_unit.toml`, both
+  caught by the bench run `stream_errors`. `make check THREADS=4` passed its
+  5 steps from an empty build folder in 17.8 minutes at commit c118192, of
+  which 8.1 minutes were global placement.
 
 ## Open items
 
@@ -192,14 +215,20 @@ holds every generated file.
   top's setup and hold, so the output rows of the margin table in the
   integration notes still apply. Each addition is exact at no transition on
   the pins and grows by up to 1.8 ps at SS at 80 ps.
-- The derate step and `make check-views-eco` compute the routed figure of an
+- The derate step and the derated view check compute the routed figure of an
   arc by one definition in two scripts, so the check holds the tables to the
   database but does not test that definition on its own. Without the derates
   it agrees with `write_timing_model` within 0.01 ps.
-- Sign-off's mutant draw does not reach the line that release 1.1 changes, so
-  two `[[fault]]` entries of the ECO configuration (the `stream_error` term
-  stuck at 0, and dropped from `relative_pass`) stand in for it. Both are
+- `make derated-views` and `make eco-views` still take their default paths
+  from the ECO's build folder and from `eco/views/`, which main no longer
+  has, so without `VIEWS_FROM`, `DB` and `VIEWS_TO` they fail on a missing
+  file. `make check-views-eco` has those paths fixed and fails on main.
+- Sign-off's mutant draw does not reach the line that release 1.1 changed, so
+  two `[[fault]]` entries of `signoff/isolation_unit.toml` (the `stream_error`
+  term stuck at 0, and dropped from `relative_pass`) stand in for it. Both are
   caught by the bench.
+- Release 2.0 is not yet built, so its timing, layout, power, views and the
+  sign-off checks that need a layout have not been run on the RTL of main.
 - Most of the 815 functional hold buffers lie between a density table
   `shadow` entry and its `active` copy, which hang below two different clock
   gates and so sit on different leaf buffers. That is the floor of the hold
@@ -210,8 +239,8 @@ holds every generated file.
   which it flags at every cut of some via layers, and 10% on routed wires,
   where the router works to the technology LEF, which lacks those rules
   (`runs/r13_closure.rst`).
-- Four mutants survive. None of them changes a port in any cycle, so no test
-  at the ports can catch them.
+- Four mutants survive, the same four on release 1.0 and on main. None of
+  them changes a port in any cycle, so no test at the ports can catch them.
   - `seed_buffer.sv` line 131, the seed count comparison of `engine_present`
     stuck at 1. An engine whose slot holds no seed then runs a round. Its reads
     go only to the SRAM that serves it in that cycle, its density read port is
