@@ -27,7 +27,10 @@ event.
 The change is an ECO on the routed database of release 1.0 (run r14): an
 inverter and three AND gates beside the pass-bit registers of the result
 stage, with no cell of release 1.0 moved, resized or removed. The die, the
-pins, the grid and the clock tree are those of release 1.0. The top level
+pins, the grid and the clock tree are those of release 1.0. The ECO, its
+build folder ``build/eco`` and the views in ``eco/views`` are those of commit
+6f92a0e. From release 2.0 the rule is part of the RTL, and the views are
+written by ``make views`` into ``views/``. For release 1.1 the top level
 replaces these files:
 
 .. list-table::
