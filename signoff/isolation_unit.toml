@@ -59,6 +59,22 @@ reason = "after a core reset the request level is taken into the ring domain by 
 workload = "test=workload"
 
 # hand-off views, written by make views from the final database
+# release 2.0 is a new layout on the frame of release 1.1, which make frame wrote
+# from the 1.1 database; cells_added and nets_rerouted count the whole layout
+[frozen]
+start = "floorplan/isolation_unit_frame.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "release 2.0 replaces 1.1 in the die that places six copies, so the die, the pins and the SRAM places stay those of 1.1"
+
+# the block's own margins, met with room by the repair from the clock tree on
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0475
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004
+
 [[rebuilt]]
 committed = "views/isolation_unit.lef"
 built = "build/isolation_unit/views/isolation_unit.lef"
