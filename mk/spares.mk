@@ -1,0 +1,40 @@
+SPARE_DB ?= $(BUILD)/6_final.odb
+SPARE_REPORT ?= $(BUILD)/reports/spare_report.txt
+SPARE_FAULTS = $(VERIFY)/spare_faults
+SPARE_REPORT_RUN = $(VERIFY_RUN) scripts/spare_report.tcl
+SPARE_COUNT = $(shell printf 'source flow/settings.tcl\nputs $$spares(count)\n' | tclsh)
+
+.PHONY: spare-report spare-faults
+
+# every spare with its place and pins, the distance to the nearest cluster of each type, and the cluster rules
+spare-report:
+	SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(SPARE_REPORT) $(SPARE_REPORT_RUN)
+
+define spare_fault
+	$(call expect_failure,spare_$(1),SPARE_DB=$(SPARE_FAULTS)/$(1).odb SPARE_REPORT=$(SPARE_FAULTS)/$(1).txt \
+		$(SPARE_REPORT_RUN),$(2))
+endef
+
+# the clean database must pass and every bad copy fail with its own line
+spare-faults:
+	@failed=""; mkdir -p $(SPARE_FAULTS) $(VERIFY)/faults; \
+	rm -f $(SPARE_FAULTS)/*.odb $(SPARE_FAULTS)/*.txt; \
+	if ! SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(SPARE_FAULTS)/clean.txt $(SPARE_REPORT_RUN) > $(SPARE_FAULTS)/clean.log 2>&1; then \
+		grep "^spare report" $(SPARE_FAULTS)/clean.log || true; \
+		echo "spare-faults: FAIL, the report does not pass on $(SPARE_DB), see $(SPARE_FAULTS)/clean.log"; exit 1; \
+	fi; \
+	DB=$(SPARE_DB) FAULTS=$(SPARE_FAULTS) $(VERIFY_RUN) tests/cases/plant_spare_faults.tcl > $(SPARE_FAULTS)/plant.log 2>&1 \
+		|| { echo "spare-faults: FAIL, no bad copies of $(SPARE_DB), see $(SPARE_FAULTS)/plant.log"; exit 1; }; \
+	$(call spare_fault,output_net,^FAIL spare_c07_AND2x2_1 pin Y: output on net spare_fault_probe); \
+	$(call spare_fault,input_off_tie,^FAIL spare_c12_NAND2x1_0 pin B: input on net spare_c13_low); \
+	$(call spare_fault,tie_net_dont_touch,^FAIL tie_spare_c30 pin L: tie net spare_c30_low has no dont_touch); \
+	$(call spare_fault,gate_dont_touch,^FAIL spare_c15_BUFx4_0: gate without dont_touch); \
+	$(call spare_fault,flop_dont_touch,^FAIL spare_c05_SDFHx1_0: flop with dont_touch); \
+	$(call spare_fault,second_tie,^FAIL cluster c02: 2 tie cells); \
+	$(call spare_fault,no_tie,^FAIL cluster c10: 0 tie cells); \
+	$(call spare_fault,supply_open,^FAIL spare_c18_OR2x2_0 pin VDD: supply pin on no net); \
+	$(call spare_fault,unfixed,^FAIL spare_c21_INVx2_1: placement status PLACED); \
+	$(call spare_fault,missing_spare,^FAIL spare count: $$(( $(SPARE_COUNT) - 1 )) cells named); \
+	$(call spare_fault,no_spares,^FAIL section spares: no rows); \
+	if [ -n "$$failed" ]; then echo "spare-faults: a bad database was not caught:$$failed"; exit 1; fi; \
+	echo "spare-faults: the report passed on $(SPARE_DB) and failed on each of its bad copies"

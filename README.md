@@ -109,7 +109,13 @@ Other targets: `make place`, `make cts`, `make route`, `make eco`, `make finish`
 `make measure-routed`, `make hold-gap` (hold slack at global route against the extracted figure), `make verify-faults`, `make drc-classes` (sign-off's
 DRC markers by rule and by what they lie on, from its output in
 `build/signoff/isolation_unit` and the final GDS and DEF) and
-`make verify-drc-classes` (its planted faults).
+`make verify-drc-classes` (its planted faults), `make spare-report` (every spare
+cell of the final database, or of `SPARE_DB=`, with its place and the nets on its
+pins, the largest and 99th-percentile distance from the standard cells to the
+nearest cluster of each type, and the rules of the clusters, in
+`build/isolation_unit/reports/spare_report.txt`) and `make spare-faults` (the
+report on the same database and on eleven bad copies of it, each of which must
+fail with its own line).
 
 ## Tools
 
