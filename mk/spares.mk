@@ -15,7 +15,8 @@ define spare_fault
 		$(SPARE_REPORT_RUN),$(2))
 endef
 
-# the clean database must pass and every bad copy fail with its own line
+# the clean database must pass and every bad copy fail with its own line. The
+# copies (about 85 MB each from the final database) are kept only after a miss.
 spare-faults:
 	@failed=""; mkdir -p $(SPARE_FAULTS) $(VERIFY)/faults; \
 	rm -f $(SPARE_FAULTS)/*.odb $(SPARE_FAULTS)/*.txt; \
@@ -37,4 +38,5 @@ spare-faults:
 	$(call spare_fault,missing_spare,^FAIL spare count: $$(( $(SPARE_COUNT) - 1 )) cells named); \
 	$(call spare_fault,no_spares,^FAIL section spares: no rows); \
 	if [ -n "$$failed" ]; then echo "spare-faults: a bad database was not caught:$$failed"; exit 1; fi; \
+	rm -f $(SPARE_FAULTS)/*.odb; \
 	echo "spare-faults: the report passed on $(SPARE_DB) and failed on each of its bad copies"
