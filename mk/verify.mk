@@ -83,21 +83,61 @@ verify-faults:
 	test -n "$$db" || { echo "verify-faults: no placed database"; exit 1; }; \
 	$(write_netlist); \
 	$(chain_report); \
+	spares="$(SPARES_EXPECTED)"; \
+	case $$stage in 2_*|3_1_*) spares=0;; esac; \
 	mkdir -p $(VERIFY)/faults; \
 	$(PYTHON) tests/cases/swap_scan_inputs.py $(VERIFY)/scan/$$stage.v $$chains $(VERIFY)/faults/swapped.v; \
-	$(call expect_failure,scan_sim,$(PYTHON) scripts/scan_shift_sim.py --netlist $(VERIFY)/faults/swapped.v \
+	$(call expect_failure,scan_sim,SPARES_EXPECTED=$$spares $(PYTHON) scripts/scan_shift_sim.py --netlist $(VERIFY)/faults/swapped.v \
 		--chains $$chains --work $(VERIFY)/faults/swapped --threads $(VERIFY_THREADS),FAIL chain 3$(comma) simulation); \
 	$(PYTHON) tests/cases/remove_flop_reset.py $(BUILD)/1_synth.v $(VERIFY)/faults/no_reset.v; \
 	$(call expect_failure,four_state_sim,$(PYTHON) scripts/four_state_sim.py --netlist $(VERIFY)/faults/no_reset.v \
 		--work $(VERIFY)/faults/no_reset,^X result_valid); \
 	DB=$$db OUTPUT=$(VERIFY)/faults/unplaced_pin.odb $(VERIFY_RUN) tests/cases/unplace_pin.tcl \
 		> $(VERIFY)/faults/unplace_pin.log 2>&1; \
-	$(call expect_failure,measure_pins,DB=$(VERIFY)/faults/unplaced_pin.odb MEASURE=pins \
+	$(call expect_failure,measure_pins,SPARES_EXPECTED=$$spares DB=$(VERIFY)/faults/unplaced_pin.odb MEASURE=pins \
 		$(VERIFY_RUN) scripts/measure_layout.tcl,port seed_valid has no placed pin); \
-	$(call expect_failure,measure_clock,DB=$(BUILD)/3_1_global_place.odb MEASURE=clock \
+	$(call expect_failure,measure_clock,SPARES_EXPECTED=0 DB=$(BUILD)/3_1_global_place.odb MEASURE=clock \
 		$(VERIFY_RUN) scripts/measure_layout.tcl,has no clock tree); \
 	sed 's/(MET)$$/(MAT)/' $(BUILD)/reports/5_route_hold.txt > $(VERIFY)/faults/unread_hold.txt; \
 	$(call expect_failure,hold_gap,$(PYTHON) scripts/hold_gap.py $(BUILD)/reports/5_1_global_route_hold.txt \
 		$(VERIFY)/faults/unread_hold.txt,hold-gap: FAIL$(comma) .* cannot read); \
+	$(MAKE) --no-print-directory verify-spare-faults || failed="$$failed spare_cells"; \
 	if [ -n "$$failed" ]; then echo "verify-faults: a bad input was not caught:$$failed"; exit 1; fi; \
 	echo "verify-faults: every check failed on its bad input"
+
+# the spare cells are set aside by name, so the floorplan check, the measurement and the
+# scan shift simulation each get a flop outside them with its clock tied low, and one
+# spare renamed; the clock section needs a database with a clock tree
+SPARE_DB ?= $(firstword $(wildcard $(patsubst %,$(BUILD)/%.odb,6_final 5_eco 5_route 4_cts)))
+SPARE_COUNT = $(shell printf 'source flow/settings.tcl\nputs $$spares(count)\n' | tclsh)
+
+.PHONY: verify-spare-faults
+verify-spare-faults:
+	@db="$(or $(DB),$(SPARE_DB))"; count="$(SPARE_COUNT)"; failed=""; \
+	test -n "$$db" || { echo "verify-spare-faults: FAIL, no database with a clock tree"; exit 1; }; \
+	test -n "$$count" || { echo "verify-spare-faults: FAIL, flow/settings.tcl gives no spares(count)"; exit 1; }; \
+	stage=$$(basename $$db .odb); \
+	$(chain_report); \
+	mkdir -p $(VERIFY)/faults; \
+	for fault in plant_unclocked_flop rename_spare; do \
+		DB=$$db OUTPUT=$(VERIFY)/faults/$$fault.odb $(VERIFY_RUN) tests/cases/$$fault.tcl > $(VERIFY)/faults/$$fault.log 2>&1 \
+			|| { echo "verify-spare-faults: FAIL, tests/cases/$$fault.tcl wrote no database, see $(VERIFY)/faults/$$fault.log"; exit 1; }; \
+		(db=$(VERIFY)/faults/$$fault.odb; $(write_netlist)) || exit 1; \
+	done; \
+	short=$$((count - 1)); \
+	$(call expect_failure,floorplan_unclocked_flop,FLOORPLAN_DB=$(VERIFY)/faults/plant_unclocked_flop.odb \
+		$(VERIFY_RUN) scripts/check_floorplan.tcl,FAIL flop clocks: 1 of .* planted_flop on no clock port); \
+	$(call expect_failure,floorplan_spare_count,FLOORPLAN_DB=$(VERIFY)/faults/rename_spare.odb \
+		$(VERIFY_RUN) scripts/check_floorplan.tcl,FAIL spare cells: $$short cells named spare_.*($$count expected)); \
+	$(call expect_failure,measure_unclocked_flop,DB=$(VERIFY)/faults/plant_unclocked_flop.odb MEASURE=clock \
+		$(VERIFY_RUN) scripts/measure_layout.tcl,measure: FAIL$(comma) planted_flop/CLK is clocked by 0 clocks); \
+	$(call expect_failure,measure_spare_count,DB=$(VERIFY)/faults/rename_spare.odb MEASURE=cells \
+		$(VERIFY_RUN) scripts/measure_layout.tcl,measure: FAIL$(comma) $$short cells named spare_.*$$count expected); \
+	$(call expect_failure,scan_sim_unclocked_flop,$(PYTHON) scripts/scan_shift_sim.py \
+		--netlist $(VERIFY)/scan/plant_unclocked_flop.v --chains $$chains --work $(VERIFY)/faults/plant_unclocked_flop \
+		--threads $(VERIFY_THREADS),scan-sim: FAIL$(comma) netlist: 1 of .* flops outside the spares are on no chain$(comma) planted_flop first); \
+	$(call expect_failure,scan_sim_spare_count,$(PYTHON) scripts/scan_shift_sim.py \
+		--netlist $(VERIFY)/scan/rename_spare.v --chains $$chains --work $(VERIFY)/faults/rename_spare \
+		--threads $(VERIFY_THREADS),scan-sim: FAIL$(comma) netlist: $$short cells named spare_.*$$count expected); \
+	if [ -n "$$failed" ]; then echo "verify-spare-faults: a bad input was not caught:$$failed"; exit 1; fi; \
+	echo "verify-spare-faults: every check failed on its planted flop and on its spare count"

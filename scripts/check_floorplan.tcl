@@ -40,10 +40,7 @@ proc setting {array key} {
     }
     return [$reader eval [list set ${array}($key)]]
 }
-set aspect_setting [setting floorplan aspect]
-set utilization_setting [setting floorplan utilization]
 set halo_setting [setting floorplan macro_halo]
-set channel_setting [setting floorplan macro_channel]
 # the signal layers may be set by any stage of the flow
 proc layer_setting {key} {
     global reader settings
@@ -57,7 +54,18 @@ proc layer_setting {key} {
 set top_layer_setting [layer_setting top_signal_layer]
 set bottom_layer_setting [layer_setting bottom_signal_layer]
 set chain_setting [setting scan chains]
+set spare_setting [setting spares count]
 set floorplan_report [$reader eval {set reports}]/floorplan.txt
+
+# the spares are inserted at the placement stage, so a database from before it
+# is checked with SPARES_EXPECTED=0
+set spares_expected $spare_setting
+if {[info exists ::env(SPARES_EXPECTED)] && $::env(SPARES_EXPECTED) ne ""} {
+    set spares_expected $::env(SPARES_EXPECTED)
+}
+if {![string is integer -strict $spares_expected] || $spares_expected < 0} {
+    give_up "SPARES_EXPECTED is '$spares_expected', not a cell count"
+}
 
 # placed database
 if {![file readable $database]} {
@@ -84,15 +92,16 @@ if {$core_width <= 0 || $core_height <= 0} {
     give_up "$database has no core area"
 }
 
-# outline
+# frame
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+result [expr {[$die dx] == round(158.112 * $dbu) && [$die dy] == round(105.84 * $dbu)}] "die" \
+    [format "%.3f x %.3f um (target 158.112 x 105.840 um)" $die_width $die_height]
 set aspect [expr {$core_width / $core_height}]
-result [expr {$aspect_setting == 1.5}] "aspect setting" "floorplan(aspect) is $aspect_setting, target 1.5"
 result [expr {abs($aspect - 1.5) <= 0.015}] "core aspect" \
     [format "%.3f x %.3f um, %.3f:1 (target 1.5:1 within 1%%)" $core_width $core_height $aspect]
 
 # utilization
-result [expr {abs($utilization_setting - 0.50) < 1e-9}] "utilization setting" \
-    "floorplan(utilization) is $utilization_setting, target 0.50"
 if {![file readable $floorplan_report]} {
     give_up "no $floorplan_report"
 }
@@ -108,6 +117,7 @@ result [expr {abs($starting - 50.0) <= 1.0}] "starting utilization" \
 set cell_area 0.0
 set macros {}
 set flops {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -120,7 +130,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^(S?DFF|SDF)} [$master getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
+    } elseif {[regexp {^(S?DFF|SDF)} [$master getName]]} {
         lappend flops $inst
     }
 }
@@ -150,6 +162,8 @@ foreach inst $macros {
 result [expr {[llength $off_edge] == 0}] "macro row" \
     [expr {[llength $off_edge] ? "not on the north edge: [join $off_edge {, }]" : "every SRAM is flush with the north edge of the core"}]
 
+# channel between the pin edges of a pair (*Specification of the isolation unit*, Floorplan)
+set channel_target 15.0
 set by_x [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
 set wrong {}
 set narrow {}
@@ -162,14 +176,14 @@ foreach {left right} $by_x {
         lappend wrong "[$left getName] [$left getOrient], [$right getName] [$right getOrient]"
     }
     set channel [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
-    if {$channel < $channel_setting - 0.06} {
+    if {$channel < $channel_target - 0.06} {
         lappend narrow [format "%.2f um after %s" $channel [$left getName]]
     }
 }
 result [expr {[llength $wrong] == 0}] "macro orientation" \
     [expr {[llength $wrong] ? "pairs not MY then R0: [join $wrong {; }]" : "each pair has its left SRAM mirrored (MY) and its right one R0"}]
 result [expr {[llength $narrow] == 0}] "macro channel" \
-    [expr {[llength $narrow] ? "narrower than $channel_setting um: [join $narrow {, }]" : "every pair faces a channel of at least $channel_setting um"}]
+    [expr {[llength $narrow] ? "narrower than $channel_target um: [join $narrow {, }]" : "every pair faces a channel of at least $channel_target um"}]
 
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set misplaced {}
@@ -359,7 +373,23 @@ result [expr {[llength $plain] == 0}] "scan flops" \
     [expr {[llength $plain] ? "[llength $plain] of [llength $flops] flops have no scan input, [lindex $plain 0] first" : "all [llength $flops] flops are scan flops"}]
 result [expr {$chain_setting == 9}] "scan chain setting" "scan(chains) is $chain_setting (9)"
 
-set chained 0
+# spares, unclocked and on no chain by design
+set spare_flops [lsearch -all -inline -regexp [lmap inst $spares {[$inst getMaster] getName}] {^(S?DFF|SDF)}]
+result [expr {[llength $spares] == $spares_expected}] "spare cells" \
+    "[llength $spares] cells named spare_*, [llength $spare_flops] of them flops, set aside ($spares_expected expected)"
+
+# every other flop on clk or ring_clk
+set unclocked {}
+foreach inst $flops {
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root ni {clk ring_clk}} {
+        lappend unclocked "[$inst getName] on [expr {$root eq {} ? {no clock port} : $root}]"
+    }
+}
+result [expr {[llength $unclocked] == 0}] "flop clocks" \
+    [expr {[llength $unclocked] ? "[llength $unclocked] of [llength $flops] flops outside the spares reach neither clk nor ring_clk, [lindex $unclocked 0] first" : "all [llength $flops] flops outside the spares are on clk or ring_clk"}]
+
+set on_chain {}
 for {set chain 0} {$chain < 9} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
     if {$input eq "NULL"} {
@@ -389,6 +419,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
             break
         }
         dict set visited [$object getName] 1
+        dict set on_chain [$object getName] 1
         incr length
         set root [clock_root [$object findITerm CLK]]
         if {$root ne $wanted} {
@@ -400,7 +431,6 @@ for {set chain 0} {$chain < 9} {incr chain} {
         }
         set loads [scan_loads [$output getNet]]
     }
-    incr chained $length
     if {$problem ne ""} {
         result 0 "scan chain $chain" "from scan_in\[$chain\] $problem"
     } elseif {[llength $foreign]} {
@@ -409,7 +439,25 @@ for {set chain 0} {$chain < 9} {incr chain} {
         result 1 "scan chain $chain" "$length flops on $wanted from scan_in\[$chain\] to scan_out\[$chain\]"
     }
 }
-result [expr {$chained == [llength $flops]}] "scan coverage" "$chained of [llength $flops] flops are on a chain"
+
+# coverage, spares aside
+set off_chain {}
+foreach inst $flops {
+    if {![dict exists $on_chain [$inst getName]]} {
+        lappend off_chain [$inst getName]
+    }
+}
+set chained [expr {[llength $flops] - [llength $off_chain]}]
+result [expr {[llength $off_chain] == 0}] "scan coverage" \
+    [expr {[llength $off_chain] ? "$chained of [llength $flops] flops outside the spares are on a chain, [lindex $off_chain 0] first off" : "$chained of [llength $flops] flops outside the spares are on a chain"}]
+set chained_spares {}
+foreach inst $spares {
+    if {[dict exists $on_chain [$inst getName]]} {
+        lappend chained_spares [$inst getName]
+    }
+}
+result [expr {[llength $chained_spares] == 0}] "spares off the chains" \
+    [expr {[llength $chained_spares] ? "[llength $chained_spares] spare flops are on a chain, [lindex $chained_spares 0] first" : "no spare flop is on a chain"}]
 
 if {$failures} {
     puts "floorplan check: $failures failures in $database"

@@ -64,6 +64,23 @@ proc write_table {section lines} {
     close $file
 }
 
+# the spares are unclocked and on no chain by design, and a database from
+# before the placement stage holds none, so it is measured with SPARES_EXPECTED=0
+set spares_expected $spares(count)
+if {[info exists ::env(SPARES_EXPECTED)] && $::env(SPARES_EXPECTED) ne ""} {
+    set spares_expected $::env(SPARES_EXPECTED)
+}
+if {![string is integer -strict $spares_expected] || $spares_expected < 0} {
+    give_up "SPARES_EXPECTED is '$spares_expected', not a cell count"
+}
+if {[catch {spare_cells $block $spares_expected} spare_list]} {
+    give_up $spare_list
+}
+set spare_names {}
+foreach inst $spare_list {
+    dict set spare_names [$inst getName] 1
+}
+
 # cell classes
 set classes {}
 foreach inst [$block getInsts] {
@@ -137,6 +154,7 @@ if {"cells" in $sections} {
     set without [expr {[dict get $totals logic] + [dict get $totals macro]}]
     lappend lines ""
     lappend lines [format "placed cells, taps and fill aside  %d" [llength [dict get $classes logic]]]
+    lappend lines [format "of which spare cells (spare_*)  %d" [dict size $spare_names]]
     lappend lines [format "utilization, cells, taps and macros  %.2f %%" [expr {100.0 * $with_taps / $core_area}]]
     lappend lines [format "utilization, cells and macros  %.2f %%" [expr {100.0 * $without / $core_area}]]
     write_table cells $lines
@@ -300,12 +318,19 @@ if {"clock" in $sections} {
     }
     set groups {}
     set sram_pins 0
+    set spare_flops 0
     foreach inst [get_cells *] {
         set liberty_cell [get_property $inst liberty_cell]
         if {$liberty_cell in {"" NULL}} {
             continue
         }
         set cell [get_name $liberty_cell]
+        if {[dict exists $spare_names [get_full_name $inst]]} {
+            if {[regexp {^(SDF|DFF|DHL|DLL)} $cell]} {
+                incr spare_flops
+            }
+            continue
+        }
         if {[regexp {^(SDF|DFF|DHL|DLL)} $cell]} {
             set pins [list [pin_of $inst CLK]]
             set kind flip-flops
@@ -361,6 +386,7 @@ if {"clock" in $sections} {
     }
     lappend lines ""
     lappend lines "late rising arrival at SS with the port driver and derates of the constraints"
+    lappend lines "$spare_flops spare flip-flops (spare_*) set aside, unclocked by design"
     lappend lines [format "clk insertion delay limit 350 ps: %s" [expr {$limit_met ? "met" : "exceeded"}]]
     write_table clock $lines
 }

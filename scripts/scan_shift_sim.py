@@ -339,6 +339,24 @@ def pin_directions(cells):
     return directions
 
 
+# spares
+
+def expected_spares():
+    value = os.environ.get("SPARES_EXPECTED", "")
+    if value == "":
+        try:
+            result = subprocess.run(["tclsh"], input="source flow/settings.tcl\nputs $spares(count)\n",
+                                    capture_output=True, text=True)
+        except OSError as error:
+            raise Failure("tclsh: %s" % error)
+        if result.returncode != 0:
+            raise Failure("flow/settings.tcl gives no spares(count): %s" % result.stderr.strip())
+        value = result.stdout.strip()
+    if not re.fullmatch(r"\d+", value):
+        raise Failure("the expected spare count '%s' is not a cell count" % value)
+    return int(value)
+
+
 # simulation
 
 def run(command, log):
@@ -366,6 +384,7 @@ def main():
     problems = []
 
     try:
+        spares_expected = expected_spares()
         report = read_chain_report(arguments.chains)
         instances, assigns = read_netlist(arguments.netlist)
     except (Failure, OSError) as error:
@@ -379,6 +398,15 @@ def main():
     except (Failure, OSError) as error:
         print("scan-sim: FAIL, %s" % error)
         return 1
+
+    # the spares are unclocked and on no chain by design, and every other flop
+    # must be on a chain; a netlist from before the placement stage holds no spares
+    sequential = {name for name, body in cells.items() if top_groups(body, "ff")}
+    spares = [name for _, name, _ in instances if name.startswith("spare_")]
+    spare_flops = [name for cell, name, _ in instances if cell in sequential and name.startswith("spare_")]
+    flops = [name for cell, name, _ in instances if cell in sequential and not name.startswith("spare_")]
+    if len(spares) != spares_expected:
+        problems.append((None, "netlist: %d cells named spare_*, %d expected" % (len(spares), spares_expected)))
 
     # chains as the netlist connects them, from each scan_out back to its scan_in
     drivers = driver_map(instances, assigns, pin_directions(cells))
@@ -452,11 +480,28 @@ def main():
             problems.append((index, "simulation: no result"))
         print("%5d  %-8s  %6d  %-9s  %s  %s" % (index, chain["clock"], chain["length"], inverting, bits, order))
 
+    # coverage of the flops outside the spares
+    if all(traced.values()):
+        on_chain = {name for flops_traced, _ in traced.values() for name in flops_traced}
+        off_chain = [name for name in flops if name not in on_chain]
+        chained_spares = [name for name in spare_flops if name in on_chain]
+        print("flops outside the spares %d, %d of them on a chain, spare cells %d (%d flops) set aside" % (
+            len(flops), len(flops) - len(off_chain), len(spares), len(spare_flops)))
+        if off_chain:
+            problems.append((None, "netlist: %d of %d flops outside the spares are on no chain, %s first" % (
+                len(off_chain), len(flops), off_chain[0])))
+        if chained_spares:
+            problems.append((None, "netlist: %d spare flops are on a chain, %s first" % (
+                len(chained_spares), chained_spares[0])))
+    else:
+        problems.append((None, "netlist: coverage not checked, since a chain could not be traced"))
+
     for index, text in problems:
         print("scan-sim: FAIL%s, %s" % ("" if index is None else " chain %d" % index, text))
     if problems:
         return 1
-    print("scan-sim: PASS, %d chains, %d flops" % (len(report), sum(chain["length"] for chain in report)))
+    print("scan-sim: PASS, %d chains, %d flops, %d spare cells set aside" % (
+        len(report), sum(chain["length"] for chain in report), len(spares)))
     return 0
 
 

@@ -111,6 +111,18 @@ DRC markers by rule and by what they lie on, from its output in
 `build/signoff/isolation_unit` and the final GDS and DEF) and
 `make verify-drc-classes` (its planted faults).
 
+The spare cells (`spare_*`, inserted at the placement stage) are unclocked and
+on no scan chain by design. The floorplan check, the layout measurements and
+the scan shift simulation set them aside by name and fail if their number
+differs from `spares(count)` in `flow/settings.tcl`, or if any other
+flip-flop is unclocked or off a chain. A database from before the placement
+stage holds no spares and must be checked with `SPARES_EXPECTED=0`, which
+`make check-floorplan` sets for the global-placement database.
+`make verify-spare-faults` (part of `make verify-faults`) adds an SDFHx1 named
+`planted_flop` with its clock tied low to a copy of the newest database with a
+clock tree, renames one spare in another copy, and expects each of the three
+scripts to fail on both.
+
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off: only
