@@ -5,7 +5,7 @@ PLACED_DB := $(BUILD)/3_1_global_place.odb
 CHECK_OUTPUT := build/signoff/$(DESIGN)_check
 CHECK_STEPS := check-signoff gpl check-early check-model check-floorplan
 
-.PHONY: check $(filter check-%,$(CHECK_STEPS))
+.PHONY: check check-floorplan-routed $(filter check-%,$(CHECK_STEPS))
 
 # every step runs even after a failure, and the target fails if any of them did
 check:
@@ -31,5 +31,10 @@ check-early:
 check-model:
 	$(PYTHON) model/test_isolation_model.py
 
+# the spare cells come in at the placement stage, after this database
 check-floorplan:
-	FLOORPLAN_DB=$(PLACED_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(PLACED_DB) SPARES_EXPECTED=0 $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the routed database holds every spare, and the flops must still all be on chains
+check-floorplan-routed:
+	FLOORPLAN_DB=$(BUILD)/6_final.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -106,7 +106,7 @@ built = "build/isolation_unit/views/isolation_unit_shift_ff.sdc"
 [[fault]]
 name = "pin_on_wrong_edge"
 build = "openroad -no_init -exit tests/faults/pin_on_wrong_edge.tcl"
-command = "openroad -no_init -exit scripts/check_floorplan.tcl"
+command = "env SPARES_EXPECTED=0 openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "FAIL pin side: seed_valid is on north, not west"
 needs = ["build/isolation_unit/3_1_global_place.odb"]
 
