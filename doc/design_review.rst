@@ -13,7 +13,10 @@ the interface document (*Interface of the isolation unit*) and in the
 specification. Rows E1 to E5 come from the reading of the plan for release
 1.1, which is built as an ECO on the routed database of release 1.0. The
 release 1.1 build is run r14. From release 2.0 the rule of row R16 is part of
-the RTL, and the ECO of rows E1 to E5 is kept only at commit 6f92a0e.
+the RTL, and the ECO of rows E1 to E5 is kept only at commit 6f92a0e. Row R17
+is the change of RTL in release 2.0, and rows S1 to S7 come from the reading of
+the plan for release 2.0, a new base layout with spare cells on the frame of
+release 1.1. The release 2.0 build is run r15.
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +273,95 @@ the RTL, and the ECO of rows E1 to E5 is kept only at commit 6f92a0e.
        least +47.5 ps.
      - Goals of the ECO configuration (run r14: hold +4.009 ps at FF and
        +21.4 ps at SS, setup +52.3 ps at SS).
+
+   * - R17
+     - The RTL on main must carry the pass-bit rule of release 1.1, or a new
+       base layout would bring back the seed of a broken event reported
+       isolated.
+     - serious
+     - The one-line change of the 1.1 patch goes into ``rtl/result_stage.sv``,
+       with the bench run and ``design.json`` as they stood in the patch.
+       Nothing else in the RTL changes.
+     - Bench run ``stream_error_pass``, which fails on the 1.0 RTL. Faults
+       ``pass_stream_error_stuck_at_0`` and ``relative_pass_without_stream_error``
+       of ``signoff/isolation_unit.toml`` on ``rtl/result_stage.sv``, both
+       caught by the bench. Coverage 100% of lines and branches, mutants 28 of
+       30 and 18 of 20 with the four survivors of release 1.0 (run r15).
+   * - S1
+     - The 68 spare flops have their clocks tied low. The flow's
+       ``check_setup`` step stops on unclocked register pins, the clock
+       section of the layout measurement needs one clock on every flop, and
+       the floorplan check counts scan coverage over every flop.
+     - serious
+     - The flow's setup check, its stitching at global placement and after
+       the tree, and the project's scan shift simulation, measurement and
+       floorplan check set aside exactly the cells named ``spare_*``. Each
+       fails if their count differs from ``spares(count)`` (544), or if any
+       other flop is unclocked or off a chain.
+     - Flow to the routed database (run r15). ``make measure-routed`` and the
+       floorplan check on the routed database pass. A planted flop outside the
+       spares with its clock tied, and one spare renamed, fail the floorplan
+       check, the measurement, the scan shift simulation and the flow's setup
+       check (``make verify-faults``).
+   * - S2
+     - The floorplan sized the core from the synthesized area and global
+       placement placed the pins after the cells, so a new netlist would move
+       the die and the pins, and the top's routing to six copies would change.
+     - serious
+     - Die, rows, SRAM places and every signal pin shape come from
+       ``floorplan/isolation_unit_frame.def``, which ``make frame`` writes from
+       the final database of release 1.1. The pins are fixed from the
+       floorplan on, and no pin placement follows.
+     - Sign-off's ``frozen`` with the frame as its start, keeping pins, pin
+       order, outline and placement: 4 of 4 items, 0 changes (run r15). The
+       LEF of 2.0 is byte-identical to that of 1.1.
+   * - S3
+     - Setup and hold were repaired to 0 ps at every stage, so the goals of
+       +47.5 ps setup and +4 ps hold were met by the placement's luck (r13:
+       +52.5 and +4.009 ps). The remark in the settings that hold reads 4 to
+       6 ps worse at the top named no run.
+     - serious
+     - From the clock tree on the repair aims at 60 and 6 ps, at global route
+       at 30 and 10 ps (its setup estimate read 26 ps low in r13), and on the
+       extracted parasitics at 55 and 8 ps. The remark is removed.
+     - Goals ``setup_slack_func_SS_ns`` and ``hold_slack_ns`` (run r15: +62.7
+       ps and +8.1 ps). The run record gives the hold buffers: 1,303 against
+       974 in r13.
+   * - S4
+     - The setup and hold arcs of the views are scalars, so there is no
+       transition index at which to compute a derate.
+     - serious
+     - Withdrawn. The arcs stay scalar at no transition, and the integration
+       notes keep the largest change at 80 ps (1.8 ps at SS).
+     - ``make check-views`` with the derates, and its planted view without
+       them (``make verify-view-faults``), on the 2.0 database.
+   * - S5
+     - A spare ``DFFHQNx1`` has no scan input, so a register made from it in a
+       metal-only change would break full scan.
+     - serious
+     - The spare flops are ``SDFHx1`` with clock, data, ``SI`` and ``SE`` tied
+       low, so a later register joins its nearest chain by metal.
+     - ``make spare-report`` lists the cell of each spare. The scan shift
+       simulation with such a register in a chain belongs to release 2.1.
+   * - S6
+     - The placement stage's ``repair_tie_fanout`` would split each cluster's
+       tie into one tie per input, or stop on a ``dont_touch`` spare. Also,
+       ``global_connect`` skips a ``dont_touch`` cell, so spares given
+       ``dont_touch`` first have no supply (ODB-0383).
+     - minor
+     - Spares go in after the tie repair, get their supplies, and then the
+       ties, tie nets and gates get ``dont_touch``. They are legalized at their
+       sites and fixed.
+     - ``make spare-report``: one tie cell per cluster, every spare input on
+       it, every supply pin connected, and eleven planted faults that it
+       catches (``make spare-faults``).
+   * - S7
+     - The 1.1 ECO parts left on main would apply the patch to RTL that
+       already carries it, and the two fault patches named the patched copy.
+     - minor
+     - The ECO's targets, patch, script, views and configuration leave main
+       and stay at commit 6f92a0e. The faults aim at ``rtl/``.
+     - CI on the first 2.0 landing. Sign-off's ``faults`` on the 2.0 build.
 
 The same readings worked these cases through without a fault. The 168-step
 schedule visits every layer group, ring offset and word exactly once, and each

@@ -6,11 +6,95 @@ phi wedge. Each copy is the same hard macro with the same views. It is placed
 as a block with signal pins on all four edges and supply pins on M9, and the
 die times it through its Liberty views.
 
-The figures in these notes are those of run r13, the release build. Each table
-names the run and the report it is read from, so that the figures can be
-renewed from a later run. Report paths are relative to
+The figures in these notes are those of run r13 (release 1.0) unless they say
+otherwise. The README's table of targets gives those of release 2.0 (run r15).
+Each table names the run and the report it is read from, so that the figures
+can be renewed from a later run. Report paths are relative to
 ``build/isolation_unit/``, and sign-off figures are read from
 ``build/signoff/isolation_unit/report.json``. Limits are the specification's.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout of the RTL that carries the pass-bit rule of
+release 1.1, with spare cells for later changes in the metal layers alone. It
+replaces release 1.1 in the die without a change to the die's floorplan or
+routing. The die (158.112 by 105.84 um), the rows, every signal pin shape and
+the eight SRAM places are read from ``floorplan/isolation_unit_frame.def``,
+which ``make frame`` wrote from the final database of release 1.1. The grid
+and its M9 supply pins come from the same settings as in 1.1, and the
+abstract ``views/isolation_unit.lef`` is byte-identical to that of 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1 (commit 6f92a0e)
+     - release 2.0
+   * - abstract
+     - ``eco/views/isolation_unit.lef``
+     - ``views/isolation_unit.lef``, the same file
+   * - Liberty, SS and FF
+     - ``eco/views/isolation_unit_ss.lib``, ``_ff.lib``
+     - ``views/isolation_unit_ss.lib``, ``_ff.lib``, new arc values, with the
+       derates in the setup and hold arcs as in 1.1
+   * - constraints, by mode and corner
+     - ``eco/views/isolation_unit_*_*.sdc``
+     - ``views/isolation_unit_*_*.sdc``, the same constraints with the mean
+       clock arrivals of the 2.0 database
+   * - GDS, netlist, SPEF
+     - ``build/eco/build/isolation_unit/``
+     - ``build/isolation_unit/``, GDS and SPEF written without dates
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 34 clusters of spare cells, 544 spares in all, each cluster
+with its own tie cell. Every spare is an LVT cell whose inputs are tied low
+and whose outputs are open, so the spares draw only leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - names
+   * - ``SDFHx1`` (scan flop, clock, data, ``SI`` and ``SE`` tied low)
+     - 2
+     - ``spare_cNN_SDFHx1_0``, ``_1``
+   * - ``INVx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 2 each
+     - ``spare_cNN_INVx2_0`` and so on
+   * - ``XOR2x1``, ``AO22x1``
+     - 1 each
+     - ``spare_cNN_XOR2x1_0``, ``spare_cNN_AO22x1_0``
+   * - ``TIELOx1``, driving net ``spare_cNN_low``
+     - 1
+     - ``tie_spare_cNN``
+
+Clusters ``c00`` to ``c29`` stand on a grid of 6 columns by 5 rows over the
+standard-cell area under the SRAM row, at a pitch of about 25.6 by 13.2 um,
+numbered from the south-west corner along each row. Clusters ``c30`` to
+``c33`` stand in the four channels between the SRAMs of each pair, at the
+middle of the SRAM height. Each cluster spans two rows and about 4 um. The
+largest distance from a standard cell to the nearest cluster is 35.5 um, on
+the north edge between SRAM pairs, and 99% of the cells lie within 25.6 um of
+one (run r15, ``make spare-report``).
+
+``make spare-report`` lists every spare with its cell, place, orientation and
+the net on each pin, and fails if a spare output is connected or an input is
+off its cluster's tie net. A metal-only change takes the spare from that list,
+moves the inputs that it needs from ``spare_cNN_low`` to its own nets and
+connects the output. The spares stay where they are, fixed, and no base layer
+changes. The tie cells, the tie nets and the spare gates carry ``dont_touch``,
+which the database also applies to connections (ODB-0369), so the change
+clears it on the cells and nets that it rewires. The spare flops carry none,
+because a ``dont_touch`` flop stops the clock tree builder. A register made
+from a spare flop joins its nearest scan chain by metal: its ``SI`` takes the
+``QN`` of the chain flop before it, its ``QN`` drives the ``SI`` of the flop
+after it, and ``SE`` joins ``scan_en``. Its clock comes from the nearest leaf
+net of the tree. The scan chain report of the change must then list it, since
+the scan shift simulation checks every chain from the reports.
 
 Release 1.1
 -----------
@@ -56,10 +140,7 @@ replaces these files:
 
 With the derated Liberty of release 1.1 the top level adds no margin of its
 own at the block's inputs. The output rows of the margin table under Views
-still apply, because the clock-to-output arcs carry no derates. Figures in the
-rest of these notes are those of release 1.0 (run r13) unless they say
-otherwise. The ECO changes them by less than their last digit, except where
-the README's table of release 1.1 says so.
+still apply, because the clock-to-output arcs carry no derates.
 
 Views
 -----
@@ -68,8 +149,8 @@ Views
 (``build/isolation_unit/6_final.odb``) into ``build/isolation_unit/views/``,
 and copies the text views into ``views/``, where they are committed. The
 netlist, the parasitics and the layout stay in the build, because the
-repository holds no netlist, SPEF or GDS. The committed views come from the
-database of finish key ``19fd6983f5c7``, built with the flow of run r13, and
+repository holds no netlist, SPEF or GDS. The committed views are those of
+release 2.0, from the database of finish key ``f2675ec33ffd`` (run r15), and
 the first line of each constraints file names that key. They are regenerated
 from the final run by ``make views``, which reports each file of ``views/``
 that it changes. ``make signoff`` writes the views into the build alone, so

@@ -171,8 +171,18 @@ and FF. Area is the standard-cell area without taps and fill.
      - 0
      - 47,385
      - 6,435
+   * - r15, release 2.0 with spares
+     - 05e8811
+     - sign-off, every check passed (``faults`` in a run of its own)
+     - +62.7 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0
+     - 48,275
+     - 6,541
 
-``signoff.csv`` holds the main figures of run r13, written by
+``signoff.csv`` holds the main figures of the release 2.0 build (run r15), written by
 ``signoff run signoff/isolation_unit.toml --record``. The sign-off's record
 check compares later runs with them. The figures of run r14, under the name
 ``isolation_unit_eco``, are in the file of commit 6f92a0e and were taken out
@@ -199,6 +209,9 @@ Records
   same flow without fences for comparison (r10).
 * ``r11_slew_margin.rst``: slew margins before routing, and the ECO route of
   the arranged layout that stopped again.
+* ``r15_spares.rst``: release 2.0, the frame of release 1.1, the spare
+  clusters, repair with room over the goals, and the figures against r13 and
+  r14.
 * ``drc_classes.rst``: run r08's DRC markers by rule and source, and the
   grid change that removes two of their classes.
 * ``r12_hold_by_cause.rst``: where r08's hold buffers were, the estimate's

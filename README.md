@@ -9,14 +9,14 @@ six engines, sending one 64-bit result per seed. A register ring on its own
 50 MHz clock carries the cone and core radii and the two thresholds. The trigger
 processor die carries six of these macros, one per phi wedge.
 
-![routed layout, cells coloured by unit](runs/layout.png)
+![routed layout of release 2.0, cells coloured by unit](runs/release_2.0_layout.png)
 
-Final layout of run r13 (release 1.0), cells coloured by unit: SRAMs in dark grey along the
-north edge, engines red, density table blue, median units green, seed buffer
-purple, result stage orange.
-The four cells of the release 1.1 ECO, beside the result stage at the
-south-east corner, are drawn in `runs/release_1.1_eco.png` (by `make eco-map`
-at commit 6f92a0e).
+Final layout of run r15 (release 2.0), drawn by `flow/unit_map.py`: SRAMs in
+dark grey along the north edge, engines red, density table blue, median units
+green, seed buffer purple, result stage orange, and the 34 spare clusters in
+magenta. The layout of release 1.0 (run r13) is `runs/layout.png`, and the four
+cells of the release 1.1 ECO are drawn in `runs/release_1.1_eco.png` (by
+`make eco-map` at commit 6f92a0e).
 
 ## Releases
 
@@ -24,7 +24,7 @@ at commit 6f92a0e).
 |---|---|---|---|---|---|
 | 1.0 | 1739610 | r13 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout | first release: the flow of 6be1c91, RTL frozen at 4e16ad4, views in `views/` | SIGNOFF PASS, `signoff/isolation_unit.toml`, `--record` and `--release` |
 | 1.1 | 6f92a0e | r14 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout, which builds and signs off 1.0 and then the ECO | the pass-bit rule as an ECO on the routed database of 1.0, views with derates in `eco/views/` | SIGNOFF PASS, `signoff/isolation_unit_eco.toml` with `[frozen]`, `--record` and `--release` |
-| 2.0 | main, being built | not yet run | `make views THREADS=8` to renew `views/`, then `make signoff THREADS=8 SIGNOFF_ARGS=--release` | a new base layout from the RTL on main, which carries the pass-bit rule of 1.1 in `rtl/result_stage.sv` | not yet built |
+| 2.0 | RELEASE_COMMIT | r15 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout | a new base layout of the RTL with the pass-bit rule of 1.1, on the die, pins and SRAM places of 1.1, with 544 spare cells for metal-only changes; views with derates in `views/` | RELEASE_VERDICT |
 
 Release 1.1 changes one rule of the function. When `stream_error` (bit 61 of a
 result) is set, `absolute_pass`, `relative_pass` and `isolated` are 0, so a
@@ -45,62 +45,81 @@ then the command of the table, reusing the stages of 1.0 by content
 On main the rule is part of the RTL since commit 197ced2. The ECO with its
 patch, script, configuration and views fits only the routed database of 1.0
 and would apply the change a second time, so it was taken off main and stays
-at 6f92a0e. Release 2.0 is built from the start by the flow on main and
-signed off by the one configuration `signoff/isolation_unit.toml`. Its
-layout, timing and views are not yet built, and `views/` holds the views of
-release 1.0 until `make views` renews them.
+at 6f92a0e.
 
-`runs/release_1.0.rst` and `runs/release_1.1.rst` are the release records with
-the checksums of the views, `runs/r13_closure.rst` and `runs/r14_eco.rst` the
-run records, and `runs/runs.rst` lists every run. Nothing is pending in
+Release 2.0 is the next base layout, built from the start by the flow on main
+and signed off by the one configuration `signoff/isolation_unit.toml`. It
+drops into the die in place of 1.1. The floorplan reads the die, the rows,
+every signal pin shape and the eight SRAM places from
+`floorplan/isolation_unit_frame.def`, which `make frame` wrote from the final
+database of 1.1, and sign-off's `frozen` check holds pins, pin order, outline
+and SRAM places to that frame. Its LEF is byte-identical to that of 1.1. After
+the placement stage's tie repair, 34 clusters of 16 LVT spare cells (two scan
+flops and fourteen gates, every input on the cluster's own tie cell, every
+output open) are placed on a 6 by 5 grid under the SRAM row and in the four
+SRAM channels, and fixed. The flow and the project's checks set the 544
+`spare_*` cells aside by name and hold their number. Setup and hold repair aim
+above the goals of +47.5 and +4 ps from the clock tree on.
+
+`runs/release_1.0.rst`, `runs/release_1.1.rst` and `runs/release_2.0.rst` are
+the release records with the checksums of the views, `runs/r13_closure.rst`,
+`runs/r14_eco.rst` and `runs/r15_spares.rst` the run records, and `runs/runs.rst` lists every run. Nothing is pending in
 `signoff/pending`.
 
 ## Targets
 
 Figures of releases 1.0 and 1.1 are sign-off's on run r14 (release 1.1)
 unless the row says otherwise. Where run r13 (release 1.0) differs, its
-figure is given in parentheses. Release 2.0 has no layout yet, so only the
-bench's figures are given for it, from `make check` at commit c118192. Paths
+figure is given in parentheses. Figures of release 2.0 are those of run r15,
+from sign-off on the build of commit 05e8811 and the project's checks on it,
+which the release build repeated (`runs/release_2.0.rst`). Paths
 through the SRAMs are timed with the kit's typical-only SRAM view and a 10%
 derate, so every figure that rests on them is an estimate, as are the power
 and the IR drop, which include 3 mW per SRAM on top of its Liberty view.
 
 | target | specification | releases 1.0 and 1.1 | release 2.0 |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0; the ECO of 1.1 at least +47.5 ps | +52.3 ps (+52.5) in `func`, +714.9 ps in `shift` (sign-off, extracted) | not yet built |
-| hold at SS, TT and FF | slack >= 0; the ECO of 1.1 at least +4.0 ps | +21.4 ps at SS, +10.5 ps at TT, +4.0 ps at FF (+4.009 ps; sign-off) | not yet built |
-| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` | not yet built |
-| clock insertion delay at SS | <= 350 ps | flops 243 to 282 ps, SRAM clock pins 285 to 305 ps (`make measure-routed`) | not yet built |
-| SLVT share | <= 32% of cells | 1.49% of cells | not yet built |
-| outline | rectangle 1.5:1, 50% starting utilization; die area at most 16,900 um2 | 153.8 x 101.5 um core, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um, 16,735 um2 | not yet built |
-| placed cells | about 50,000 | 47,385 (47,381), taps and fill aside, of which 974 hold buffers; 56.3% utilization | not yet built |
+| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0; the ECO of 1.1 at least +47.5 ps | +52.3 ps (+52.5) in `func`, +714.9 ps in `shift` (sign-off, extracted) | +62.7 ps in `func`, +694.9 ps in `shift` (sign-off); at TT +204.2 and +751.7, at FF +258.2 and +783.3 ps |
+| hold at SS, TT and FF | slack >= 0; the ECO of 1.1 at least +4.0 ps | +21.4 ps at SS, +10.5 ps at TT, +4.0 ps at FF (+4.009 ps; sign-off) | +24.8 ps at SS, +14.9 ps at TT, +8.1 ps at FF, the same in both modes (sign-off) |
+| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` | in the constraints, checked by sign-off's `sdc` |
+| clock insertion delay at SS | <= 350 ps | flops 243 to 282 ps, SRAM clock pins 285 to 305 ps (`make measure-routed`) | flops 243 to 280 ps, SRAM clock pins 287 to 296 ps (`make measure-routed`) |
+| SLVT share | <= 32% of cells | 1.49% of cells | 1.51% of cells |
+| outline | rectangle 1.5:1, 50% starting utilization; die area at most 16,900 um2 | 153.8 x 101.5 um core, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um, 16,735 um2 | the frame of 1.1: core 153.8 x 101.5 um, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um, 16,735 um2 (sign-off's `frozen` and goals) |
+| placed cells | about 50,000 | 47,385 (47,381), taps and fill aside, of which 974 hold buffers; 56.3% utilization | 48,275, taps and fill aside, of which 544 spares and 1,303 hold buffers; 57.0% utilization with taps |
 | latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) | 872 cycles (bench `test=workload`) |
 | engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame | 6 engines, 12 results a frame (bench) |
-| pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`, `make measure-routed`, `make check-views`) | not yet built |
-| layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) | not yet built |
-| static IR drop | <= 3% per rail, 3 mW per SRAM | 1.61% on VDD, 1.84% on VSS (sign-off, TT, 0.7 V) | not yet built |
-| power | (recorded) | 87.4 mW at the workload (sign-off, TT), of which 73.4 mW in the SRAMs | not yet built |
-| density table | cell area and each read port's slack from the routed database | 2,091 um2; every read port at +110.0 ps or better, with no exception | not yet built |
+| pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`, `make measure-routed`, `make check-views`) | those of 1.1, LEF byte-identical (`make check-floorplan-routed`, `make check-views`, sign-off's `frozen`) |
+| layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) | as specified (sign-off's `routing`) |
+| static IR drop | <= 3% per rail, 3 mW per SRAM | 1.61% on VDD, 1.84% on VSS (sign-off, TT, 0.7 V) | 1.61% on VDD, 1.83% on VSS (sign-off, TT, 0.7 V) |
+| power | (recorded) | 87.4 mW at the workload (sign-off, TT), of which 73.4 mW in the SRAMs | 87.5 mW at the workload (sign-off, TT), of which 73.4 mW in the SRAMs |
+| density table | cell area and each read port's slack from the routed database | 2,091 um2; every read port at +110.0 ps or better, with no exception | 2,103 um2; every read port at +202.1 ps or better, with no exception |
 | ECO of release 1.1 | no cell moved, at most 100 added, at most 2% of the nets rerouted | none moved, resized or removed, 4 added, 8 of 47,923 nets rerouted (sign-off's `frozen`) | no ECO |
-| timing views | setup and hold arcs with OCV (release 1.1) | derates in every setup and hold arc of `eco/views/` at 6f92a0e, clock-to-output without (`make check-views-eco`) | not yet built |
+| timing views | setup and hold arcs with OCV (release 1.1) | derates in every setup and hold arc of `eco/views/` at 6f92a0e, clock-to-output without (`make check-views-eco`) | derates in every setup and hold arc of `views/`, clock-to-output without (`make check-views`) |
+| spare cells | from release 2.0, 34 clusters of 16, inputs tied, outputs open | none | 544 spares and 34 tie cells; every type within 35.5 um of every standard cell, 99% within 25.6 um (`make spare-report`) |
+| margins | from release 1.1, setup at SS at least +47.5 ps, hold at least +4.0 ps | +52.3 and +4.009 ps (goals of the ECO configuration) | +62.7 and +8.1 ps (goals of `signoff/isolation_unit.toml`) |
+| wire length, DRC markers | recorded; no class beyond a stock block's | 304,109 um; 25,700 stock markers in 14 rules (r13) | 304,401 um; 25,668 stock markers in 15 rules, `GATE.S.1` (11) new in the list (`make drc-classes`) |
 
 ## Hand-off views
 
-`views/` holds the views of release 1.0, written by `make views` from the
+`views/` holds the views of release 2.0, written by `make views` from the
 final database and checked by sign-off against a rebuild (`[[rebuilt]]`):
-the abstract `isolation_unit.lef`, Liberty at SS and FF
-(`isolation_unit_ss.lib`, `isolation_unit_ff.lib`, each written with one
-corner loaded, with the arcs of both modes), an SDC for each mode and corner
-that sources no other file, and the limits the block is signed off against.
-The views of release 1.1 are committed in `eco/views/` at commit 6f92a0e,
-written by the same script from the ECO database, with the derates of the
-constraints added to every setup and hold arc of the Liberty files by `make
-derated-views`. The GDS, netlist and SPEF stay in the build, and the release
-records give their sizes and checksums, for the GDS and SPEF with their write
-dates left out (`scripts/undated.py`). `make check-views` checks the views in
-`views/` against the pin table of *Interface of the isolation unit* and
-against the routed database's own port timing. `doc/integration.rst` is
-written for the die that places the six copies.
+the abstract `isolation_unit.lef`, byte-identical to that of release 1.1,
+Liberty at SS and FF (`isolation_unit_ss.lib`, `isolation_unit_ff.lib`, each
+written with one corner loaded, with the arcs of both modes), an SDC for each
+mode and corner that sources no other file, and the limits the block is
+signed off against. `make views` writes the views without derates into
+`build/isolation_unit/raw_views/` and then adds the constraints' derates to
+every setup and hold arc of the Liberty files, as for release 1.1. The views
+of release 1.0 and 1.1 are committed at their release commits (`views/` at
+1739610, `eco/views/` at 6f92a0e). The GDS, netlist and SPEF stay in the
+build, and the release records give their sizes and checksums, for the GDS
+and SPEF with their write dates left out (`scripts/undated.py`). `make
+check-views` checks the views in `views/` against the pin table of
+*Interface of the isolation unit* and against the routed database's own port
+timing with the derates, and `make verify-view-faults` plants the SS Liberty
+without derates and expects it to fail. `doc/integration.rst` is written for
+the die that places the six copies, and its section Release 2.0 says where
+the spare cells are and how a metal-only change finds them.
 
 ## Tests
 
@@ -166,8 +185,9 @@ holds every generated file.
 | `scripts/` | scan shift simulation, four-state simulation, measurements, floorplan check, view check |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | hand-off LEF, Liberty and SDC of release 1.0, written by `make views` |
-| `runs/` | run table, run records and the layout picture |
+| `views/` | hand-off LEF, Liberty and SDC of release 2.0, written by `make views` |
+| `floorplan/` | the frame of release 1.1 that the floorplan reads, written by `make frame` (`scripts/write_frame.tcl`) |
+| `runs/` | run table, run records and the layout pictures |
 | `tests/` | inputs for the project's own checks and their planted faults |
 
 ## Closed
@@ -221,38 +241,54 @@ holds every generated file.
   caught by the bench run `stream_errors`. `make check THREADS=4` passed its
   5 steps from an empty build folder in 17.8 minutes at commit c118192, of
   which 8.1 minutes were global placement.
+- Release 2.0 (run r15): a new base layout of the RTL on main on the frame of
+  release 1.1, with 34 spare clusters. Sign-off passed every check on the
+  build of commit 05e8811, with `frozen` at 0 changes to pins, pin order,
+  outline and SRAM places against the frame, and the goals met with room
+  (setup +62.7 ps at SS, hold +8.1 ps at FF). The scan shift simulation, the
+  four-state simulation, the measurements, the view check with derates, the
+  spare report and the floorplan check on the routed database passed, and
+  each has a planted fault that it catches (`make verify-faults`,
+  `make spare-faults`). The release build from a clean clone is
+  `runs/release_2.0.rst`.
 
 ## Open items
 
 - The Liberty views of release 1.0 carry no on-chip variation, because
-  `write_timing_model` does not apply the constraints' derates. With them the
-  routed database needs up to 20.4 ps more setup and hold at the data inputs
-  at SS (12.6 ps at FF) than those views state, and its outputs change up to
-  15.9 ps earlier. The views of release 1.1 carry the derates in their setup
-  and hold arcs. Their clock-to-output arcs cannot, since one table serves the
-  top's setup and hold, so the output rows of the margin table in the
-  integration notes still apply. Each addition is exact at no transition on
-  the pins and grows by up to 1.8 ps at SS at 80 ps.
+  `write_timing_model` does not apply the constraints' derates. The views of
+  releases 1.1 and 2.0 carry the derates in their setup and hold arcs. Their
+  clock-to-output arcs cannot, since one table serves the top's setup and
+  hold, so the output rows of the margin table in the integration notes still
+  apply. Each addition is exact at no transition on the pins and grows by up
+  to 1.8 ps at SS at 80 ps (measured on release 1.0's database).
 - The derate step and the derated view check compute the routed figure of an
   arc by one definition in two scripts, so the check holds the tables to the
   database but does not test that definition on its own. Without the derates
   it agrees with `write_timing_model` within 0.01 ps.
-- `make derated-views` and `make eco-views` still take their default paths
-  from the ECO's build folder and from `eco/views/`, which main no longer
-  has, so without `VIEWS_FROM`, `DB` and `VIEWS_TO` they fail on a missing
-  file. `make check-views-eco` has those paths fixed and fails on main.
 - Sign-off's mutant draw does not reach the line that release 1.1 changed, so
   two `[[fault]]` entries of `signoff/isolation_unit.toml` (the `stream_error`
   term stuck at 0, and dropped from `relative_pass`) stand in for it. Both are
   caught by the bench.
-- Release 2.0 is not yet built, so its timing, layout, power, views and the
-  sign-off checks that need a layout have not been run on the RTL of main.
-- Most of the 815 functional hold buffers lie between a density table
+- Release 2.0 repairs hold above the goal at every stage, which costs 1,303
+  hold buffers against 974 in r13 (`runs/r15_spares.rst`).
+- No metal-only change has used a spare yet. The scan shift simulation with a
+  spare flop spliced into a chain belongs to release 2.1.
+- The farthest standard cells lie 35.5 um from a spare cluster, on the north
+  edge in the gaps between SRAM pairs, where the grid places none.
+- The project's scripts know the spares by name alone. A working flop named
+  `spare_*` would be set aside unless the count then differed, and nothing
+  but the spare report checks that the spare flops' clocks are tied.
+- A database from before the placement stage holds no spares, so the
+  floorplan check, the measurements and the scan simulation need
+  `SPARES_EXPECTED=0` there.
+- In r13 most of the 815 functional hold buffers lay between a density table
   `shadow` entry and its `active` copy, which hang below two different clock
-  gates and so sit on different leaf buffers. That is the floor of the hold
-  repair without a change to the tree.
-- Sign-off does not judge the 25,700 DRC markers of classes that stock blocks
-  also break. In r13, 15% lie inside the kit's cells, 75% on the grid's via
+  gates and so sit on different leaf buffers. The worst hold path of r15 at
+  FF is such a pair again, but its 1,120 functional hold buffers were not
+  sorted by cause.
+- Sign-off does not judge the 25,668 DRC markers of classes that stock blocks
+  also break (r15), and its deck ran on 36 of the 176 windows, which leave out
+  most spare clusters. In r13, 15% lie inside the kit's cells, 75% on the grid's via
   stacks, whose cuts the deck wants exactly as wide as the metal above and
   which it flags at every cut of some via layers, and 10% on routed wires,
   where the router works to the technology LEF, which lacks those rules
