@@ -44,7 +44,8 @@ abstract ``views/isolation_unit.lef`` is byte-identical to that of 1.1.
        clock arrivals of the 2.0 database
    * - GDS, netlist, SPEF
      - ``build/eco/build/isolation_unit/``
-     - ``build/isolation_unit/``, GDS and SPEF written without dates
+     - ``build/isolation_unit/``, recorded by checksums that leave the GDS and
+       SPEF write dates out
 
 Spare cells
 ~~~~~~~~~~~
