@@ -250,7 +250,9 @@ holds every generated file.
   spare report and the floorplan check on the routed database passed, and
   each has a planted fault that it catches (`make verify-faults`,
   `make spare-faults`). The release build from a clean clone is
-  `runs/release_2.0.rst`.
+  `runs/release_2.0.rst`. `.ci/run` on a clean clone of commit 22c9580 with
+  an empty `HOME` passed `make check` (5 steps) in 829 s, with a release
+  build running beside it.
 
 ## Open items
 
