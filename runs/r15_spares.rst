@@ -92,7 +92,9 @@ check except ``faults``, whose ``pin_on_wrong_edge`` entry ran the floorplan
 check on the global-placement database with the spare count of the routed
 one (544), and so failed without its fault. The entry now sets
 ``SPARES_EXPECTED=0``, and sign-off's ``faults`` passed 6 of 6 in a run of its
-own. The release build repeats the run from a clean clone
+own. ``signoff run signoff/isolation_unit.toml --record -j 7`` on this
+build then gave SIGNOFF PASS with 31 checks and wrote ``runs/signoff.csv``.
+The release build repeats the run from a clean clone
 (``runs/release_2.0.rst``)::
 
     PASS  frozen       4 of 4 items passed

@@ -1,12 +1,12 @@
 Release 2.0
 ===========
 
-Release 2.0 of ``isolation_unit`` is commit RELEASE_COMMIT: the flow of commit
+Release 2.0 of ``isolation_unit`` is commit 1138cd6: the flow of commit
 05e8811, whose stages the later commits leave as they are, and the views that
 its build wrote, committed at 902c19b. The build is run r15
 (``runs/r15_spares.rst``). The release build was a clean clone with an empty
-build folder (``/work/s6rel``), which ran ``make views THREADS=8`` at 05e8811
-and then, brought forward to RELEASE_COMMIT, ``make signoff THREADS=8
+build folder, which ran ``make views THREADS=8`` at 05e8811
+and then, brought forward to 1138cd6, ``make signoff THREADS=8
 SIGNOFF_ARGS=--release``. Its netlist, views, GDS and SPEF equal those of the
 working build of run r15 byte for byte, the GDS and SPEF with their dates left
 out.
@@ -17,11 +17,56 @@ Sign-off
 ``signoff run signoff/isolation_unit.toml --release`` (signoff 1.6d) on the
 release build, with ``signoff/pending`` empty::
 
-RELEASE_SIGNOFF
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 66 s
+    PASS  size         2 of 2 items passed, 76 s
+    PASS  structure    6 of 6 items passed, 81 s
+    PASS  design       14 of 14 items passed, 101 s
+    PASS  macros       7 of 7 items passed, 116 s
+    PASS  equiv        6 of 6 items passed, 148 s
+    PASS  coverage     3 of 3 items passed, 150 s
+    PASS  parasitics   3 of 3 items passed, 157 s
+    PASS  electrical   13 of 13 items passed, 158 s
+    PASS  slack        36 of 36 items passed, 166 s
+    PASS  corners      11 of 11 items passed, 172 s
+    PASS  frozen       4 of 4 items passed, 177 s
+    PASS  crossings    6 of 6 items passed, 197 s
+    PASS  bench        15 of 15 items passed, 254 s
+    PASS  lvs          7 of 7 items passed, 325 s
+    PASS  power        4 of 4 items passed, 399 s
+    PASS  constrained  19 of 19 items passed, 469 s
+    PASS  exceptions   3 of 3 items passed, 469 s
+    PASS  clocks       16 of 16 items passed, 469 s
+    PASS  sdc          21 of 21 items passed, 469 s
+    PASS  routing      6 of 6 items passed, 549 s
+    PASS  gatesim      22 of 22 items passed, 583 s
+    PASS  ir           2 of 2 items passed, 636 s
+    PASS  drc          3 of 3 items passed, 726 s
+    PASS  rtl          6 of 6 items passed, 754 s
+    PASS  mutants      2 of 2 items passed, 806 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 370 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS isolation_unit: 32 passed; not applicable: antenna, levels
 
 The record ``runs/signoff.csv`` was renewed before by ``--record`` on the
-working build of run r15 (RECORD_VERDICT). The project's own checks of ``make
-signoff`` passed on the release build: RELEASE_CHECKS
+working build of run r15 (SIGNOFF PASS, 31 checks, ``faults`` 6 of 6). The
+project's own checks of ``make signoff`` then passed on the release build,
+and the run ended with ``make signoff: every check passed``::
+
+    scan-sim: PASS, 9 chains, 7540 flops, 544 spare cells set aside
+    four-state-sim: PASS build/isolation_unit/6_final.v, 1124 clk and 36 ring_clk samples after reset, 0 with X
+    view check: every item passed in views
+    spare report: PASS, 544 spares and 34 tie cells in 34 clusters, 0 failures (build/isolation_unit/6_final.odb)
+    floorplan check: every item passed in build/isolation_unit/6_final.odb
+
+The layout measurements (``make measure-routed``) passed too, with the
+figures of the README's table. ``make verify-faults`` ran on the working
+build and ended with ``verify-faults: every check failed on its bad input``.
 
 Frame and footprint
 -------------------

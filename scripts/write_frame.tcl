@@ -1,6 +1,3 @@
-# frame of a released layout for the next base: die, rows, pin shapes and the
-# SRAMs in their places. Everything else is taken out of the database before
-# the DEF is written.
 source flow/settings.tcl
 
 set source $::env(FRAME_FROM)

@@ -24,7 +24,7 @@ cells of the release 1.1 ECO are drawn in `runs/release_1.1_eco.png` (by
 |---|---|---|---|---|---|
 | 1.0 | 1739610 | r13 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout | first release: the flow of 6be1c91, RTL frozen at 4e16ad4, views in `views/` | SIGNOFF PASS, `signoff/isolation_unit.toml`, `--record` and `--release` |
 | 1.1 | 6f92a0e | r14 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout, which builds and signs off 1.0 and then the ECO | the pass-bit rule as an ECO on the routed database of 1.0, views with derates in `eco/views/` | SIGNOFF PASS, `signoff/isolation_unit_eco.toml` with `[frozen]`, `--record` and `--release` |
-| 2.0 | RELEASE_COMMIT | r15 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout | a new base layout of the RTL with the pass-bit rule of 1.1, on the die, pins and SRAM places of 1.1, with 544 spare cells for metal-only changes; views with derates in `views/` | RELEASE_VERDICT |
+| 2.0 | 1138cd6 | r15 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout | a new base layout of the RTL with the pass-bit rule of 1.1, on the die, pins and SRAM places of 1.1, with 544 spare cells for metal-only changes; views with derates in `views/` | SIGNOFF PASS, `signoff/isolation_unit.toml` with `[frozen]` on the frame of 1.1, `--record` and `--release` |
 
 Release 1.1 changes one rule of the function. When `stream_error` (bit 61 of a
 result) is set, `absolute_pass`, `relative_pass` and `isolated` are 0, so a
