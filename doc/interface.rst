@@ -283,12 +283,15 @@ With ``A`` the absolute threshold and ``R`` the relative threshold of the
 configuration in use (see Register ring), and ``Ec`` the seed's cluster energy:
 
 * ``absolute_pass`` is ``sum <= A``, and is 0 when ``saturated`` is set;
-* ``relative_pass`` is ``sum * 256 <= R * Ec``;
+* ``relative_pass`` is ``sum * 256 <= R * Ec``, and from release 2.1 it is 0
+  when ``Ec`` is 0;
 * both are 0 when ``seed_error`` or ``no_configuration`` is set, and from
   release 1.1 also when ``stream_error`` is set (see Frames);
 * ``isolated`` is the AND of the two pass bits.
 
-Equality passes in both tests.
+Equality passes in both tests. Before release 2.1 a seed with ``Ec`` of 0
+passed the relative test whenever its sum was 0, so a seed without cluster
+energy and with an empty annulus was reported isolated.
 
 Result timing
 ~~~~~~~~~~~~~

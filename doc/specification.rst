@@ -212,6 +212,13 @@ document, Frames). The flag is the OR of the two streams' checks and the event
 number check, each latched at the end of the event's frame, so it is stable in
 cycles 195 to 368 of the processing frame, while the event's results leave.
 
+From release 2.1 ``relative_pass`` is also cleared when the seed's cluster
+energy is 0 (interface document, Pass bits). The zero detect of
+``seed_field[3][15:0]`` is registered in ``energy_zero_4``, loaded beside
+``seed_field[4]``, so its gates stay off the relative compare path that ends at
+the output register. Release 2.1 is made in the metal layers alone, from the
+spare cells of 2.0 (integration notes, Release 2.1).
+
 Frame schedule and latency
 --------------------------
 
