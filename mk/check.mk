@@ -31,10 +31,10 @@ check-early:
 check-model:
 	$(PYTHON) model/test_isolation_model.py
 
-# the spare cells come in at the placement stage, after this database
+# the spare cells come in at the placement stage, after this database, so no mapping applies
 check-floorplan:
-	FLOORPLAN_DB=$(PLACED_DB) SPARES_EXPECTED=0 $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(PLACED_DB) SPARES_EXPECTED=0 SPARE_MAP= $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # the routed database holds every spare, and the flops must still all be on chains
 check-floorplan-routed:
-	FLOORPLAN_DB=$(BUILD)/6_final.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(BUILD)/6_final.odb SPARE_MAP=$(SPARE_MAP) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

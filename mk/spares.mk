@@ -1,10 +1,14 @@
 SPARE_DB ?= $(BUILD)/6_final.odb
 SPARE_REPORT ?= $(BUILD)/reports/spare_report.txt
 SPARE_FAULTS = $(VERIFY)/spare_faults
-SPARE_REPORT_RUN = $(VERIFY_RUN) scripts/spare_report.tcl
+SPARE_REPORT_RUN = SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/spare_report.tcl
 SPARE_COUNT = $(shell printf 'source flow/settings.tcl\nputs $$spares(count)\n' | tclsh)
 
-.PHONY: spare-report spare-faults
+# the spares that a metal-only change takes into use (eco/energy_zero_spares.tsv for
+# release 2.1); empty for a database in which every spare is still tied and open
+SPARE_MAP ?=
+
+.PHONY: spare-report spare-faults spare-faults-eco
 
 # every spare with its place and pins, the distance to the nearest cluster of each type, and the cluster rules
 spare-report:
@@ -40,3 +44,37 @@ spare-faults:
 	if [ -n "$$failed" ]; then echo "spare-faults: a bad database was not caught:$$failed"; exit 1; fi; \
 	rm -f $(SPARE_FAULTS)/*.odb; \
 	echo "spare-faults: the report passed on $(SPARE_DB) and failed on each of its bad copies"
+
+# the database of a metal-only change against its mapping: the clean pair must pass,
+# and each bad copy of the database or of the mapping must fail with its own line
+SPARE_MAP_FAULTS = $(VERIFY)/spare_map_faults
+
+define spare_map_fault
+	$(call expect_failure,spare_map_$(1),SPARE_DB=$(2) SPARE_REPORT=$(SPARE_MAP_FAULTS)/$(1).txt \
+		SPARE_MAP=$(3) $(VERIFY_RUN) scripts/spare_report.tcl,$(4))
+endef
+
+spare-faults-eco:
+	@failed=""; faults=$(SPARE_MAP_FAULTS); \
+	test -n "$(SPARE_MAP)" || { echo "spare-faults-eco: FAIL, SPARE_MAP names no mapping"; exit 1; }; \
+	mkdir -p $$faults $(VERIFY)/faults; \
+	rm -f $$faults/*.odb $$faults/*.tsv $$faults/*.txt; \
+	if ! SPARE_DB=$(SPARE_DB) SPARE_REPORT=$$faults/clean.txt $(SPARE_REPORT_RUN) > $$faults/clean.log 2>&1; then \
+		grep "^spare report" $$faults/clean.log || true; \
+		echo "spare-faults-eco: FAIL, the report does not pass on $(SPARE_DB) with $(SPARE_MAP), see $$faults/clean.log"; exit 1; \
+	fi; \
+	DB=$(SPARE_DB) SPARE_MAP=$(SPARE_MAP) FAULTS=$$faults $(VERIFY_RUN) tests/cases/plant_eco_spare_faults.tcl \
+		> $$faults/plant.log 2>&1 || { echo "spare-faults-eco: FAIL, no bad copies of $(SPARE_DB), see $$faults/plant.log"; exit 1; }; \
+	$(PYTHON) tests/cases/plant_spare_map_faults.py $(SPARE_MAP) $$faults >> $$faults/plant.log 2>&1 \
+		|| { echo "spare-faults-eco: FAIL, no bad copies of $(SPARE_MAP), see $$faults/plant.log"; exit 1; }; \
+	$(call spare_map_fault,left_tied,$$faults/left_tied.odb,$(SPARE_MAP),^FAIL spare_c[0-9]*_.*: mapped as .* still tied and open); \
+	$(call spare_map_fault,swapped_inputs,$$faults/swapped_inputs.odb,$(SPARE_MAP),^FAIL spare_c[0-9]*_.* pin A: on net .*$(comma) .* has ); \
+	$(call spare_map_fault,rewire_undone,$$faults/rewire_undone.odb,$(SPARE_MAP),^FAIL .* pin .*: still on net .*$(comma) which .* moves to ); \
+	$(call spare_map_fault,used_tie_net_dont_touch,$$faults/used_tie_net_dont_touch.odb,$(SPARE_MAP),^FAIL tie_spare_c[0-9]* pin L: tie net spare_c[0-9]*_low has no dont_touch); \
+	$(call spare_map_fault,unmapped,$(SPARE_DB),$$faults/unmapped.tsv,^FAIL spare_c[0-9]*_.*: in use (pin .* on net .*)$(comma) not in ); \
+	$(call spare_map_fault,unlisted_pin,$(SPARE_DB),$$faults/unlisted_pin.tsv,^FAIL spare_c[0-9]*_.* pin .*: on net .*$(comma) not listed in ); \
+	$(call spare_map_fault,unparsed_line,$(SPARE_DB),$$faults/unparsed_line.tsv,^FAIL read: SPARE_MAP .* line [0-9]*: neither a spare nor a rewire line); \
+	$(call spare_map_fault,no_mapping,$(SPARE_DB),$$faults/absent.tsv,^FAIL read: SPARE_MAP .*absent.tsv: no readable mapping file); \
+	if [ -n "$$failed" ]; then echo "spare-faults-eco: a bad database or mapping was not caught:$$failed"; exit 1; fi; \
+	rm -f $$faults/*.odb; \
+	echo "spare-faults-eco: the report passed on $(SPARE_DB) with $(SPARE_MAP) and failed on each bad copy"

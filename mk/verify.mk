@@ -32,7 +32,7 @@ scan-sim:
 	test -n "$$db" || { echo "scan-sim: FAIL, no placed database"; exit 1; }; \
 	$(write_netlist); \
 	$(chain_report); \
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(VERIFY)/scan/$$stage.v --chains $$chains \
+	SPARE_MAP=$(SPARE_MAP) $(PYTHON) scripts/scan_shift_sim.py --netlist $(VERIFY)/scan/$$stage.v --chains $$chains \
 		--work $(VERIFY)/scan/$$stage --threads $(VERIFY_THREADS)
 
 # X after reset, on the RTL and on each netlist, in Icarus
@@ -47,14 +47,14 @@ four-state-sim:
 
 # measurements at SS, with SPEF=file in place of the placement estimate
 measure-placed:
-	DB=$(or $(DB),$(BUILD)/3_place.odb) MEASURE="cells vt pins" $(VERIFY_RUN) scripts/measure_layout.tcl
+	DB=$(or $(DB),$(BUILD)/3_place.odb) MEASURE="cells vt pins" SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/measure_layout.tcl
 
 measure-cts:
-	DB=$(or $(DB),$(BUILD)/4_cts.odb) MEASURE="clock hold" SPEF=$(SPEF) $(VERIFY_RUN) scripts/measure_layout.tcl
+	DB=$(or $(DB),$(BUILD)/4_cts.odb) MEASURE="clock hold" SPEF=$(SPEF) SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/measure_layout.tcl
 
 measure-routed:
 	@test -n "$(or $(DB),$(ROUTED_DB))" || { echo "measure: FAIL, no routed database"; exit 1; }
-	DB=$(or $(DB),$(ROUTED_DB)) MEASURE="cells vt pins clock density hold" SPEF=$(SPEF) \
+	DB=$(or $(DB),$(ROUTED_DB)) MEASURE="cells vt pins clock density hold" SPEF=$(SPEF) SPARE_MAP=$(SPARE_MAP) \
 		$(VERIFY_RUN) scripts/measure_layout.tcl
 
 # hold slack at global route against the extracted figure, per endpoint
@@ -83,7 +83,7 @@ verify-faults:
 	case $$stage in 2_*|3_1_*) spares=0;; esac; \
 	mkdir -p $(VERIFY)/faults; \
 	$(PYTHON) tests/cases/swap_scan_inputs.py $(VERIFY)/scan/$$stage.v $$chains $(VERIFY)/faults/swapped.v; \
-	$(call expect_failure,scan_sim,SPARES_EXPECTED=$$spares $(PYTHON) scripts/scan_shift_sim.py --netlist $(VERIFY)/faults/swapped.v \
+	$(call expect_failure,scan_sim,SPARES_EXPECTED=$$spares SPARE_MAP=$(SPARE_MAP) $(PYTHON) scripts/scan_shift_sim.py --netlist $(VERIFY)/faults/swapped.v \
 		--chains $$chains --work $(VERIFY)/faults/swapped --threads $(VERIFY_THREADS),FAIL chain 3$(comma) simulation); \
 	$(PYTHON) tests/cases/remove_flop_reset.py $(BUILD)/1_synth.v $(VERIFY)/faults/no_reset.v; \
 	$(call expect_failure,four_state_sim,$(PYTHON) scripts/four_state_sim.py --netlist $(VERIFY)/faults/no_reset.v \
@@ -91,8 +91,8 @@ verify-faults:
 	DB=$$db OUTPUT=$(VERIFY)/faults/unplaced_pin.odb $(VERIFY_RUN) tests/cases/unplace_pin.tcl \
 		> $(VERIFY)/faults/unplace_pin.log 2>&1; \
 	$(call expect_failure,measure_pins,SPARES_EXPECTED=$$spares DB=$(VERIFY)/faults/unplaced_pin.odb MEASURE=pins \
-		$(VERIFY_RUN) scripts/measure_layout.tcl,port seed_valid has no placed pin); \
-	$(call expect_failure,measure_clock,SPARES_EXPECTED=0 DB=$(BUILD)/3_1_global_place.odb MEASURE=clock \
+		SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/measure_layout.tcl,port seed_valid has no placed pin); \
+	$(call expect_failure,measure_clock,SPARES_EXPECTED=0 SPARE_MAP= DB=$(BUILD)/3_1_global_place.odb MEASURE=clock \
 		$(VERIFY_RUN) scripts/measure_layout.tcl,has no clock tree); \
 	sed 's/(MET)$$/(MAT)/' $(BUILD)/reports/5_route_hold.txt > $(VERIFY)/faults/unread_hold.txt; \
 	$(call expect_failure,hold_gap,$(PYTHON) scripts/hold_gap.py $(BUILD)/reports/5_1_global_route_hold.txt \
@@ -101,6 +101,12 @@ verify-faults:
 	$(MAKE) --no-print-directory verify-spare-faults || failed="$$failed spare_cells"; \
 	$(MAKE) --no-print-directory spare-faults SPARE_DB=$$db > $(VERIFY)/faults/spare_faults.log 2>&1 || failed="$$failed spare_report"; \
 	grep "^spare-faults" $(VERIFY)/faults/spare_faults.log || true; \
+	if [ -n "$(SPARE_MAP)" ]; then \
+		$(MAKE) --no-print-directory verify-spare-faults-eco DB=$$db || failed="$$failed used_spare_flop"; \
+		$(MAKE) --no-print-directory spare-faults-eco SPARE_DB=$$db > $(VERIFY)/faults/spare_faults_eco.log 2>&1 \
+			|| failed="$$failed spare_map"; \
+		grep "^spare-faults-eco" $(VERIFY)/faults/spare_faults_eco.log || true; \
+	fi; \
 	for fault in extra_flop renamed_spare; do \
 		if DB=$$db FAULT=$$fault REPORT=$(VERIFY)/faults/flow_setup_$$fault.txt $(VERIFY_RUN) tests/cases/flow_setup_check.tcl \
 			> $(VERIFY)/faults/flow_setup_$$fault.log 2>&1 || ! grep -q "check_setup is not clean" $(VERIFY)/faults/flow_setup_$$fault.log; \
@@ -145,18 +151,48 @@ verify-spare-faults:
 	done; \
 	short=$$((count - 1)); \
 	$(call expect_failure,floorplan_unclocked_flop,FLOORPLAN_DB=$(VERIFY)/faults/plant_unclocked_flop.odb \
-		$(VERIFY_RUN) scripts/check_floorplan.tcl,FAIL flop clocks: 1 of .* planted_flop on no clock port); \
+		SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/check_floorplan.tcl,FAIL flop clocks: 1 of .* planted_flop on no clock port); \
 	$(call expect_failure,floorplan_spare_count,FLOORPLAN_DB=$(VERIFY)/faults/rename_spare.odb \
-		$(VERIFY_RUN) scripts/check_floorplan.tcl,FAIL spare cells: $$short cells named spare_.*($$count expected)); \
+		SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/check_floorplan.tcl,FAIL spare cells: $$short cells named spare_.*($$count expected)); \
 	$(call expect_failure,measure_unclocked_flop,DB=$(VERIFY)/faults/plant_unclocked_flop.odb MEASURE=clock \
-		$(VERIFY_RUN) scripts/measure_layout.tcl,measure: FAIL$(comma) planted_flop/CLK is clocked by 0 clocks); \
+		SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/measure_layout.tcl,measure: FAIL$(comma) planted_flop/CLK is clocked by 0 clocks); \
 	$(call expect_failure,measure_spare_count,DB=$(VERIFY)/faults/rename_spare.odb MEASURE=cells \
-		$(VERIFY_RUN) scripts/measure_layout.tcl,measure: FAIL$(comma) $$short cells named spare_.*$$count expected); \
-	$(call expect_failure,scan_sim_unclocked_flop,$(PYTHON) scripts/scan_shift_sim.py \
+		SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/measure_layout.tcl,measure: FAIL$(comma) $$short cells named spare_.*$$count expected); \
+	$(call expect_failure,scan_sim_unclocked_flop,SPARE_MAP=$(SPARE_MAP) $(PYTHON) scripts/scan_shift_sim.py \
 		--netlist $(VERIFY)/scan/plant_unclocked_flop.v --chains $$chains --work $(VERIFY)/faults/plant_unclocked_flop \
 		--threads $(VERIFY_THREADS),scan-sim: FAIL$(comma) netlist: 1 of .* flops outside the spares are on no chain$(comma) planted_flop first); \
-	$(call expect_failure,scan_sim_spare_count,$(PYTHON) scripts/scan_shift_sim.py \
+	$(call expect_failure,scan_sim_spare_count,SPARE_MAP=$(SPARE_MAP) $(PYTHON) scripts/scan_shift_sim.py \
 		--netlist $(VERIFY)/scan/rename_spare.v --chains $$chains --work $(VERIFY)/faults/rename_spare \
 		--threads $(VERIFY_THREADS),scan-sim: FAIL$(comma) netlist: $$short cells named spare_.*$$count expected); \
 	if [ -n "$$failed" ]; then echo "verify-spare-faults: a bad input was not caught:$$failed"; exit 1; fi; \
 	echo "verify-spare-faults: every check failed on its planted flop and on its spare count"
+
+# the used spare flop leaves the set-aside through the mapping alone, so a mapping that
+# names the unused flop of its cluster in its place, and a chain report from before the
+# change, must each fail
+.PHONY: verify-spare-faults-eco
+verify-spare-faults-eco:
+	@db="$(or $(DB),$(SPARE_DB))"; failed=""; faults=$(VERIFY)/faults; \
+	test -n "$(SPARE_MAP)" || { echo "verify-spare-faults-eco: FAIL, SPARE_MAP names no mapping"; exit 1; }; \
+	test -n "$$db" || { echo "verify-spare-faults-eco: FAIL, no database with a clock tree"; exit 1; }; \
+	stage=$$(basename $$db .odb); \
+	$(chain_report); \
+	mkdir -p $$faults; \
+	$(write_netlist); \
+	$(PYTHON) tests/cases/swap_spare_flop.py $(SPARE_MAP) $$faults/swapped_spare_flop.tsv \
+		|| { echo "verify-spare-faults-eco: FAIL, no mapping with the spare flop swapped"; exit 1; }; \
+	$(PYTHON) tests/cases/unchain_spare.py $$chains $(SPARE_MAP) $$faults/unchained_spare.txt \
+		|| { echo "verify-spare-faults-eco: FAIL, no chain report without the spare flop"; exit 1; }; \
+	swapped=$$faults/swapped_spare_flop.tsv; \
+	$(call expect_failure,floorplan_swapped_spare_flop,FLOORPLAN_DB=$$db SPARE_MAP=$$swapped \
+		$(VERIFY_RUN) scripts/check_floorplan.tcl,FAIL flop clocks: 1 of .* spare_c[0-9]*_SDFHx1_[0-9]* on no clock port first); \
+	$(call expect_failure,measure_swapped_spare_flop,DB=$$db MEASURE=clock SPARE_MAP=$$swapped \
+		$(VERIFY_RUN) scripts/measure_layout.tcl,measure: FAIL$(comma) spare_c[0-9]*_SDFHx1_[0-9]*/CLK is clocked by 0 clocks); \
+	$(call expect_failure,scan_sim_swapped_spare_flop,SPARE_MAP=$$swapped $(PYTHON) scripts/scan_shift_sim.py \
+		--netlist $(VERIFY)/scan/$$stage.v --chains $$chains --work $$faults/swapped_spare_flop \
+		--threads $(VERIFY_THREADS),scan-sim: FAIL$(comma) .*: 1 spare flops of .*swapped_spare_flop.tsv are on no chain); \
+	$(call expect_failure,scan_sim_unchained_spare,SPARE_MAP=$(SPARE_MAP) $(PYTHON) scripts/scan_shift_sim.py \
+		--netlist $(VERIFY)/scan/$$stage.v --chains $$faults/unchained_spare.txt --work $$faults/unchained_spare \
+		--threads $(VERIFY_THREADS),scan-sim: FAIL$(comma) .*unchained_spare.txt: 1 spare flops of .* are on no chain); \
+	if [ -n "$$failed" ]; then echo "verify-spare-faults-eco: a bad input was not caught:$$failed"; exit 1; fi; \
+	echo "verify-spare-faults-eco: every check failed on the swapped spare flop and on the chain report without it"

@@ -67,6 +67,17 @@ if {![string is integer -strict $spares_expected] || $spares_expected < 0} {
     give_up "SPARES_EXPECTED is '$spares_expected', not a cell count"
 }
 
+# spares in use by a metal-only change are checked as working cells
+source [file join [file dirname [info script]] spare_map.tcl]
+set map_file [spare_map_file]
+set mapped {}
+if {$map_file ne ""} {
+    if {[catch {read_spare_map $map_file} map]} {
+        give_up "SPARE_MAP $map"
+    }
+    set mapped [dict get $map spares]
+}
+
 # placed database
 if {![file readable $database]} {
     give_up "no $database"
@@ -118,6 +129,7 @@ set cell_area 0.0
 set macros {}
 set flops {}
 set spares {}
+set used {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -130,7 +142,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
-    if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $mapped [$inst getName]]} {
+        lappend used $inst
+    }
+    if {[string match spare_* [$inst getName]] && ![dict exists $mapped [$inst getName]]} {
         lappend spares $inst
     } elseif {[regexp {^(S?DFF|SDF)} [$master getName]]} {
         lappend flops $inst
@@ -375,8 +390,24 @@ result [expr {$chain_setting == 9}] "scan chain setting" "scan(chains) is $chain
 
 # spares, unclocked and on no chain by design
 set spare_flops [lsearch -all -inline -regexp [lmap inst $spares {[$inst getMaster] getName}] {^(S?DFF|SDF)}]
-result [expr {[llength $spares] == $spares_expected}] "spare cells" \
-    "[llength $spares] cells named spare_*, [llength $spare_flops] of them flops, set aside ($spares_expected expected)"
+if {$map_file eq ""} {
+    result [expr {[llength $spares] == $spares_expected}] "spare cells" \
+        "[llength $spares] cells named spare_*, [llength $spare_flops] of them flops, set aside ($spares_expected expected)"
+} else {
+    set named [expr {[llength $spares] + [llength $used]}]
+    result [expr {$named == $spares_expected}] "spare cells" \
+        "$named cells named spare_*, [llength $spares] set aside with [llength $spare_flops] flops and [llength $used] in use by $map_file ($spares_expected expected)"
+    set found [lmap inst $used {$inst getName}]
+    set missing {}
+    foreach name [dict keys $mapped] {
+        if {$name ni $found} {
+            lappend missing $name
+        }
+    }
+    set used_flops [lsearch -all -inline -regexp [lmap inst $used {[$inst getMaster] getName}] {^(S?DFF|SDF)}]
+    result [expr {[llength $missing] == 0}] "spares in use" \
+        [expr {[llength $missing] ? "[llength $missing] spares of $map_file are not in the database, [lindex $missing 0] first" : "all [llength $used] spares of $map_file are in the database, [llength $used_flops] of them flops, checked as working cells"}]
+}
 
 # every other flop on clk or ring_clk
 set unclocked {}
@@ -458,6 +489,19 @@ foreach inst $spares {
 }
 result [expr {[llength $chained_spares] == 0}] "spares off the chains" \
     [expr {[llength $chained_spares] ? "[llength $chained_spares] spare flops are on a chain, [lindex $chained_spares 0] first" : "no spare flop is on a chain"}]
+
+# the spare flops set aside must stay unclocked beside a used one
+if {$map_file ne ""} {
+    set clocked_spares {}
+    foreach inst $spares {
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [clock_root $clock] ne ""} {
+            lappend clocked_spares "[$inst getName] on [clock_root $clock]"
+        }
+    }
+    result [expr {[llength $clocked_spares] == 0}] "spare clocks" \
+        [expr {[llength $clocked_spares] ? "[llength $clocked_spares] spare flops set aside reach a clock port, [lindex $clocked_spares 0] first" : "no spare flop set aside reaches a clock port"}]
+}
 
 if {$failures} {
     puts "floorplan check: $failures failures in $database"

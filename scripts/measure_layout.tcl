@@ -81,6 +81,23 @@ foreach inst $spare_list {
     dict set spare_names [$inst getName] 1
 }
 
+# spares in use by a metal-only change are measured as working cells
+source [file join [file dirname [info script]] spare_map.tcl]
+set map_file [spare_map_file]
+set used_spares {}
+if {$map_file ne ""} {
+    if {[catch {read_spare_map $map_file} map]} {
+        give_up "SPARE_MAP $map"
+    }
+    foreach name [dict keys [dict get $map spares]] {
+        if {![dict exists $spare_names $name]} {
+            give_up "$name of $map_file is no spare cell of $database"
+        }
+        dict unset spare_names $name
+        lappend used_spares $name
+    }
+}
+
 # cell classes
 set classes {}
 foreach inst [$block getInsts] {
@@ -154,7 +171,12 @@ if {"cells" in $sections} {
     set without [expr {[dict get $totals logic] + [dict get $totals macro]}]
     lappend lines ""
     lappend lines [format "placed cells, taps and fill aside  %d" [llength [dict get $classes logic]]]
-    lappend lines [format "of which spare cells (spare_*)  %d" [dict size $spare_names]]
+    if {$map_file eq ""} {
+        lappend lines [format "of which spare cells (spare_*)  %d" [dict size $spare_names]]
+    } else {
+        lappend lines [format "of which spare cells (spare_*)  %d, %d of them in use by %s" \
+            [llength $spare_list] [llength $used_spares] $map_file]
+    }
     lappend lines [format "utilization, cells, taps and macros  %.2f %%" [expr {100.0 * $with_taps / $core_area}]]
     lappend lines [format "utilization, cells and macros  %.2f %%" [expr {100.0 * $without / $core_area}]]
     write_table cells $lines

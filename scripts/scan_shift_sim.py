@@ -357,6 +357,26 @@ def expected_spares():
     return int(value)
 
 
+# the mapping is read by the same Tcl as the layout checks use, so that both agree on every line
+def mapped_spares():
+    path = os.environ.get("SPARE_MAP", "")
+    if path == "":
+        return path, []
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "spare_map.tcl")
+    program = ("source {%s}\nif {[catch {read_spare_map $env(SPARE_MAP)} map]} {puts stderr $map; exit 1}\n"
+               "puts [join [dict keys [dict get $map spares]] \\n]\n" % script)
+    try:
+        result = subprocess.run(["tclsh"], input=program, capture_output=True, text=True)
+    except OSError as error:
+        raise Failure("tclsh: %s" % error)
+    if result.returncode != 0:
+        raise Failure("SPARE_MAP %s" % (result.stderr.strip() or "could not be read"))
+    names = [clean_name(name) for name in result.stdout.split()]
+    if not names:
+        raise Failure("SPARE_MAP %s lists no spare" % path)
+    return path, names
+
+
 # simulation
 
 def run(command, log):
@@ -385,6 +405,7 @@ def main():
 
     try:
         spares_expected = expected_spares()
+        map_file, used = mapped_spares()
         report = read_chain_report(arguments.chains)
         instances, assigns = read_netlist(arguments.netlist)
     except (Failure, OSError) as error:
@@ -402,11 +423,24 @@ def main():
     # the spares are unclocked and on no chain by design, and every other flop
     # must be on a chain; a netlist from before the placement stage holds no spares
     sequential = {name for name, body in cells.items() if top_groups(body, "ff")}
-    spares = [name for _, name, _ in instances if name.startswith("spare_")]
-    spare_flops = [name for cell, name, _ in instances if cell in sequential and name.startswith("spare_")]
-    flops = [name for cell, name, _ in instances if cell in sequential and not name.startswith("spare_")]
-    if len(spares) != spares_expected:
-        problems.append((None, "netlist: %d cells named spare_*, %d expected" % (len(spares), spares_expected)))
+    named = [name for _, name, _ in instances if name.startswith("spare_")]
+    if len(named) != spares_expected:
+        problems.append((None, "netlist: %d cells named spare_*, %d expected" % (len(named), spares_expected)))
+
+    # a spare in use by a metal-only change is a working cell, and a used flop must be on a chain
+    set_aside = set(named) - set(used)
+    spares = [name for name in named if name in set_aside]
+    spare_flops = [name for cell, name, _ in instances if cell in sequential and name in set_aside]
+    flops = [name for cell, name, _ in instances if cell in sequential and name not in set_aside]
+    missing = [name for name in used if name not in named]
+    if missing:
+        problems.append((None, "netlist: %d spares of %s are not in the netlist, %s first" % (
+            len(missing), map_file, missing[0])))
+    reported = {name for chain in report for name in chain["flops"]}
+    unreported = [name for cell, name, _ in instances if cell in sequential and name in used and name not in reported]
+    if unreported:
+        problems.append((None, "%s: %d spare flops of %s are on no chain, %s first" % (
+            arguments.chains, len(unreported), map_file, unreported[0])))
 
     # chains as the netlist connects them, from each scan_out back to its scan_in
     drivers = driver_map(instances, assigns, pin_directions(cells))
@@ -485,8 +519,9 @@ def main():
         on_chain = {name for flops_traced, _ in traced.values() for name in flops_traced}
         off_chain = [name for name in flops if name not in on_chain]
         chained_spares = [name for name in spare_flops if name in on_chain]
-        print("flops outside the spares %d, %d of them on a chain, spare cells %d (%d flops) set aside" % (
-            len(flops), len(flops) - len(off_chain), len(spares), len(spare_flops)))
+        in_use = ", %d in use by %s" % (len(used), map_file) if map_file else ""
+        print("flops outside the spares %d, %d of them on a chain, spare cells %d (%d flops) set aside%s" % (
+            len(flops), len(flops) - len(off_chain), len(spares), len(spare_flops), in_use))
         if off_chain:
             problems.append((None, "netlist: %d of %d flops outside the spares are on no chain, %s first" % (
                 len(off_chain), len(flops), off_chain[0])))
@@ -500,8 +535,9 @@ def main():
         print("scan-sim: FAIL%s, %s" % ("" if index is None else " chain %d" % index, text))
     if problems:
         return 1
-    print("scan-sim: PASS, %d chains, %d flops, %d spare cells set aside" % (
-        len(report), sum(chain["length"] for chain in report), len(spares)))
+    print("scan-sim: PASS, %d chains, %d flops, %d spare cells set aside%s" % (
+        len(report), sum(chain["length"] for chain in report), len(spares),
+        ", %d in use by %s" % (len(used), map_file) if map_file else ""))
     return 0
 
 

@@ -56,6 +56,19 @@ set planned_clusters [expr {$spares(count) / $cluster_size}]
 lassign $spares(grid) grid_columns grid_rows
 set tie_master ${spares(tie)}_ASAP7_75t_$spares(vt)
 
+# spares in use by a metal-only change
+source [file join [file dirname [info script]] spare_map.tcl]
+set map_file [spare_map_file]
+set mapped {}
+set rewires {}
+if {$map_file ne ""} {
+    if {[catch {read_spare_map $map_file} map]} {
+        give_up "SPARE_MAP $map"
+    }
+    set mapped [dict get $map spares]
+    set rewires [dict get $map rewires]
+}
+
 # database
 if {![file readable $database]} {
     give_up "no $database"
@@ -238,6 +251,7 @@ dict for {cluster members} $clusters {
 
 # place, pins and rules of every spare
 set spare_rows {}
+set used_rows {}
 foreach entry [lsort -dictionary -index 0 [lmap entry $spare_cells {list [[lindex $entry 0] getName] {*}$entry}]] {
     lassign $entry name inst cluster cell
     set master [$inst getMaster]
@@ -250,13 +264,60 @@ foreach entry [lsort -dictionary -index 0 [lmap entry $spare_cells {list [[linde
     }
     set flop [$master isSequential]
     set touch [$inst isDoNotTouch]
+    set pins {}
+
+    # a used spare has exactly the nets of its mapping, and its dont_touch is the change's choice
+    if {[dict exists $mapped $name]} {
+        set role [dict get $mapped $name role]
+        set listed [dict get $mapped $name pins]
+        set tied 1
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "open" : [$net getName]}]
+            lappend pins $pin=$net_name
+            if {[supply_pin $name $iterm]} {
+                continue
+            }
+            if {[$iterm isOutputSignal] ? $net ne "NULL" : $net_name ne "spare_${cluster}_low"} {
+                set tied 0
+            }
+            if {![dict exists $listed $pin]} {
+                fail "$name pin $pin: on net $net_name, not listed in $map_file"
+                continue
+            }
+            set wanted [dict get $listed $pin]
+            if {$net_name ne $wanted} {
+                fail "$name pin $pin: on net $net_name, $map_file has $wanted"
+            }
+            if {[regexp {^spare_c[0-9]+_low$} $wanted]
+                    && ([$iterm isOutputSignal] || $wanted ne "spare_${cluster}_low")} {
+                fail "$name pin $pin: mapped to tie net $wanted, which is not an input's own tie net"
+            }
+        }
+        dict for {pin wanted} $listed {
+            if {[$inst findITerm $pin] eq "NULL"} {
+                fail "$name pin $pin: listed in $map_file, [$master getName] has no such pin"
+            }
+        }
+        if {$tied} {
+            fail "$name: mapped as $role in $map_file, still tied and open"
+        }
+        set location [$inst getLocation]
+        lappend spare_rows [format "%-22s %-20s %9s %9s %-3s %-6s %-3s %s" $name [$master getName] \
+            [um [lindex $location 0]] [um [lindex $location 1]] [$inst getOrient] $status \
+            [expr {$touch ? "yes" : "no"}] [join [lsort $pins] { }]]
+        lappend used_rows [format "%-8s %-22s %s" $cluster $name $role]
+        continue
+    }
+
     if {$flop && $touch} {
         fail "$name: flop with dont_touch"
     } elseif {!$flop && !$touch} {
         fail "$name: gate without dont_touch"
     }
 
-    set pins {}
+    set in_use ""
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         set pin [$mterm getName]
@@ -270,17 +331,26 @@ foreach entry [lsort -dictionary -index 0 [lmap entry $spare_cells {list [[linde
             OUTPUT {
                 if {$net ne "NULL"} {
                     fail "$name pin $pin: output on net $net_name"
+                    if {$in_use eq ""} {
+                        set in_use "pin $pin on net $net_name"
+                    }
                 }
             }
             INPUT {
                 if {$net_name ne "spare_${cluster}_low"} {
                     fail "$name pin $pin: input on net $net_name, not spare_${cluster}_low"
+                    if {$in_use eq ""} {
+                        set in_use "pin $pin on net $net_name"
+                    }
                 }
             }
             default {
                 fail "$name pin $pin: direction [$mterm getIoType]"
             }
         }
+    }
+    if {$map_file ne "" && $in_use ne ""} {
+        fail "$name: in use ($in_use), not in $map_file"
     }
     set location [$inst getLocation]
     lappend spare_rows [format "%-22s %-20s %9s %9s %-3s %-6s %-3s %s" $name [$master getName] \
@@ -301,11 +371,46 @@ dict for {cluster drivers} $ties {
     }
 }
 
-# each type is served by the clusters that hold it in the database, and types held
-# by the same clusters share one pass over the standard cells
+# mapped spares and rewired pins of working cells
+set spare_names [lmap entry $spare_cells {[lindex $entry 0] getName}]
+dict for {name entry} $mapped {
+    if {$name ni $spare_names} {
+        fail "$name: in $map_file (line [dict get $entry line]), no such spare in the database"
+    }
+}
+set rewire_rows {}
+foreach rewire $rewires {
+    lassign $rewire inst_name pin old_name new_name line
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        fail "$inst_name: rewired in $map_file (line $line), not in the database"
+        continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        fail "$inst_name pin $pin: rewired in $map_file (line $line), [[$inst getMaster] getName] has no such pin"
+        continue
+    }
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "open" : [$net getName]}]
+    if {$net_name eq $old_name} {
+        fail "$inst_name pin $pin: still on net $old_name, which $map_file moves to $new_name"
+    } elseif {$net_name ne $new_name} {
+        fail "$inst_name pin $pin: on net $net_name, $map_file moves it to $new_name"
+    }
+    lappend rewire_rows [format "%-44s %-4s %-28s %s" $inst_name $pin $old_name $net_name]
+}
+
+# each type is served by the clusters that hold an unused spare of it in the
+# database, and types held by the same clusters share one pass over the standard cells
 set holders {}
+set left {}
 foreach entry $spare_cells {
     lassign $entry inst cluster cell
+    if {[dict exists $mapped [$inst getName]]} {
+        continue
+    }
+    dict incr left $cell
     if {[dict exists $centres $cluster] && ![dict exists $holders $cell $cluster]} {
         dict set holders $cell $cluster 1
     }
@@ -375,8 +480,13 @@ dict for {cell planned_count} $planned {
     lassign [dict get $results $members] distances farthest_cell
     # nearest-rank percentile, the smallest distance that 99% of the cells reach
     set rank [expr {int(ceil(0.99 * [llength $distances])) - 1}]
-    lappend distance_rows [format "%-8s %8d %10s %10s  %s" $cell [llength $members] \
-        [um [lindex $distances end]] [um [lindex $distances $rank]] $farthest_cell]
+    if {$map_file eq ""} {
+        lappend distance_rows [format "%-8s %8d %10s %10s  %s" $cell [llength $members] \
+            [um [lindex $distances end]] [um [lindex $distances $rank]] $farthest_cell]
+    } else {
+        lappend distance_rows [format "%-8s %5d %8d %10s %10s  %s" $cell [dict get $left $cell] [llength $members] \
+            [um [lindex $distances end]] [um [lindex $distances $rank]] $farthest_cell]
+    }
 }
 set distance_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 
@@ -390,10 +500,25 @@ dict set sections spares [list \
     "origin in um" \
     [format "%-22s %-20s %9s %9s %-3s %-6s %-3s %s" cell master x y or status dt pins] \
     {*}$spare_rows]
-dict set sections distances [list \
-    "Manhattan distance in um from the centre of each of [llength $logic] placed standard cells to the centre of the nearest cluster holding the type ($unplaced unplaced cells left out, [format %.1f $distance_seconds] s)" \
-    [format "%-8s %8s %10s %10s  %s" type clusters largest "99th pct" "farthest cell"] \
-    {*}$distance_rows]
+if {$map_file eq ""} {
+    dict set sections distances [list \
+        "Manhattan distance in um from the centre of each of [llength $logic] placed standard cells to the centre of the nearest cluster holding the type ($unplaced unplaced cells left out, [format %.1f $distance_seconds] s)" \
+        [format "%-8s %8s %10s %10s  %s" type clusters largest "99th pct" "farthest cell"] \
+        {*}$distance_rows]
+} else {
+    dict set sections used [list \
+        "[dict size $mapped] spares in use and [llength $rewires] pins of working cells rewired by $map_file" \
+        [format "%-8s %-22s %s" cluster spare role] \
+        {*}[lsort $used_rows] \
+        "" \
+        [format "%-44s %-4s %-28s %s" "rewired cell" pin "old net" "net now"] \
+        {*}$rewire_rows]
+    dict set sections distances [list \
+        "Manhattan distance in um from the centre of each of [llength $logic] placed standard cells to the centre of the nearest cluster holding an unused spare of the type ($unplaced unplaced cells left out, [format %.1f $distance_seconds] s)" \
+        [format "%-8s %5s %8s %10s %10s  %s" type left clusters largest "99th pct" "farthest cell"] \
+        {*}$distance_rows]
+}
+set report_sections [expr {$map_file eq "" ? {clusters spares distances checks} : {clusters spares used distances checks}}]
 
 # a section with its header line alone holds nothing
 foreach section {clusters spares distances} {
@@ -406,19 +531,20 @@ if {[llength $distance_rows] != [dict size $planned]} {
 }
 
 proc summary {} {
-    global failures spare_count ties clusters database
+    global failures spare_count ties clusters database map_file mapped
     set count [llength $failures]
-    return [format "spare report: %s, %d spares and %d tie cells in %d clusters, %d %s (%s)" \
-        [expr {$count == 0 ? "PASS" : "FAIL"}] $spare_count [llength [concat {*}[dict values $ties]]] \
+    set used [expr {$map_file eq "" ? "" : " ([dict size $mapped] in use by $map_file)"}]
+    return [format "spare report: %s, %d spares%s and %d tie cells in %d clusters, %d %s (%s)" \
+        [expr {$count == 0 ? "PASS" : "FAIL"}] $spare_count $used [llength [concat {*}[dict values $ties]]] \
         [dict size $clusters] $count [expr {$count == 1 ? "failure" : "failures"}] $database]
 }
 
 proc write_report {} {
-    global report database settings sections failures
+    global report database settings sections failures report_sections
     dict set sections checks [expr {[llength $failures] == 0 ? [list "no failures"] : $failures}]
     set file [open $report w]
     puts $file "spare report of $database, settings from $settings\n"
-    foreach section {clusters spares distances checks} {
+    foreach section $report_sections {
         puts $file $section
         puts $file [join [dict get $sections $section] \n]
         puts $file ""
@@ -433,7 +559,7 @@ set file [open $report]
 set text [read $file]
 close $file
 set lost 0
-foreach section {clusters spares distances checks} {
+foreach section $report_sections {
     if {![regexp -line "^$section\$" $text]} {
         fail "section $section: not in $report"
         set lost 1

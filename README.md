@@ -164,6 +164,33 @@ stage holds no spares and must be checked with `SPARES_EXPECTED=0`, which
 clock tree, renames one spare in another copy, and expects each of the three
 scripts to fail on both.
 
+A metal-only change that takes spares into use lists them in a mapping file,
+which `SPARE_MAP=` gives to `make spare-report`, `make check-floorplan-routed`,
+the measurements, `make scan-sim` and `make verify-faults` (for release 2.1,
+`SPARE_MAP=eco/energy_zero_spares.tsv`). Left empty, as for release 2.0, every
+spare must still be tied and open. The file is tab-separated, with comment
+lines that begin with `#` and two kinds of lines:
+
+| line | fields |
+| --- | --- |
+| `spare` | instance, role, and every signal pin as `PIN=NET`, separated by single spaces |
+| `rewire` | instance of a working cell, pin, old net, new net |
+
+Names are those of the database. A line of another form, or a file that
+cannot be read, fails every script that reads it. With a mapping, the spare
+report requires each mapped spare to have exactly its listed nets and each
+rewired pin to be on its new net, fails any other spare that is off its tie
+net, lists the used spares by cluster, and measures the distances to the
+nearest cluster that still holds an unused spare of each type. The floorplan
+check, the measurements and the scan shift simulation take the mapped spares
+out of the set-aside, so a used spare flop must be clocked and on a chain of
+the change's chain report, while the count of cells named `spare_*` stays
+`spares(count)`. `make spare-faults-eco` plants four bad copies of the
+database and four bad mappings, and `make verify-spare-faults-eco` gives the
+floorplan check, the measurements and the scan shift simulation a mapping
+that names the unused flop beside the used one and a chain report without the
+used flop. `make verify-faults` runs both when `SPARE_MAP` is set.
+
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off: only
