@@ -292,7 +292,7 @@ foreach entry [lsort -dictionary -index 0 [lmap entry $spare_cells {list [[linde
             }
             if {[regexp {^spare_c[0-9]+_low$} $wanted]
                     && ([$iterm isOutputSignal] || $wanted ne "spare_${cluster}_low")} {
-                fail "$name pin $pin: mapped to tie net $wanted, which is not an input's own tie net"
+                fail "$name pin $pin: mapped to tie net $wanted, but only an input may stay on its own cluster's tie net"
             }
         }
         dict for {pin wanted} $listed {
@@ -303,54 +303,49 @@ foreach entry [lsort -dictionary -index 0 [lmap entry $spare_cells {list [[linde
         if {$tied} {
             fail "$name: mapped as $role in $map_file, still tied and open"
         }
-        set location [$inst getLocation]
-        lappend spare_rows [format "%-22s %-20s %9s %9s %-3s %-6s %-3s %s" $name [$master getName] \
-            [um [lindex $location 0]] [um [lindex $location 1]] [$inst getOrient] $status \
-            [expr {$touch ? "yes" : "no"}] [join [lsort $pins] { }]]
         lappend used_rows [format "%-8s %-22s %s" $cluster $name $role]
-        continue
-    }
-
-    if {$flop && $touch} {
-        fail "$name: flop with dont_touch"
-    } elseif {!$flop && !$touch} {
-        fail "$name: gate without dont_touch"
-    }
-
-    set in_use ""
-    foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        set pin [$mterm getName]
-        set net [$iterm getNet]
-        set net_name [expr {$net eq "NULL" ? "open" : [$net getName]}]
-        lappend pins $pin=$net_name
-        if {[supply_pin $name $iterm]} {
-            continue
+    } else {
+        if {$flop && $touch} {
+            fail "$name: flop with dont_touch"
+        } elseif {!$flop && !$touch} {
+            fail "$name: gate without dont_touch"
         }
-        switch [$mterm getIoType] {
-            OUTPUT {
-                if {$net ne "NULL"} {
-                    fail "$name pin $pin: output on net $net_name"
-                    if {$in_use eq ""} {
-                        set in_use "pin $pin on net $net_name"
+
+        set in_use ""
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set pin [$mterm getName]
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "open" : [$net getName]}]
+            lappend pins $pin=$net_name
+            if {[supply_pin $name $iterm]} {
+                continue
+            }
+            switch [$mterm getIoType] {
+                OUTPUT {
+                    if {$net ne "NULL"} {
+                        fail "$name pin $pin: output on net $net_name"
+                        if {$in_use eq ""} {
+                            set in_use "pin $pin on net $net_name"
+                        }
                     }
                 }
-            }
-            INPUT {
-                if {$net_name ne "spare_${cluster}_low"} {
-                    fail "$name pin $pin: input on net $net_name, not spare_${cluster}_low"
-                    if {$in_use eq ""} {
-                        set in_use "pin $pin on net $net_name"
+                INPUT {
+                    if {$net_name ne "spare_${cluster}_low"} {
+                        fail "$name pin $pin: input on net $net_name, not spare_${cluster}_low"
+                        if {$in_use eq ""} {
+                            set in_use "pin $pin on net $net_name"
+                        }
                     }
                 }
-            }
-            default {
-                fail "$name pin $pin: direction [$mterm getIoType]"
+                default {
+                    fail "$name pin $pin: direction [$mterm getIoType]"
+                }
             }
         }
-    }
-    if {$map_file ne "" && $in_use ne ""} {
-        fail "$name: in use ($in_use), not in $map_file"
+        if {$map_file ne "" && $in_use ne ""} {
+            fail "$name: in use ($in_use), not in $map_file"
+        }
     }
     set location [$inst getLocation]
     lappend spare_rows [format "%-22s %-20s %9s %9s %-3s %-6s %-3s %s" $name [$master getName] \
@@ -531,9 +526,9 @@ if {[llength $distance_rows] != [dict size $planned]} {
 }
 
 proc summary {} {
-    global failures spare_count ties clusters database map_file mapped
+    global failures spare_count ties clusters database map_file used_rows
     set count [llength $failures]
-    set used [expr {$map_file eq "" ? "" : " ([dict size $mapped] in use by $map_file)"}]
+    set used [expr {$map_file eq "" ? "" : " ([llength $used_rows] in use by $map_file)"}]
     return [format "spare report: %s, %d spares%s and %d tie cells in %d clusters, %d %s (%s)" \
         [expr {$count == 0 ? "PASS" : "FAIL"}] $spare_count $used [llength [concat {*}[dict values $ties]]] \
         [dict size $clusters] $count [expr {$count == 1 ? "failure" : "failures"}] $database]
