@@ -70,6 +70,7 @@ spare-faults-eco:
 	$(call spare_map_fault,left_tied,$$faults/left_tied.odb,$(SPARE_MAP),^FAIL spare_c[0-9]*_.*: mapped as .* still tied and open); \
 	$(call spare_map_fault,swapped_inputs,$$faults/swapped_inputs.odb,$(SPARE_MAP),^FAIL spare_c[0-9]*_.* pin A: on net .*$(comma) .* has ); \
 	$(call spare_map_fault,rewire_undone,$$faults/rewire_undone.odb,$(SPARE_MAP),^FAIL .* pin .*: still on net .*$(comma) which .* moves to ); \
+	$(call spare_map_fault,unlisted_rewire,$$faults/unlisted_rewire.odb,$(SPARE_MAP),^FAIL .*/.*: on new net eco_.*$(comma) which .* does not give it); \
 	$(call spare_map_fault,used_tie_net_dont_touch,$$faults/used_tie_net_dont_touch.odb,$(SPARE_MAP),^FAIL tie_spare_c[0-9]* pin L: tie net spare_c[0-9]*_low has no dont_touch); \
 	$(call spare_map_fault,unmapped,$(SPARE_DB),$$faults/unmapped.tsv,^FAIL spare_c[0-9]*_.*: in use (pin .* on net .*)$(comma) not in ); \
 	$(call spare_map_fault,unlisted_pin,$(SPARE_DB),$$faults/unlisted_pin.tsv,^FAIL spare_c[0-9]*_.* pin .*: on net .*$(comma) not listed in ); \

@@ -396,6 +396,51 @@ foreach rewire $rewires {
     lappend rewire_rows [format "%-44s %-4s %-28s %s" $inst_name $pin $old_name $net_name]
 }
 
+# every pin on a new net of the change (eco_*) is in the mapping, and each new net
+# has one driver and a load
+if {$map_file ne ""} {
+    set expected_pins {}
+    dict for {name entry} $mapped {
+        dict for {pin net_name} [dict get $entry pins] {
+            dict set expected_pins $name/$pin $net_name
+        }
+    }
+    foreach rewire $rewires {
+        lassign $rewire inst_name pin old_name new_name
+        dict set expected_pins $inst_name/$pin $new_name
+    }
+    set new_nets [lsort -unique [lsearch -all -inline -glob [dict values $expected_pins] eco_*]]
+    foreach net [$block getNets] {
+        if {[string match eco_* [$net getName]] && [$net getName] ni $new_nets} {
+            lappend new_nets [$net getName]
+        }
+    }
+    foreach net_name $new_nets {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            fail "net $net_name: in $map_file, not in the database"
+            continue
+        }
+        set port_types [lmap bterm [$net getBTerms] {$bterm getIoType}]
+        set drivers [llength [lsearch -all $port_types INPUT]]
+        set loads [llength [lsearch -all $port_types OUTPUT]]
+        foreach iterm [$net getITerms] {
+            set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {![dict exists $expected_pins $key] || [dict get $expected_pins $key] ne $net_name} {
+                fail "$key: on new net $net_name, which $map_file does not give it"
+            }
+            if {[$iterm isOutputSignal]} {
+                incr drivers
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$drivers != 1 || $loads == 0} {
+            fail "net $net_name: $drivers drivers and $loads loads, one driver and a load expected"
+        }
+    }
+}
+
 # each type is served by the clusters that hold an unused spare of it in the
 # database, and types held by the same clusters share one pass over the standard cells
 set holders {}

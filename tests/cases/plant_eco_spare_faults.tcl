@@ -97,6 +97,23 @@ set faults {
         move_pin [[find_inst $block $inst_name] findITerm $pin] $old
         puts "rewire_undone: $inst_name pin $pin back on $old_name"
     }
+    unlisted_rewire {
+        lassign [lindex $rewires 0] inst_name pin old_name new_name
+        set inst [find_inst $block $inst_name]
+        set moved ""
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $name ni [list $pin CLK] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                set moved $iterm
+                break
+            }
+        }
+        if {$moved eq ""} {
+            error "$inst_name has no other input to move"
+        }
+        move_pin $moved [$block findNet $new_name]
+        puts "unlisted_rewire: $inst_name pin [[$moved getMTerm] getName] moved to $new_name"
+    }
     used_tie_net_dont_touch {
         [$block findNet spare_${used_cluster}_low] setDoNotTouch 0
         puts "used_tie_net_dont_touch: spare_${used_cluster}_low without dont_touch"

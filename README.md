@@ -179,13 +179,13 @@ lines that begin with `#` and two kinds of lines:
 Names are those of the database. A line of another form, or a file that
 cannot be read, fails every script that reads it. With a mapping, the spare
 report requires each mapped spare to have exactly its listed nets and each
-rewired pin to be on its new net, fails any other spare that is off its tie
-net, lists the used spares by cluster, and measures the distances to the
+rewired pin to be on its new net, allows on a new net (`eco_*`) only the pins
+that the mapping puts there, fails any other spare that is off its tie net, lists the used spares by cluster, and measures the distances to the
 nearest cluster that still holds an unused spare of each type. The floorplan
 check, the measurements and the scan shift simulation take the mapped spares
 out of the set-aside, so a used spare flop must be clocked and on a chain of
 the change's chain report, while the count of cells named `spare_*` stays
-`spares(count)`. `make spare-faults-eco` plants four bad copies of the
+`spares(count)`. `make spare-faults-eco` plants five bad copies of the
 database and four bad mappings, and `make verify-spare-faults-eco` gives the
 floorplan check, the measurements and the scan shift simulation a mapping
 that names the unused flop beside the used one and a chain report without the
