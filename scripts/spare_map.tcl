@@ -8,7 +8,7 @@ proc spare_map_file {} {
 }
 
 # a dict with spares (instance -> role, pins and line) and rewires (a list of
-# instance, pin, old net, new net and line). Empty lines are skipped, and any
+# instance, pin, old net, new net and line). Blank lines are skipped, and any
 # other line that does not parse is an error.
 proc read_spare_map {path} {
     if {![file isfile $path] || ![file readable $path]} {
@@ -29,7 +29,7 @@ proc read_spare_map {path} {
         if {[string index $line 0] eq "#"} {
             continue
         }
-        if {$line eq ""} {
+        if {[string trim $line] eq ""} {
             continue
         }
         if {[regexp {[^\t\x20-\x7e]} $line]} {
