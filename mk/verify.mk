@@ -107,7 +107,12 @@ verify-faults:
 			|| failed="$$failed spare_map"; \
 		grep "^spare-faults-eco" $(VERIFY)/faults/spare_faults_eco.log || true; \
 	fi; \
-	for fault in extra_flop renamed_spare; do \
+	flow_faults="extra_flop renamed_spare"; \
+	if [ -n "$(SPARE_MAP)" ]; then \
+		flow_faults=""; \
+		echo "verify-faults: SKIP flow_setup_extra_flop and flow_setup_renamed_spare, because check_constraints of the flow takes every spare_* flop as unclocked and so fails on a database with a used spare flop even without a fault"; \
+	fi; \
+	for fault in $$flow_faults; do \
 		if DB=$$db FAULT=$$fault REPORT=$(VERIFY)/faults/flow_setup_$$fault.txt $(VERIFY_RUN) tests/cases/flow_setup_check.tcl \
 			> $(VERIFY)/faults/flow_setup_$$fault.log 2>&1 || ! grep -q "check_setup is not clean" $(VERIFY)/faults/flow_setup_$$fault.log; \
 		then failed="$$failed flow_setup_$$fault"; fi; \

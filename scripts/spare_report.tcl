@@ -266,8 +266,12 @@ foreach entry [lsort -dictionary -index 0 [lmap entry $spare_cells {list [[linde
     set touch [$inst isDoNotTouch]
     set pins {}
 
-    # a used spare has exactly the nets of its mapping, and its dont_touch is the change's choice
+    # a used spare has exactly the nets of its mapping, and a used gate's dont_touch is the
+    # change's choice; a flop never carries one, since it would stop the tree builder
     if {[dict exists $mapped $name]} {
+        if {$flop && $touch} {
+            fail "$name: flop with dont_touch"
+        }
         set role [dict get $mapped $name role]
         set listed [dict get $mapped $name pins]
         set tied 1
@@ -368,10 +372,14 @@ dict for {cluster drivers} $ties {
 
 # mapped spares and rewired pins of working cells
 set spare_names [lmap entry $spare_cells {[lindex $entry 0] getName}]
+set absent {}
 dict for {name entry} $mapped {
     if {$name ni $spare_names} {
-        fail "$name: in $map_file (line [dict get $entry line]), no such spare in the database"
+        lappend absent "$name (line [dict get $entry line])"
     }
+}
+if {[llength $absent]} {
+    fail "spare map: [llength $absent] of [dict size $mapped] spares of $map_file are not in the database, [lindex $absent 0] first, so the new nets are not checked"
 }
 set rewire_rows {}
 foreach rewire $rewires {
@@ -398,7 +406,7 @@ foreach rewire $rewires {
 
 # every pin on a new net of the change (eco_*) is in the mapping, and each new net
 # has one driver and a load
-if {$map_file ne ""} {
+if {$map_file ne "" && [llength $absent] == 0} {
     set expected_pins {}
     dict for {name entry} $mapped {
         dict for {pin net_name} [dict get $entry pins] {

@@ -306,7 +306,12 @@ holds every generated file.
   edge in the gaps between SRAM pairs, where the grid places none.
 - The project's scripts know the spares by name alone. A working flop named
   `spare_*` would be set aside unless the count then differed, and nothing
-  but the spare report checks that the spare flops' clocks are tied.
+  but the spare report (and, with `SPARE_MAP` set, the floorplan check) checks
+  that the spare flops' clocks are tied.
+- The flow's own check of the constraints takes every `spare_*` flop as
+  unclocked, so it fails on the release 2.1 database, whose spare flop
+  `spare_c05_SDFHx1_0` is clocked. `make verify-faults` with `SPARE_MAP` set
+  therefore skips its two planted flow setup faults and says so.
 - A database from before the placement stage holds no spares, so the
   floorplan check, the measurements and the scan simulation need
   `SPARES_EXPECTED=0` there.
