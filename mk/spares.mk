@@ -5,7 +5,7 @@ SPARE_REPORT_RUN = SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/spare_report.tcl
 SPARE_COUNT = $(shell printf 'source flow/settings.tcl\nputs $$spares(count)\n' | tclsh)
 
 # the spares that a metal-only change takes into use (eco/energy_zero_spares.tsv for
-# release 2.1); empty for a database in which every spare is still tied and open
+# release 2.1), left empty for a database in which every spare is still tied and open
 SPARE_MAP ?=
 
 .PHONY: spare-report spare-faults spare-faults-eco
@@ -45,8 +45,8 @@ spare-faults:
 	rm -f $(SPARE_FAULTS)/*.odb; \
 	echo "spare-faults: the report passed on $(SPARE_DB) and failed on each of its bad copies"
 
-# the database of a metal-only change against its mapping: the clean pair must pass,
-# and each bad copy of the database or of the mapping must fail with its own line
+# the database of a metal-only change and its mapping must pass together, and each
+# bad copy of the database or of the mapping must fail with its own line
 SPARE_MAP_FAULTS = $(VERIFY)/spare_map_faults
 
 define spare_map_fault

@@ -1,5 +1,5 @@
-# spares taken into use by a metal-only change, from the file named by SPARE_MAP;
-# an empty or unset SPARE_MAP means that every spare is still tied and open
+# spares taken into use by a metal-only change are listed in the file named by
+# SPARE_MAP, and an empty or unset SPARE_MAP means that every spare is still tied and open
 proc spare_map_file {} {
     if {![info exists ::env(SPARE_MAP)]} {
         return ""

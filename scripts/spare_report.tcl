@@ -267,7 +267,7 @@ foreach entry [lsort -dictionary -index 0 [lmap entry $spare_cells {list [[linde
     set pins {}
 
     # a used spare has exactly the nets of its mapping, and a used gate's dont_touch is the
-    # change's choice; a flop never carries one, since it would stop the tree builder
+    # change's choice. A flop never carries one, since it would stop the tree builder.
     if {[dict exists $mapped $name]} {
         if {$flop && $touch} {
             fail "$name: flop with dont_touch"

@@ -186,7 +186,7 @@ check, the measurements and the scan shift simulation take the mapped spares
 out of the set-aside, so a used spare flop must be clocked and on a chain of
 the change's chain report, while the count of cells named `spare_*` stays
 `spares(count)`. `make spare-faults-eco` plants five bad copies of the
-database and four bad mappings, and `make verify-spare-faults-eco` gives the
+database, three bad mappings and a missing one, and `make verify-spare-faults-eco` gives the
 floorplan check, the measurements and the scan shift simulation a mapping
 that names the unused flop beside the used one and a chain report without the
 used flop. `make verify-faults` runs both when `SPARE_MAP` is set.
