@@ -31,7 +31,7 @@ check-early:
 check-model:
 	$(PYTHON) model/test_isolation_model.py
 
-# the spare cells come in at the placement stage, after this database, so no mapping applies
+# the spare cells come in at the placement stage, after this database
 check-floorplan:
 	FLOORPLAN_DB=$(PLACED_DB) SPARES_EXPECTED=0 SPARE_MAP= $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
