@@ -16,7 +16,10 @@ release 1.1 build is run r14. From release 2.0 the rule of row R16 is part of
 the RTL, and the ECO of rows E1 to E5 is kept only at commit 6f92a0e. Row R17
 is the change of RTL in release 2.0, and rows S1 to S7 come from the reading of
 the plan for release 2.0, a new base layout with spare cells on the frame of
-release 1.1. The release 2.0 build is run r15.
+release 1.1. The release 2.0 build is run r15. Row R18 is the change of
+function in release 2.1, and rows P1 to P4 come from the reading of the plan
+for release 2.1, a metal-only ECO on the routed database of release 2.0 that
+uses its spare cells. The release 2.1 build is run r16.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +365,71 @@ release 1.1. The release 2.0 build is run r15.
      - The ECO's targets, patch, script, views and configuration leave main
        and stay at commit 6f92a0e. The faults aim at ``rtl/``.
      - CI on the first 2.0 landing. Sign-off's ``faults`` on the 2.0 build.
+   * - R18
+     - With the cluster energy ``Ec`` at 0, the relative test
+       ``sum * 256 <= R * Ec`` passes every seed whose sum is 0, so a seed
+       without cluster energy and with an empty annulus is reported isolated.
+     - serious
+     - From release 2.1 ``relative_pass`` is 0 when ``Ec`` is 0, and
+       ``isolated`` follows. The result stage registers the zero detect of
+       ``seed_field[3][15:0]`` in ``energy_zero_4`` beside ``seed_field[4]``,
+       so that its gates stay off the relative compare path. The change is
+       the patch ``eco/energy_zero.patch`` of the RTL, bench, model and
+       ``design.json``, made in the metal layers from spare cells.
+     - Bench run ``zero_energy``, which fails on the 2.0 RTL (Ec 0 with sums
+       of 0 and above 0, Ec 1 and 0x8000 with a sum of 0, and zero and
+       nonzero energies in consecutive slots). Model tests of the rule. Faults
+       ``energy_zero_without_bit_15`` and ``energy_zero_one_stage_late`` of
+       ``signoff/isolation_unit_eco.toml``, both caught by the bench. Coverage
+       100% of lines and branches on the patched RTL, mutants 28 of 30 and 18
+       of 20 with the four survivors of release 2.0.
+   * - P1
+     - The flow's ECO route deletes and reroutes each changed net whole, and
+       the router also moves neighbours and clock trunks. A tapped net that
+       2.0 routed partly on M6 or M7 would lose those shapes, and lowering the
+       top layer on the routed database stops at old guides (DRT-0155).
+     - serious
+     - Each changed net's layers are read from the 2.0 DEF before routing,
+       and the mapping takes only nets that 2.0 routed within M5 (among them
+       the clock leaf, the ``scan_en`` branch ``net828`` and the chain link).
+       The 42 changed nets are routed on M2 to M5 in a session of their own,
+       read from the edited DEF, in which every other signal net is held as
+       special wiring, and their wiring is copied net by net into the edited
+       database.
+     - Sign-off ``frozen`` on the 2.1 database: base layers, placement, pins,
+       pin order, outline, ports, clock tree (the spare flop excepted), and V5
+       to V9 with M6 to M9 and Pad unchanged; ``nets_rerouted`` within 100.
+       The run record's table of each changed net's layers before and after.
+   * - P2
+     - The spare report requires ``dont_touch`` on every tie net that still
+       ties spares. The plan cleared it on the used clusters' tie nets and did
+       not set it again.
+     - minor
+     - ``eco/edit.py`` sets ``dont_touch`` again on each tie net that it
+       rewired. The report's rule stays.
+     - ``make spare-report`` on the 2.1 database with the mapping. Its planted
+       tie net without ``dont_touch`` still fails.
+   * - P3
+     - The spare flop's leaf net and its chain neighbours were chosen apart,
+       so both new shift links could cross between gated branches, with no
+       hold buffer allowed against +8.1 ps of hold at FF in 2.0. A splice
+       between synchronizer stages would also fail ``crossings``.
+     - minor
+     - The leaf ``clknet_leaf_12_u_result_stage.result_clk`` is chosen first,
+       and the flop goes between ``seed_field[4][0]`` and
+       ``seed_field[4][14]``, consecutive in chain 7 and both on that leaf,
+       neither a synchronizer stage nor last in the chain.
+     - Sign-off hold in ``shift`` at FF and ``crossings`` on the 2.1 database.
+       The two new shift links at FF in the run record. The scan shift
+       simulation with the spare flop in chain 7.
+   * - P4
+     - The plan let the change route on M1, which no stage of 2.0 uses for
+       signals, and sign-off counts only some M1 spacing rules as stock.
+     - minor
+     - The change routes on M2 to M5. M1 carries only the landing of each
+       ``VIA12`` on a cell pin.
+     - Sign-off DRC on its own windows, and further ``--seed`` draws until
+       every window that holds a changed shape was checked (run record).
 
 The same readings worked these cases through without a fault. The 168-step
 schedule visits every layer group, ring offset and word exactly once, and each

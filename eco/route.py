@@ -104,6 +104,23 @@ for net in block.getNets():
     held += 1
 print(f"eco route: {held} nets held as {shapes} special shapes in {time.time() - started:.0f} s")
 
+# the router does not hold corner spacing against special wiring; where sign-off
+# found such a corner, a small keep-out moves the new wire away from it
+keepouts = 0
+with open("eco/route_keepouts.tsv") as channel:
+    for number, line in enumerate(channel, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        layer = scratch_tech.findLayer(fields[0]) if len(fields) >= 4 else None
+        if layer is None:
+            fail(f"eco/route_keepouts.tsv:{number}: cannot read '{line.strip()}'")
+        x, y, half = (round(float(value) * block.getDbUnitsPerMicron()) for value in fields[1:4])
+        odb.dbObstruction_create(block, layer, x - half, y - half, x + half, y + half)
+        keepouts += 1
+print(f"eco route: {keepouts} keep-outs")
+
+
 # the changed nets alone, on the middle layers
 def tcl(command):
     status = design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_message]")

@@ -52,7 +52,7 @@ $(ECO_BUILD)/5_1_edit.odb: $(ECO_BUILD)/edit.key
 
 # the changed nets alone on M2 to M5, every other wire held
 $(ECO_BUILD)/route.key: $(ECO_BUILD)/5_1_edit.odb FORCE
-	$(call eco_key, cat $(ECO_BUILD)/edit.key eco/route.py; echo $(THREADS))
+	$(call eco_key, cat $(ECO_BUILD)/edit.key eco/route.py eco/route_keepouts.tsv; echo $(THREADS))
 
 $(ECO_BUILD)/5_eco.odb: $(ECO_BUILD)/route.key
 	$(call eco_stage,$(ECO_RUN) $(OPENROAD) -python -no_splash -exit eco/route.py,5_2_eco_route)
@@ -71,6 +71,9 @@ $(ECO_BUILD)/finish.key: $(ECO_BUILD)/5_eco.spef FORCE
 # the flow's finish in the copy; it adds no fill, since 2.0's rows are full
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/finish.key | eco-sources
 	$(call eco_stage,(cd $(ECO) && $(OPENROAD_RUN) flow/finish.tcl),6_final)
+	@for report in $(BUILD)/reports/*; do \
+		test -e $(ECO_REPORTS)/$$(basename $$report) || cp $$report $(ECO_REPORTS)/; \
+	done
 	$(PYTHON) scripts/undated.py clear $@ $(ECO_BUILD)/5_eco.spef
 	$(PYTHON) scripts/net_layers.py --def $(ECO_BUILD)/6_final.def --nets $(ECO_REPORTS)/eco_changed_nets.txt \
 		--output $(ECO_REPORTS)/eco_layers_2.1.txt
