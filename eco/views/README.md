@@ -1,5 +1,5 @@
 Hand-off views of `isolation_unit`, written by `make views` from the views in `build/eco/build/isolation_unit/raw_views`
-(finish key 8da63cf23741) and from `build/eco/build/isolation_unit/6_final.odb`. Do not edit them, run `make views` again.
+(finish key 04755246f579) and from `build/eco/build/isolation_unit/6_final.odb`. Do not edit them, run `make views` again.
 
 The Liberty views are those of `flow/views.tcl` with the derates of the `func` constraints
 added to every setup and hold arc, by the difference between the routed figures with and
