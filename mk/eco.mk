@@ -3,7 +3,7 @@ ECO := build/eco
 ECO_PATCH := eco/energy_zero.patch
 ECO_MAP := eco/energy_zero_spares.tsv
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_COPIES := Makefile mk flow constraints signoff scripts eco tests
+ECO_COPIES := Makefile mk flow constraints signoff scripts eco tests doc floorplan
 ECO_BUILD := $(ECO)/$(BUILD)
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_REPORTS := $(ECO_BUILD)/reports
@@ -116,7 +116,7 @@ signoff-eco: eco-synth $(ECO_BUILD)/views/$(DESIGN)_ff.lib
 		$(MAKE) --no-print-directory -C $(ECO) $$target $(ECO_SIGNOFF_VARS) || failed="$$failed $$target"; \
 	done; \
 	echo "== make check-views (2.1)"; \
-	$(MAKE) --no-print-directory -C $(ECO) check-views CHECKED_VIEWS=../../$(ECO_VIEWS) || failed="$$failed check-views"; \
+	$(MAKE) --no-print-directory -C $(ECO) check-views CHECKED_VIEWS=$(CURDIR)/$(ECO_VIEWS) || failed="$$failed check-views"; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-eco: every check passed"
 

@@ -78,7 +78,7 @@ built = "build/eco/build/isolation_unit/views/isolation_unit_shift_ff.sdc"
 [[fault]]
 name = "eco_view_without_derates"
 build = "cp build/eco/build/isolation_unit/raw_views/isolation_unit_ss.lib eco/views/isolation_unit_ss.lib"
-command = "make -C build/eco check-views CHECKED_VIEWS=../../eco/views"
+command = "sh -c 'make -C build/eco check-views CHECKED_VIEWS=$PWD/eco/views'"
 says = "FAIL timing ss: cell_front_tvalid setup rise clk differs from the routed database with the derates"
 needs = ["build/eco/build/isolation_unit/6_final.odb", "build/eco/build/isolation_unit/raw_views/isolation_unit.spef", "build/eco/build/isolation_unit/raw_views/isolation_unit_ss.lib"]
 
