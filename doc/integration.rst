@@ -6,12 +6,80 @@ phi wedge. Each copy is the same hard macro with the same views. It is placed
 as a block with signal pins on all four edges and supply pins on M9, and the
 die times it through its Liberty views.
 
-The figures in these notes are those of run r13 (release 1.0) unless they say
-otherwise. The README's table of targets gives those of release 2.0 (run r15).
+The sections Release 2.1, Release 2.0 and Release 1.1 give the figures of
+runs r16, r15 and r14. Every section from Views on gives those of run r13
+(release 1.0), and each of its tables names that run and its report, since
+the later releases keep the block's outline, pins, supplies and clocks. The
+README's table of targets gives the figures of releases 2.0 and 2.1.
 Each table names the run and the report it is read from, so that the figures
 can be renewed from a later run. Report paths are relative to
 ``build/isolation_unit/``, and sign-off figures are read from
 ``build/signoff/isolation_unit/report.json``. Limits are the specification's.
+
+Release 2.1
+-----------
+
+Release 2.1 changes one rule of the function in the metal layers alone and
+drops into the die in place of release 2.0 with the same abstract. From
+release 2.1 ``relative_pass`` (bit 21) is 0 when the seed's cluster energy
+``Ec`` is 0, and ``isolated`` (bit 22) follows (*Interface of the isolation
+unit*, Pass bits). Release 2.0 reports a seed without cluster energy and with
+an empty annulus as isolated. No other field of the result word, and no
+result timing, changes.
+
+The change is an ECO on the routed database of release 2.0 (run r16). It
+takes 18 of the 544 spare cells into use and adds, removes, moves and resizes
+no cell, so every base layer, the fill and the taps are those of 2.0. A
+16-input zero detect of ``seed_field[3][15:0]`` feeds the spare flop
+``spare_c05_SDFHx1_0``, which is the register ``energy_zero_4``, and its
+``QN`` clears bits 21 and 22 through two spare AND gates in front of their
+result flops. The 42 changed nets are routed on M2 to M5, so the masks M1 to
+M5 and V1 to V4 change, M1 only where a ``VIA12`` lands on a cell pin, and
+V5 to V9, M6 to M9 and Pad keep every shape of 2.0 (sign-off's ``frozen``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 2.0
+     - release 2.1
+   * - abstract
+     - ``views/isolation_unit.lef``
+     - ``eco/views/isolation_unit.lef``, the same file
+   * - Liberty, SS and FF
+     - ``views/isolation_unit_ss.lib``, ``_ff.lib``
+     - ``eco/views/isolation_unit_ss.lib``, ``_ff.lib``, with the derates in
+       the setup and hold arcs. 193 of 1,106 tables at SS and 195 at FF
+       differ. The largest change is the clock-to-output of ``result_data[48]``
+       (+3.1 ps at SS, +1.3 ps at FF), whose clock leaf gained the spare flop
+       and was routed again.
+   * - constraints, by mode and corner
+     - ``views/isolation_unit_*_*.sdc``
+     - ``eco/views/isolation_unit_*_*.sdc``, the mean clock arrival of
+       ``clk`` at SS 194.262 ps against 194.253 ps
+   * - GDS, netlist, SPEF
+     - ``build/isolation_unit/``
+     - ``build/eco/build/isolation_unit/``, recorded by checksums that leave
+       the GDS and SPEF write dates out
+
+The spares in use are ten in cluster ``c05`` (both OR2, NOR2, NAND2 and AND2,
+the AO22 and ``SDFHx1_0``), six in ``c11`` (both NOR2, AND2 and NAND2) and
+both AND2 of ``c17``, as ``eco/energy_zero_spares.tsv`` lists them. The
+other 526 stay tied and open, with ``dont_touch`` on their gates, ties and
+tie nets, the tie nets of ``c05``, ``c11`` and ``c17`` included. With two
+AND2 and two NOR2 and NAND2 gone from the clusters nearest the result stage,
+every standard cell is still within 44.5 um of an unused AND2 and within
+38.2 um of an unused NOR2 or NAND2; the other types keep the distances of
+2.0 (``make spare-report`` with the mapping).
+
+The spare flop joins scan chain 7 between ``seed_field[4][0]`` and
+``seed_field[4][14]``, which sit on the same clock leaf
+(``clknet_leaf_12_u_result_stage.result_clk``), so chain 7 grows from 924 to
+925 flops and the block from 7,540 to 7,541 scan flops. Its ``QN`` drives the
+next ``SI``, so the chain inverts once more after it. A pattern generator
+must take the chains from ``reports/4_cts_scan_chains.txt`` of the ECO
+build. The scan ports, the chain count and the shift timing are those of
+2.0.
 
 Release 2.0
 -----------

@@ -139,9 +139,9 @@ from an empty folder took 83 minutes to its views on the same machine.
 Layout
 ------
 
-.. image:: release_1.1_eco.png
-
-The ECO database (``make eco-map``): the die on the left, a 24 um window on
+The picture ``runs/release_1.1_eco.png`` and its generator
+``scripts/eco_map.py`` are kept at commit 6f92a0e; main's ``eco_map.py`` draws
+release 2.1. The picture of the ECO database (``make eco-map`` there) shows the die on the left, a 24 um window on
 the right. The four new cells are red, and the start cells on their nets are
 blue. The cells lie beside the result stage's registers at the south-east
 corner, and the blue cell to the west is the buffer whose net the inverter

@@ -182,11 +182,22 @@ and FF. Area is the standard-cell area without taps and fill.
      - 48,275
      - 6,541
 
-``signoff.csv`` holds the main figures of the release 2.0 build (run r15), written by
-``signoff run signoff/isolation_unit.toml --record``. The sign-off's record
-check compares later runs with them. The figures of run r14, under the name
-``isolation_unit_eco``, are in the file of commit 6f92a0e and were taken out
-with the ECO configuration that read them.
+   * - r16, release 2.1, ECO from spares
+     - 1f90387
+     - sign-off of the ECO database, every check passed
+     - +62.7 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0 (the change alone, on M2 to M5)
+     - 0
+     - 48,275 (18 spares in use)
+     - 6,541
+
+``signoff.csv`` holds the main figures of the release 2.0 build (run r15) and,
+under the name ``isolation_unit_eco``, of the release 2.1 ECO (run r16),
+written by ``signoff run ... --record`` on the working build. The sign-off's
+record check compares later runs with them. The figures of run r14, under the same name
+``isolation_unit_eco``, are in the file of commit 6f92a0e.
 
 Records
 -------
@@ -209,6 +220,11 @@ Records
   same flow without fences for comparison (r10).
 * ``r11_slew_margin.rst``: slew margins before routing, and the ECO route of
   the arranged layout that stopped again.
+* ``r16_eco_spares.rst``: release 2.1, the spare mapping, the route of the
+  changed nets with every other net held, its keep-outs, the layers and
+  timing before and after, and the DRC draws over the changed windows.
+* ``release_2.1.rst``: release 2.1, its sign-off summaries, the views and the
+  checksums.
 * ``r15_spares.rst``: release 2.0, the frame of release 1.1, the spare
   clusters, repair with room over the goals, and the figures against r13 and
   r14.

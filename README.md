@@ -14,17 +14,24 @@ processor die carries six of these macros, one per phi wedge.
 Final layout of run r15 (release 2.0), drawn by `flow/unit_map.py`: SRAMs in
 dark grey along the north edge, engines red, density table blue, median units
 green, seed buffer purple, result stage orange, and the 34 spare clusters in
-magenta. The layout of release 1.0 (run r13) is `runs/layout.png`, and the four
-cells of the release 1.1 ECO are drawn in `runs/release_1.1_eco.png` (by
-`make eco-map` at commit 6f92a0e).
+magenta. The layout of release 1.0 (run r13) is `runs/layout.png`. The
+picture of the release 1.1 ECO is kept at commit 6f92a0e with its generator.
+
+![release 2.1: the spares in use and the ECO's wiring](runs/release_2.1_layout.png)
+
+Release 2.1 (run r16), drawn by `make eco-map` (`scripts/eco_map.py`): the
+whole die on the left and the change on the right, with the 18 spares in use
+green, the three rewired flops blue, the unused spares magenta and the
+change's wiring by layer (M2 orange, M3 red, M4 purple, M5 teal).
 
 ## Releases
 
 | release | commit | run | build and sign-off | what changed | sign-off |
-|---|---|---|---|---|---|
+|---|---|---|---|---|---|---|
 | 1.0 | 1739610 | r13 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout | first release: the flow of 6be1c91, RTL frozen at 4e16ad4, views in `views/` | SIGNOFF PASS, `signoff/isolation_unit.toml`, `--record` and `--release` |
 | 1.1 | 6f92a0e | r14 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout, which builds and signs off 1.0 and then the ECO | the pass-bit rule as an ECO on the routed database of 1.0, views with derates in `eco/views/` | SIGNOFF PASS, `signoff/isolation_unit_eco.toml` with `[frozen]`, `--record` and `--release` |
 | 2.0 | 1138cd6 | r15 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout | a new base layout of the RTL with the pass-bit rule of 1.1, on the die, pins and SRAM places of 1.1, with 544 spare cells for metal-only changes; views with derates in `views/` | SIGNOFF PASS, `signoff/isolation_unit.toml` with `[frozen]` on the frame of 1.1, `--record` and `--release` |
+| 2.1 | 1f90387 | r16 | `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout, which builds and signs off 2.0 and then the ECO | the zero-energy rule as a metal-only ECO from 18 spares of 2.0, views with derates in `eco/views/`, LEF byte-identical to 2.0's | SIGNOFF PASS, `signoff/isolation_unit_eco.toml` with `[frozen]` on the 2.0 database, `--record` and `--release` |
 
 Release 1.1 changes one rule of the function. When `stream_error` (bit 61 of a
 result) is set, `absolute_pass`, `relative_pass` and `isolated` are 0, so a
@@ -61,14 +68,33 @@ SRAM channels, and fixed. The flow and the project's checks set the 544
 `spare_*` cells aside by name and hold their number. Setup and hold repair aim
 above the goals of +47.5 and +4 ps from the clock tree on.
 
-`runs/release_1.0.rst`, `runs/release_1.1.rst` and `runs/release_2.0.rst` are
-the release records with the checksums of the views, `runs/r13_closure.rst`,
-`runs/r14_eco.rst` and `runs/r15_spares.rst` the run records, and `runs/runs.rst` lists every run. Nothing is pending in
-`signoff/pending`.
+Release 2.1 changes one rule of the function in the metal layers alone. From
+2.1 `relative_pass` (bit 21) is 0 when the seed's cluster energy is 0, and
+`isolated` follows (*Interface of the isolation unit*, Pass bits). The RTL,
+bench, model and `design.json` of 2.1 are `eco/energy_zero.patch`, which
+`make eco-sources` applies to a copy in `build/eco/`, so main's RTL stays
+that of 2.0. The ECO (`mk/eco.mk`) applies the committed mapping
+`eco/energy_zero_spares.tsv` to the final database of 2.0: 18 spares become a
+16-input zero detect, the register `energy_zero_4` (a spare scan flop spliced
+into chain 7 on the clock leaf of its neighbours) and two AND gates in front
+of the result flops of bits 21 and 22. The 42 changed nets are routed on M2
+to M5 in a session of their own, in which every other net is held as special
+wiring, and copied into the database. No cell is added, removed, moved or
+resized, and M6 to M9 keep every shape of 2.0 (sign-off's `frozen`). Five
+keep-outs on M3 (`eco/route_keepouts.tsv`) cover corners that the router left
+too close to held wiring (`runs/r16_eco_spares.rst`).
+
+`runs/release_1.0.rst`, `runs/release_1.1.rst`, `runs/release_2.0.rst` and
+`runs/release_2.1.rst` are the release records with the checksums of the
+views, `runs/r13_closure.rst`, `runs/r14_eco.rst`, `runs/r15_spares.rst` and
+`runs/r16_eco_spares.rst` the run records, and `runs/runs.rst` lists every
+run. Nothing is pending in `signoff/pending`.
 
 ## Targets
 
-Figures of releases 1.0 and 1.1 are sign-off's on run r14 (release 1.1)
+Figures of release 2.1 are those of run r16, from sign-off and the
+project's checks on the release build (`runs/release_2.1.rst`). Figures of
+releases 1.0 and 1.1 are sign-off's on run r14 (release 1.1)
 unless the row says otherwise. Where run r13 (release 1.0) differs, its
 figure is given in parentheses. Figures of release 2.0 are those of run r15,
 from sign-off on the build of commit 05e8811 and the project's checks on it,
@@ -77,27 +103,27 @@ through the SRAMs are timed with the kit's typical-only SRAM view and a 10%
 derate, so every figure that rests on them is an estimate, as are the power
 and the IR drop, which include 3 mW per SRAM on top of its Liberty view.
 
-| target | specification | releases 1.0 and 1.1 | release 2.0 |
-|---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0; the ECO of 1.1 at least +47.5 ps | +52.3 ps (+52.5) in `func`, +714.9 ps in `shift` (sign-off, extracted) | +62.7 ps in `func`, +694.9 ps in `shift` (sign-off); at TT +204.2 and +751.7, at FF +258.2 and +783.3 ps |
-| hold at SS, TT and FF | slack >= 0; the ECO of 1.1 at least +4.0 ps | +21.4 ps at SS, +10.5 ps at TT, +4.0 ps at FF (+4.009 ps; sign-off) | +24.8 ps at SS, +14.9 ps at TT, +8.1 ps at FF, the same in both modes (sign-off) |
-| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` | in the constraints, checked by sign-off's `sdc` |
-| clock insertion delay at SS | <= 350 ps | flops 243 to 282 ps, SRAM clock pins 285 to 305 ps (`make measure-routed`) | flops 243 to 280 ps, SRAM clock pins 287 to 296 ps (`make measure-routed`) |
-| SLVT share | <= 32% of cells | 1.49% of cells | 1.51% of cells |
-| outline | rectangle 1.5:1, 50% starting utilization; die area at most 16,900 um2 | 153.8 x 101.5 um core, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um, 16,735 um2 | the frame of 1.1: core 153.8 x 101.5 um, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um, 16,735 um2 (sign-off's `frozen` and goals) |
-| placed cells | about 50,000 | 47,385 (47,381), taps and fill aside, of which 974 hold buffers; 56.3% utilization | 48,275, taps and fill aside, of which 544 spares and 1,303 hold buffers; 57.0% utilization with taps |
-| latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) | 872 cycles (bench `test=workload`) |
-| engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame | 6 engines, 12 results a frame (bench) |
-| pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`, `make measure-routed`, `make check-views`) | those of 1.1, LEF byte-identical (`make check-floorplan-routed`, `make check-views`, sign-off's `frozen`) |
-| layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) | as specified (sign-off's `routing`) |
-| static IR drop | <= 3% per rail, 3 mW per SRAM | 1.61% on VDD, 1.84% on VSS (sign-off, TT, 0.7 V) | 1.61% on VDD, 1.83% on VSS (sign-off, TT, 0.7 V) |
-| power | (recorded) | 87.4 mW at the workload (sign-off, TT), of which 73.4 mW in the SRAMs | 87.5 mW at the workload (sign-off, TT), of which 73.4 mW in the SRAMs |
-| density table | cell area and each read port's slack from the routed database | 2,091 um2; every read port at +110.0 ps or better, with no exception | 2,103 um2; every read port at +202.1 ps or better, with no exception |
-| ECO of release 1.1 | no cell moved, at most 100 added, at most 2% of the nets rerouted | none moved, resized or removed, 4 added, 8 of 47,923 nets rerouted (sign-off's `frozen`) | no ECO |
-| timing views | setup and hold arcs with OCV (release 1.1) | derates in every setup and hold arc of `eco/views/` at 6f92a0e, clock-to-output without (`make check-views-eco`) | derates in every setup and hold arc of `views/`, clock-to-output without (`make check-views`) |
-| spare cells | from release 2.0, 34 clusters of 16, inputs tied, outputs open | none | 544 spares and 34 tie cells; every type within 35.5 um of every standard cell, 99% within 25.6 um (`make spare-report`) |
-| margins | from release 1.1, setup at SS at least +47.5 ps, hold at least +4.0 ps | +52.3 and +4.009 ps (goals of the ECO configuration) | +62.7 and +8.1 ps (goals of `signoff/isolation_unit.toml`) |
-| wire length, DRC markers | recorded; no class beyond a stock block's | 304,109 um; 25,700 stock markers in 14 rules (r13) | 304,401 um; 25,668 stock markers in 15 rules, `GATE.S.1` (11) new in the list (`make drc-classes`) |
+| target | specification | releases 1.0 and 1.1 | release 2.0 | release 2.1 |
+|---|---|---|---|---|
+| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0; the ECO of 1.1 at least +47.5 ps | +52.3 ps (+52.5) in `func`, +714.9 ps in `shift` (sign-off, extracted) | +62.7 ps in `func`, +694.9 ps in `shift` (sign-off); at TT +204.2 and +751.7, at FF +258.2 and +783.3 ps | +62.7 ps in `func`, +694.9 ps in `shift`; at TT +203.0 and +751.7, at FF +258.1 and +783.3 ps (sign-off); into `result_data[21]` and `[22]` +287.2 and +195.0 ps (`eco/timing.tcl`) |
+| hold at SS, TT and FF | slack >= 0; the ECO of 1.1 at least +4.0 ps | +21.4 ps at SS, +10.5 ps at TT, +4.0 ps at FF (+4.009 ps; sign-off) | +24.8 ps at SS, +14.9 ps at TT, +8.1 ps at FF, the same in both modes (sign-off) | +23.0 ps at SS, +14.9 ps at TT, +8.1 ps at FF, the same in both modes (sign-off); the two new shift links +16.6 and +27.2 ps at FF |
+| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` | in the constraints, checked by sign-off's `sdc` | in the constraints, checked by sign-off's `sdc` |
+| clock insertion delay at SS | <= 350 ps | flops 243 to 282 ps, SRAM clock pins 285 to 305 ps (`make measure-routed`) | flops 243 to 280 ps, SRAM clock pins 287 to 296 ps (`make measure-routed`) | flops 243 to 280 ps, the spare flop included, SRAM clock pins 287 to 296 ps (`make measure-routed` in the copy) |
+| SLVT share | <= 32% of cells | 1.49% of cells | 1.51% of cells | 1.51% of cells |
+| outline | rectangle 1.5:1, 50% starting utilization; die area at most 16,900 um2 | 153.8 x 101.5 um core, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um, 16,735 um2 | the frame of 1.1: core 153.8 x 101.5 um, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um, 16,735 um2 (sign-off's `frozen` and goals) | that of 2.0 (sign-off's `frozen` on the 2.0 database) |
+| placed cells | about 50,000 | 47,385 (47,381), taps and fill aside, of which 974 hold buffers; 56.3% utilization | 48,275, taps and fill aside, of which 544 spares and 1,303 hold buffers; 57.0% utilization with taps | those of 2.0: 48,275, of which 544 spares, 18 of them in use |
+| latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) | 872 cycles (bench `test=workload`) | 872 cycles (bench `test=workload` on the patched RTL) |
+| engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame | 6 engines, 12 results a frame (bench) | 6 engines, 12 results a frame (bench) |
+| pins | streams and seeds west, results east, ring north | as specified (`make check-floorplan`, `make measure-routed`, `make check-views`) | those of 1.1, LEF byte-identical (`make check-floorplan-routed`, `make check-views`, sign-off's `frozen`) | those of 2.0, LEF byte-identical (sign-off's `frozen`, `make check-views`) |
+| layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) | as specified (sign-off's `routing`) | the change on M2 to M5; V5 to V9 and M6 to M9 unchanged (sign-off's `frozen`) |
+| static IR drop | <= 3% per rail, 3 mW per SRAM | 1.61% on VDD, 1.84% on VSS (sign-off, TT, 0.7 V) | 1.61% on VDD, 1.83% on VSS (sign-off, TT, 0.7 V) | 1.61% on VDD, 1.83% on VSS (sign-off, TT, 0.7 V) |
+| power | (recorded) | 87.4 mW at the workload (sign-off, TT), of which 73.4 mW in the SRAMs | 87.5 mW at the workload (sign-off, TT), of which 73.4 mW in the SRAMs | 87.5 mW at the workload (sign-off, TT) |
+| density table | cell area and each read port's slack from the routed database | 2,091 um2; every read port at +110.0 ps or better, with no exception | 2,103 um2; every read port at +202.1 ps or better, with no exception | unchanged cells; every read port at +202.1 ps or better |
+| ECO of release 1.1 | no cell moved, at most 100 added, at most 2% of the nets rerouted | none moved, resized or removed, 4 added, 8 of 47,923 nets rerouted (sign-off's `frozen`) | no ECO | ECO of 2.1: none added, removed, moved or resized, 42 nets rerouted (sign-off's goals, at most 0 and 100) |
+| timing views | setup and hold arcs with OCV (release 1.1) | derates in every setup and hold arc of `eco/views/` at 6f92a0e, clock-to-output without (`make check-views-eco`) | derates in every setup and hold arc of `views/`, clock-to-output without (`make check-views`) | derates in every setup and hold arc of `eco/views/`, clock-to-output without (`make check-views` in the copy) |
+| spare cells | from release 2.0, 34 clusters of 16, inputs tied, outputs open | none | 544 spares and 34 tie cells; every type within 35.5 um of every standard cell, 99% within 25.6 um (`make spare-report`) | 18 in use, 526 tied and open; every type within 44.5 um (AND2), 38.2 um (NAND2, NOR2) or 35.5 um (the rest) of every standard cell (`make spare-report` with the mapping) |
+| margins | from release 1.1, setup at SS at least +47.5 ps, hold at least +4.0 ps | +52.3 and +4.009 ps (goals of the ECO configuration) | +62.7 and +8.1 ps (goals of `signoff/isolation_unit.toml`) | +62.7 and +8.1 ps (goals of `signoff/isolation_unit_eco.toml`) |
+| wire length, DRC markers | recorded; no class beyond a stock block's | 304,109 um; 25,700 stock markers in 14 rules (r13) | 304,401 um; 25,668 stock markers in 15 rules, `GATE.S.1` (11) new in the list (`make drc-classes`) | 304,769 um; 25,668 stock markers in the default windows, and none outside the stock list in further draws over every window of the change (`runs/r16_eco_spares.rst`) |
 
 ## Hand-off views
 
@@ -125,16 +151,24 @@ the spare cells are and how a metal-only change finds them.
 
 `make check` is the test command that CI runs (`.ci/run`). It runs
 `signoff run signoff/isolation_unit.toml --only lock,design,bench,mutants,coverage`
-into `build/signoff/isolation_unit_check`, the flow through global placement
-(`make gpl`), `signoff run --early` on the placed database, the reference
-model's own tests, and `scripts/check_floorplan.tcl` on the placed database.
-Both sign-off runs use `THREADS` cores.
+into `build/signoff/isolation_unit_check`, the same for release 2.1 with
+`signoff/isolation_unit_eco.toml` on the patched copy in `build/eco/`, the
+flow through global placement (`make gpl`), `signoff run --early` on the
+placed database, the reference model's own tests on main and on the patched
+copy, and `scripts/check_floorplan.tcl` on the placed database. The sign-off
+runs use `THREADS` cores.
 
 The `[[fault]]` entries of the configuration are judged by sign-off's
 `faults` check, which `make check` does not run. The two faults on the
 pass-bit line of the result stage need only the sources and are caught by the
 bench. `pin_on_wrong_edge` needs the placed database, and the three view
 faults need the final database and its SPEF.
+
+Release 2.1: `make eco-sources` (the patched copy), `make eco-synth`,
+`make eco-layout` (the mapping, the route and the timing of both releases),
+`make eco-finish`, `make eco-views` (writes `eco/views/`), `make signoff-eco`
+(sign-off of 2.1 and the project's checks in the copy with the mapping, which
+`make signoff` runs after 2.0) and `make eco-map` (the picture).
 
 Other targets: `make place`, `make cts`, `make route`, `make eco` (the
 timing repair stage on the routed database), `make finish`,
@@ -213,6 +247,7 @@ holds every generated file.
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
 | `views/` | hand-off LEF, Liberty and SDC of release 2.0, written by `make views` |
+| `eco/` | release 2.1: the patch, the spare mapping, the ECO scripts, the route keep-outs and the views of 2.1 |
 | `floorplan/` | the frame of release 1.1 that the floorplan reads, written by `make frame` (`scripts/write_frame.tcl`) |
 | `runs/` | run table, run records and the layout pictures |
 | `tests/` | inputs for the project's own checks and their planted faults |
@@ -281,7 +316,34 @@ holds every generated file.
   an empty `HOME` passed `make check` (5 steps) in 829 s, with a release
   build running beside it.
 
+- Release 2.1 (run r16): the zero-energy rule as a patch with a bench run
+  (`zero_energy`) that fails on the 2.0 RTL, model tests, and two faults of
+  the changed lines, all caught; coverage 100% and mutants 28 of 30 and 18 of
+  20 on the patched RTL. The ECO took 18 spares into use and changed no cell
+  or base layer; sign-off's `frozen` found 0 changes in base layers,
+  placement, pins, pin order, outline, ports, clock tree (the spare flop
+  excepted) and V5 to V9, M6 to M9 and Pad, with 42 nets rerouted. The scan
+  shift simulation passed with the spare flop in chain 7, and the spare
+  report, floorplan check and measurements take it out of the set-aside by
+  the mapping. Each has planted faults that it catches
+  (`make spare-faults-eco`, `make verify-spare-faults-eco`).
+
 ## Open items
+
+- The ECO route holds other nets as special wiring, against which the router
+  does not keep the corner spacing of M3. Five keep-outs found from
+  sign-off's `routing` markers over two routes stand in; a later change can
+  need others (`runs/r16_eco_spares.rst`).
+- In the bench run `zero_energy`, the one seed with zero energy and a sum
+  above 0 in each event sits last in its round, and no seed with nonzero
+  energy there has a sum above 0.
+- A second draw of mutants (`--seed 2`) on the patched RTL caught 25 of 30
+  over all modules, under the bar of 26; its eight survivors lie in code that
+  2.1 does not change, and they have no better test yet. The draw of record
+  (28 of 30, 18 of 20) passes.
+- The spare report checks the mapped connections, not that the 18 gates
+  compute the zero detect; equivalence (sign-off's `equiv` and `rtl`) covers
+  the function.
 
 - The Liberty views of release 1.0 carry no on-chip variation, because
   `write_timing_model` does not apply the constraints' derates. The views of
@@ -300,8 +362,6 @@ holds every generated file.
   caught by the bench.
 - Release 2.0 repairs hold above the goal at every stage, which costs 1,303
   hold buffers against 974 in r13 (`runs/r15_spares.rst`).
-- No metal-only change has used a spare yet. The scan shift simulation with a
-  spare flop spliced into a chain belongs to release 2.1.
 - The farthest standard cells lie 35.5 um from a spare cluster, on the north
   edge in the gaps between SRAM pairs, where the grid places none.
 - The project's scripts know the spares by name alone. A working flop named
