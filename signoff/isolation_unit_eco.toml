@@ -80,7 +80,7 @@ name = "eco_view_without_derates"
 build = "cp build/eco/build/isolation_unit/raw_views/isolation_unit_ss.lib eco/views/isolation_unit_ss.lib"
 command = "sh -c 'make -C build/eco check-views CHECKED_VIEWS=$PWD/eco/views'"
 says = "FAIL timing ss: cell_front_tvalid setup rise clk differs from the routed database with the derates"
-needs = ["build/eco/build/isolation_unit/6_final.odb", "build/eco/build/isolation_unit/raw_views/isolation_unit.spef", "build/eco/build/isolation_unit/raw_views/isolation_unit_ss.lib"]
+needs = ["build/eco/build/isolation_unit/6_final.odb", "build/eco/build/isolation_unit/finish.key", "build/eco/build/isolation_unit/views/isolation_unit.spef", "build/eco/build/isolation_unit/raw_views/isolation_unit_ss.lib"]
 
 # the changed lines of the result stage, planted in build/eco, so make eco-sources runs before this check
 [[fault]]
