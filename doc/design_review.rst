@@ -428,8 +428,9 @@ uses its spare cells. The release 2.1 build is run r16.
      - minor
      - The change routes on M2 to M5. M1 carries only the landing of each
        ``VIA12`` on a cell pin.
-     - Sign-off DRC on its own windows, and further ``--seed`` draws until
-       every window that holds a changed shape was checked (run record).
+     - Sign-off DRC on its own windows, and further ``--seed`` draws over the
+       windows that hold changed shapes: ten draws reached 7 of the 9, with
+       no marker outside the stock list (run r16's record lists them).
 
 The same readings worked these cases through without a fault. The 168-step
 schedule visits every layer group, ring offset and word exactly once, and each

@@ -178,10 +178,12 @@ Timing
      - 271.1, 271.0 ps
      - 271.4, 271.4 ps
 
-Sign-off on the ECO database gives the slack of release 2.0 in every mode and
-corner: setup +62.7 ps at SS in ``func`` and +694.9 ps in ``shift``, hold
-+23.0 ps at SS, +14.9 ps at TT and +8.1 ps at FF. The new paths are not the
-worst anywhere. The clock leaf that gained the spare flop was routed again,
+Sign-off on the ECO database gives setup +62.7 ps at SS in ``func`` and
++694.9 ps in ``shift``, and hold +23.0 ps at SS, +14.9 ps at TT and +8.1 ps
+at FF, as in release 2.0 but for hold at SS. That path runs from the port
+``scan_in[7]`` to ``u_density_table.shadow[782]``, the first flop of chain 7,
+far from the change, and its slack fell from +24.8 to +23.0 ps; the cause
+was not traced. The new paths are not the worst anywhere. The clock leaf that gained the spare flop was routed again,
 and the sinks in the table see their clock 0.3 to 0.6 ps later at SS. The
 clock-to-output of ``result_data[48]``, on the same leaf, grew by 3.1 ps at SS
 in the Liberty view.
@@ -233,7 +235,65 @@ window had been checked; ``scripts/drc_windows.py`` finds the windows of the
 changed wiring from the database and those of each draw from its window GDS
 clips.
 
-DRAWS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows with changed wiring
+     - markers outside the stock list
+     - stock markers (rules)
+   * - default
+     - none
+     - 0
+     - 25,668 (15)
+   * - ``--seed 1``
+     - (14,2), (14,3)
+     - 0
+     - 27,913 (14)
+   * - ``--seed 2``
+     - (14,3), (15,3)
+     - 0
+     - 27,624 (14)
+   * - ``--seed 3``
+     - (15,1), (15,3)
+     - 0
+     - 27,696 (14)
+   * - ``--seed 4``
+     - (14,1), (15,3)
+     - 0
+     - 27,364 (14)
+   * - ``--seed 5``
+     - none
+     - 0
+     - 27,884 (14)
+   * - ``--seed 6``
+     - (14,2)
+     - 0
+     - 26,837 (14)
+   * - ``--seed 7``
+     - (12,0), (14,0), (14,2), (15,3)
+     - 0
+     - 27,236 (14)
+   * - ``--seed 8``
+     - (14,2)
+     - 0
+     - 27,804 (14)
+   * - ``--seed 9``
+     - none
+     - 0
+     - 27,453 (14)
+   * - ``--seed 10``
+     - (14,3), (15,3)
+     - 0
+     - 27,380 (14)
+
+The windows are given as (column, row) from the die's south-west corner
+(``runs/r16_drc_windows.txt``, written by ``scripts/drc_windows.py``). After
+10 further draws, the windows (13,0), (15,0) on the south edge
+were still unchecked: the draws take windows of the south row less often
+than the others. Further draws ran on after this record; the README gives
+the state at the last landing. Every draw found no marker outside the stock
+list.
 
 Spares
 ------

@@ -183,7 +183,7 @@ and FF. Area is the standard-cell area without taps and fill.
      - 6,541
 
    * - r16, release 2.1, ECO from spares
-     - 1f90387
+     - 86856c5
      - sign-off of the ECO database, every check passed
      - +62.7 (sign-off)
      - 0
