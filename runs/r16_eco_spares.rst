@@ -191,10 +191,12 @@ in the Liberty view.
 Sign-off
 --------
 
-``signoff run signoff/isolation_unit_eco.toml --record`` on this build passed
-every check but ``faults``, whose view fault could not run in the copy, which
-lacked ``doc/``. The copy now takes ``doc/`` and ``floorplan/`` too. With
-that, the release build passed (``runs/release_2.1.rst``).
+The first ``signoff run signoff/isolation_unit_eco.toml --record`` on this
+build passed every check but ``faults``: its view fault could not run,
+because the patched copy lacked ``doc/`` and the fault named too few of the
+files that the view check reads. With the copy taking ``doc/`` and
+``floorplan/`` and the fault's file list complete, ``--record`` passed 31
+checks, and the release build passed 32 (``runs/release_2.1.rst``).
 
 .. list-table::
    :header-rows: 1

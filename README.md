@@ -144,8 +144,12 @@ check-views` checks the views in `views/` against the pin table of
 *Interface of the isolation unit* and against the routed database's own port
 timing with the derates, and `make verify-view-faults` plants the SS Liberty
 without derates and expects it to fail. `doc/integration.rst` is written for
-the die that places the six copies, and its section Release 2.0 says where
-the spare cells are and how a metal-only change finds them.
+the die that places the six copies. Its section Release 2.0 says where the
+spare cells are and how a metal-only change finds them, and its section
+Release 2.1 gives the views, masks, spares and scan chain that 2.1 changes.
+`eco/views/` holds the views of release 2.1, written by `make eco-views` from
+the ECO database with the derates and checked by the 2.1 configuration's
+`[[rebuilt]]` entries; its LEF is byte-identical to that of 2.0.
 
 ## Tests
 
@@ -326,7 +330,10 @@ holds every generated file.
   shift simulation passed with the spare flop in chain 7, and the spare
   report, floorplan check and measurements take it out of the set-aside by
   the mapping. Each has planted faults that it catches
-  (`make spare-faults-eco`, `make verify-spare-faults-eco`).
+  (`make spare-faults-eco`, `make verify-spare-faults-eco`). `.ci/run` on a
+  clean clone of commit 86856c5 with an empty `HOME` passed `make check`
+  (7 steps, the function checks of 2.1 on the patched copy included) in
+  712 s, with the release sign-off of 2.1 running beside it.
 
 ## Open items
 
