@@ -358,7 +358,14 @@ holds every generated file.
   (28 of 30, 18 of 20) passes.
 - The spare report checks the mapped connections, not that the 18 gates
   compute the zero detect; equivalence (sign-off's `equiv` and `rtl`) covers
-  the function.
+  the function. `eco/edit.py` reads the mapping with a looser parser than the
+  project's checks, so a file that the edit accepts can still fail them.
+- The scan shift simulation drives `clk` and `ring_clk` in phase, so a spare
+  flop on the wrong one of the two would still shift; only the floorplan
+  check's trace of each chain's clock catches that.
+- In the patched copy, `make verify-faults` cannot plant its `measure_clock`
+  fault, which needs the global-placement database that only the 2.0 build
+  holds; that fault is caught on the 2.0 build.
 
 - The Liberty views of release 1.0 carry no on-chip variation, because
   `write_timing_model` does not apply the constraints' derates. The views of
