@@ -429,7 +429,7 @@ uses its spare cells. The release 2.1 build is run r16.
      - The change routes on M2 to M5. M1 carries only the landing of each
        ``VIA12`` on a cell pin.
      - Sign-off DRC on its own windows, and further ``--seed`` draws over the
-       windows that hold changed shapes: ten draws reached 7 of the 9, with
+       windows that hold changed shapes: 32 draws reached 8 of the 9, with
        no marker outside the stock list (run r16's record lists them).
 
 The same readings worked these cases through without a fault. The 168-step

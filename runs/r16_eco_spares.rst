@@ -232,8 +232,8 @@ DRC windows
 Sign-off's ``drc`` checks 36 of the die's 176 windows of about 10 um. The
 changed wiring lies in 9 windows, and the default draw holds none of them.
 Further draws with ``signoff run signoff/isolation_unit_eco.toml --only drc
---seed N --out build/signoff/drc_draws/seedN`` were run until every such
-window had been checked; ``scripts/drc_windows.py`` finds the windows of the
+--seed N --out build/signoff/drc_draws/seedN`` ran while time allowed;
+``scripts/drc_windows.py`` finds the windows of the
 changed wiring from the database and those of each draw from its window GDS
 clips.
 
@@ -288,14 +288,100 @@ clips.
      - (14,3), (15,3)
      - 0
      - 27,380 (14)
+   * - ``--seed 11``
+     - (14,2)
+     - 0
+     - 26,533 (14)
+   * - ``--seed 12``
+     - (13,0), (14,1)
+     - 0
+     - 27,448 (14)
+   * - ``--seed 13``
+     - (14,2), (14,3)
+     - 0
+     - 27,183 (14)
+   * - ``--seed 14``
+     - (14,2)
+     - 0
+     - 26,639 (14)
+   * - ``--seed 15``
+     - none
+     - 0
+     - 27,832 (14)
+   * - ``--seed 16``
+     - (14,3)
+     - 0
+     - 27,664 (14)
+   * - ``--seed 41``
+     - (14,2)
+     - 0
+     - 27,325 (14)
+   * - ``--seed 42``
+     - (15,3)
+     - 0
+     - 27,820 (14)
+   * - ``--seed 43``
+     - (14,1)
+     - 0
+     - 28,609 (14)
+   * - ``--seed 44``
+     - (14,1)
+     - 0
+     - 27,005 (14)
+   * - ``--seed 45``
+     - (14,1)
+     - 0
+     - 27,317 (14)
+   * - ``--seed 46``
+     - (14,1), (14,3)
+     - 0
+     - 27,197 (15)
+   * - ``--seed 47``
+     - (14,1), (14,2), (14,3)
+     - 0
+     - 26,242 (15)
+   * - ``--seed 48``
+     - (14,1), (15,3)
+     - 0
+     - 27,370 (14)
+   * - ``--seed 81``
+     - (12,0), (14,3), (15,3)
+     - 0
+     - 27,293 (14)
+   * - ``--seed 82``
+     - (12,0), (14,1), (14,3)
+     - 0
+     - 26,942 (14)
+   * - ``--seed 83``
+     - (14,2), (14,3)
+     - 0
+     - 25,932 (14)
+   * - ``--seed 84``
+     - (14,1), (15,3)
+     - 0
+     - 26,497 (14)
+   * - ``--seed 85``
+     - (15,3)
+     - 0
+     - 26,968 (14)
+   * - ``--seed 86``
+     - (14,1), (14,2)
+     - 0
+     - 28,315 (14)
+   * - ``--seed 87``
+     - (14,1)
+     - 0
+     - 26,566 (14)
+   * - ``--seed 88``
+     - (15,3)
+     - 0
+     - 28,197 (14)
 
 The windows are given as (column, row) from the die's south-west corner
-(``runs/r16_drc_windows.txt``, written by ``scripts/drc_windows.py``). After
-10 further draws, the windows (13,0), (15,0) on the south edge
-were still unchecked: the draws take windows of the south row less often
-than the others. Further draws ran on after this record; the README gives
-the state at the last landing. Every draw found no marker outside the stock
-list.
+(``runs/r16_drc_windows.txt``, written by ``scripts/drc_windows.py``). The
+32 further draws checked 8 of the 9 windows; window (15,0) on the
+south edge was never drawn, since the draws take windows of the south row
+less often than the others. No draw found a marker outside the stock list.
 
 Spares
 ------

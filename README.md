@@ -123,7 +123,7 @@ and the IR drop, which include 3 mW per SRAM on top of its Liberty view.
 | timing views | setup and hold arcs with OCV (release 1.1) | derates in every setup and hold arc of `eco/views/` at 6f92a0e, clock-to-output without (`make check-views-eco`) | derates in every setup and hold arc of `views/`, clock-to-output without (`make check-views`) | derates in every setup and hold arc of `eco/views/`, clock-to-output without (`make check-views` in the copy) |
 | spare cells | from release 2.0, 34 clusters of 16, inputs tied, outputs open | none | 544 spares and 34 tie cells; every type within 35.5 um of every standard cell, 99% within 25.6 um (`make spare-report`) | 18 in use, 526 tied and open; every type within 44.5 um (AND2), 38.2 um (NAND2, NOR2) or 35.5 um (the rest) of every standard cell (`make spare-report` with the mapping) |
 | margins | from release 1.1, setup at SS at least +47.5 ps, hold at least +4.0 ps | +52.3 and +4.009 ps (goals of the ECO configuration) | +62.7 and +8.1 ps (goals of `signoff/isolation_unit.toml`) | +62.7 and +8.1 ps (goals of `signoff/isolation_unit_eco.toml`) |
-| wire length, DRC markers | recorded; no class beyond a stock block's | 304,109 um; 25,700 stock markers in 14 rules (r13) | 304,401 um; 25,668 stock markers in 15 rules, `GATE.S.1` (11) new in the list (`make drc-classes`) | 304,769 um; 25,668 stock markers in 15 rules in the default windows, none outside the stock list there or in ten further draws, which checked 7 of the 9 windows that hold the change (`runs/r16_eco_spares.rst`) |
+| wire length, DRC markers | recorded; no class beyond a stock block's | 304,109 um; 25,700 stock markers in 14 rules (r13) | 304,401 um; 25,668 stock markers in 15 rules, `GATE.S.1` (11) new in the list (`make drc-classes`) | 304,769 um; 25,668 stock markers in 15 rules in the default windows, none outside the stock list there or in 32 further draws, which checked 8 of the 9 windows that hold the change (`runs/r16_eco_spares.rst`) |
 
 ## Hand-off views
 
@@ -341,10 +341,10 @@ holds every generated file.
   does not keep the corner spacing of M3. Five keep-outs found from
   sign-off's `routing` markers over two routes stand in; a later change can
   need others (`runs/r16_eco_spares.rst`).
-- Sign-off's DRC draws 36 of 176 windows. Ten further draws of release 2.1
-  (`--seed 1` to `10`) checked 7 of the 9 windows that hold the change's
-  wiring, without a marker outside the stock list; the windows (13,0) and
-  (15,0) on the south edge were not yet drawn (`runs/r16_drc_windows.txt`).
+- Sign-off's DRC draws 36 of 176 windows. Thirty-two further draws of release 2.1
+  checked 8 of the 9 windows that hold the change's wiring, without a marker
+  outside the stock list; window (15,0) on the south edge was never drawn
+  (`runs/r16_drc_windows.txt`).
 - Sign-off's hold at SS of release 2.1 is +23.0 ps against +24.8 ps in 2.0,
   on the path from `scan_in[7]` to the first flop of chain 7, far from the
   change. The cause was not traced. Every other slack is within 0.1 ps of
