@@ -138,7 +138,7 @@ SIGNOFF_SCRIPTS := scan-sim four-state-sim measure-routed check-views spare-repo
 SIGNOFF_VARS := FOUR_STATE_NETLISTS="$(BUILD)/1_synth.v $(BUILD)/6_final.v" SPEF=$(BUILD)/5_eco.spef
 
 # the committed views are judged against these, so they are not copied over here;
-# a release passes SIGNOFF_ARGS=--release. Release 2.1 follows, as an ECO on 2.0's database
+# a release passes SIGNOFF_ARGS=--release
 signoff: $(BUILD)/views/$(DESIGN)_ff.lib
 	@failed=""; \
 	$(or $(SIGNOFF),signoff) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
@@ -146,8 +146,6 @@ signoff: $(BUILD)/views/$(DESIGN)_ff.lib
 		echo "== make $$target"; \
 		$(MAKE) --no-print-directory $$target $(SIGNOFF_VARS) || failed="$$failed $$target"; \
 	done; \
-	echo "== make signoff-eco"; \
-	$(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

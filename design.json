@@ -30,7 +30,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=seeds", "+test=paced", "+test=sums", "+test=core_reset", "+test=ring_reset", "+test=ring_load", "+test=stream_errors", "+test=stream_error_pass", "+test=random +seed=1", "+test=random +seed=2"]
+    "plusargs": ["+test=workload", "+test=seeds", "+test=paced", "+test=sums", "+test=core_reset", "+test=ring_reset", "+test=ring_load", "+test=stream_errors", "+test=stream_error_pass", "+test=zero_energy", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/isolation_model.py",

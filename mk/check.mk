@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PLACED_DB := $(BUILD)/3_1_global_place.odb
 CHECK_OUTPUT := build/signoff/$(DESIGN)_check
-CHECK_STEPS := check-signoff check-signoff-eco gpl check-early check-model check-model-eco check-floorplan
+CHECK_STEPS := check-signoff gpl check-early check-model check-floorplan
 
 .PHONY: check check-floorplan-routed $(filter check-%,$(CHECK_STEPS))
 
@@ -24,19 +24,12 @@ check:
 check-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CHECK_OUTPUT)
 
-# release 2.1 on the patched copy of the sources
-check-signoff-eco: eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CHECK_OUTPUT)_eco
-
 check-early:
 	test -f $(PLACED_DB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DB)
 
 check-model:
 	$(PYTHON) model/test_isolation_model.py
-
-check-model-eco: eco-sources
-	cd $(ECO) && $(PYTHON) model/test_isolation_model.py
 
 # the spare cells come in at the placement stage, after this database
 check-floorplan:

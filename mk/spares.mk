@@ -4,8 +4,8 @@ SPARE_FAULTS = $(VERIFY)/spare_faults
 SPARE_REPORT_RUN = SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/spare_report.tcl
 SPARE_COUNT = $(shell printf 'source flow/settings.tcl\nputs $$spares(count)\n' | tclsh)
 
-# the spares that a metal-only change takes into use (eco/energy_zero_spares.tsv for
-# release 2.1), left empty for a database in which every spare is still tied and open
+# the spares that a metal-only change takes into use (the spare mapping of release 2.1,
+# at its commit), left empty for a database in which every spare is still tied and open
 SPARE_MAP ?=
 
 .PHONY: spare-report spare-faults spare-faults-eco

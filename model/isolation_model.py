@@ -239,7 +239,7 @@ def event_results(cells, seeds, configuration: Optional[Configuration], event_nu
 
         if not (result.seed_error or result.no_configuration or result.stream_error):
             result.absolute_pass = result.sum <= in_use.absolute and not result.saturated
-            result.relative_pass = result.sum * 256 <= in_use.relative * seed.energy
+            result.relative_pass = seed.energy != 0 and result.sum * 256 <= in_use.relative * seed.energy
 
         results.append((result_cycle(number, engines), result))
     return results

@@ -153,8 +153,43 @@ def test_relative_threshold_at_equality():
 
 
 def test_zero_sum_passes_with_zero_thresholds():
-    result = single(empty_cells(), Seed.make(0, 7, 5, 0), configuration(3, 0, absolute=0, relative=0))
+    result = single(empty_cells(), Seed.make(1, 7, 5, 0), configuration(3, 0, absolute=0, relative=0))
     assert result.absolute_pass and result.relative_pass and result.isolated
+    result = single(empty_cells(), Seed.make(0, 7, 5, 0), configuration(3, 0, absolute=0, relative=0))
+    assert result.absolute_pass
+    assert not result.relative_pass and not result.isolated
+
+
+# zero cluster energy
+
+def test_zero_energy_fails_relative_with_zero_sum():
+    result = single(empty_cells(), Seed.make(0, 7, 5, 0), configuration(3, 0, absolute=SUM_MAX - 1, relative=255))
+    assert result.sum == 0
+    assert result.absolute_pass
+    assert not result.relative_pass and not result.isolated
+    assert result.word() >> 20 & 0x7 == 0x1
+
+
+def test_zero_energy_fails_relative_with_sum_above_zero():
+    result = single(window_cells(5, 7), Seed.make(0, 7, 5, 0), configuration(3, 0, absolute=SUM_MAX - 1, relative=255))
+    assert result.sum == 28 * GROUPS
+    assert result.absolute_pass
+    assert not result.relative_pass and not result.isolated
+
+
+def test_smallest_and_top_bit_energies_pass_with_zero_sum():
+    for energy in (1, 0x8000):
+        result = single(empty_cells(), Seed.make(energy, 7, 5, 0), configuration(3, 0, absolute=0, relative=0))
+        assert result.sum == 0
+        assert result.absolute_pass and result.relative_pass and result.isolated, energy
+
+
+def test_zero_energy_in_alternate_slots():
+    energies = [0, 0x8000, 0, 1, 0, 0xFFFF, 0, 2]
+    seeds = [Seed.make(energy, 7, 5, number) for number, energy in enumerate(energies)]
+    results = event_results(empty_cells(), seeds, configuration(3, 0, relative=0), 12)
+    assert [result.relative_pass for cycle, result in results] == [energy != 0 for energy in energies]
+    assert [result.isolated for cycle, result in results] == [energy != 0 for energy in energies]
 
 
 # flags

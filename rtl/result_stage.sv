@@ -40,6 +40,7 @@ module result_stage #(
     logic                  saturated;
     logic                  absolute_pass;
     logic                  relative_pass;
+    logic                  energy_zero_4;
     logic                  passes;
     logic [63:0]           word;
 
@@ -96,6 +97,12 @@ module result_stage #(
         end
     end
 
+    // from release 2.1 a seed of zero cluster energy fails the relative test;
+    // the zero detect is registered beside seed_field[4], off the compare path
+    always_ff @(posedge result_clk) begin
+        energy_zero_4 <= seed_field[3][15:0] == 16'd0;
+    end
+
     // relative limit, one adder per stage
     always_ff @(posedge result_clk) begin
         for (int i = 0; i < 4; i++) begin
@@ -133,7 +140,7 @@ module result_stage #(
     assign saturated = sum_4 == 20'hfffff;
     assign passes = ~error[4] & ~stream_error & configuration_valid;
     assign absolute_pass = passes & ~saturated & (sum_4 <= absolute_threshold);
-    assign relative_pass = passes & ({sum_4, 8'd0} <= {4'd0, product_4});
+    assign relative_pass = passes & ~energy_zero_4 & ({sum_4, 8'd0} <= {4'd0, product_4});
 
     assign word = {~configuration_valid, error[4], stream_error, read_overflow, event_number, seed_field[4][15:0], seed_field[4][19:16], seed_field[4][23:20], seed_field[4][27:24], saturated, absolute_pass & relative_pass, relative_pass, absolute_pass, sum_4};
 

@@ -89,3 +89,14 @@ fails = "bench"
 name = "relative_pass_without_stream_error"
 patch = "tests/faults/relative_pass_without_stream_error.patch"
 fails = "bench"
+
+# the zero cluster energy rule of the relative test, folded in from release 2.1
+[[fault]]
+name = "energy_zero_without_bit_15"
+patch = "tests/faults/energy_zero_without_bit_15.patch"
+fails = "bench"
+
+[[fault]]
+name = "energy_zero_one_stage_late"
+patch = "tests/faults/energy_zero_one_stage_late.patch"
+fails = "bench"
