@@ -69,7 +69,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.key
 	$(call run_stage,$(YOSYS) -c flow/synth.tcl,1_synth)
 
 $(BUILD)/floorplan.key: $(BUILD)/1_synth.v FORCE
-	$(call update_key, cat $(BUILD)/synth.key flow/floorplan.tcl flow/common.tcl flow/libraries.tcl floorplan/isolation_unit_frame.def; $(call settings,floorplan); $(OPENROAD) -version)
+	$(call update_key, cat $(BUILD)/synth.key flow/floorplan.tcl flow/common.tcl flow/libraries.tcl scripts/spare_map.tcl floorplan/isolation_unit_frame.def; $(call settings,floorplan); $(OPENROAD) -version)
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.key
 	$(call run_stage,$(OPENROAD_RUN) flow/floorplan.tcl,2_1_floorplan)

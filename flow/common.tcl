@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source scripts/spare_map.tcl
 
 proc read_libraries {} {
     global common platform
@@ -47,13 +48,20 @@ proc read_constraints {} {
 }
 
 # the spare flops' clock pins are tied low, so check_setup lists exactly those
-# as unclocked and nothing else may remain
+# as unclocked and nothing else may remain. A spare flop that a metal-only change
+# has taken into use (SPARE_MAP) is clocked like any other flop
 proc check_constraints {report} {
     tee -quiet -file $report -variable ::setup_checks {check_setup -verbose}
+    set used {}
+    set map [spare_map_file]
+    if {$map ne ""} {
+        set used [dict keys [dict get [read_spare_map $map] spares]]
+    }
     set spare_flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-            lappend spare_flops [$inst getName]/CLK
+        set name [$inst getName]
+        if {[string match spare_* $name] && [[$inst getMaster] isSequential] && $name ni $used} {
+            lappend spare_flops $name/CLK
         }
     }
     set remaining {}
@@ -81,6 +89,32 @@ proc check_constraints {report} {
         puts $::setup_checks
         error "check_setup is not clean, see $report: [lindex $remaining 0]"
     }
+}
+
+# the clock gate that drives each SRAM clock pin, as a list of gate, SRAM and pin
+proc sram_clock_gates {block} {
+    global common cts
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $common(macro)} {
+            continue
+        }
+        foreach pin $cts(macro_clock_pins) {
+            set net [[$inst findITerm $pin] getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                error "[$inst getName]/$pin is not driven by a clock gate"
+            }
+            if {[llength [$net getITerms]] != 2} {
+                error "the gate of [$inst getName]/$pin drives other pins too"
+            }
+            lappend gates [list [$driver getInst] $inst $pin]
+        }
+    }
+    if {[llength $gates] != 16} {
+        error "[llength $gates] SRAM clock gates, 16 expected"
+    }
+    return $gates
 }
 
 # spare cells are unclocked and stay off the chains, so every script that sets

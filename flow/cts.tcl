@@ -11,25 +11,38 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the tree builder clocks macros from a tree of their own, early against the flops,
-# so the SRAM clock pins are taken off their net here and joined to the register tree below
-set srams {}
+# each SRAM clock pin is driven by its own clock gate, which is the pin's leaf
+# driver. The tree builder would give those gates a tree of their own, early
+# against the flops, so they are taken off the clock net here and joined to the
+# register tree below
+set gate_nets {}
+foreach gate [sram_clock_gates $block] {
+    set inst [lindex $gate 0]
+    set iterm [$inst findITerm CLK]
+    dict set gate_nets [$inst getName] [[$iterm getNet] getName]
+    $iterm disconnect
+}
+
+# a gate of a few flops (a density table entry) drives them directly. The tree
+# builder puts buffers under each gate all the same, so they are found here and
+# taken out below, once the gate has its place in the tree
+set small_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $common(macro)} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $gate_nets [$inst getName]]} {
         continue
     }
-    set net ""
-    foreach pin $cts(macro_clock_pins) {
-        set iterm [$inst findITerm $pin]
-        set pin_net [$iterm getNet]
-        if {$net ne "" && $pin_net ne $net} {
-            error "clock pins of [$inst getName] are on different nets"
+    set net [[$inst findITerm GCLK] getNet]
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            incr flops
         }
-        set net $pin_net
-        $iterm disconnect
     }
-    dict set srams [$inst getName] [$net getName]
+    if {$flops > 0 && $flops == [llength [$net getITerms]] - 1 && $flops <= $cts(leaf_gate_fanout)} {
+        lappend small_gates [$inst getName]
+    }
 }
+puts "cts: [dict size $gate_nets] SRAM gates are leaf drivers, [llength $small_gates] gates of up to $cts(leaf_gate_fanout) flops drive them directly"
 
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
     -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
@@ -77,52 +90,105 @@ proc leaf_buffers {net} {
     return $leaves
 }
 
-# each SRAM gets its own buffer beside the nearest leaf buffer of its tree,
-# so that it is clocked at the level of the flops. The leaves are found before
-# any SRAM buffer is added, since that buffer would count as a leaf itself and
-# chain every later SRAM onto the first one's net
+# each SRAM gate is clocked from two levels above the leaf buffer nearest to it,
+# because its pin would otherwise be clocked about 30 ps after the flops that
+# write it, and each wdata_in bit then took three to four hold buffers. The
+# leaves are found before any gate is joined, since a gate would otherwise count
+# as a leaf itself
 set leaves_of {}
-foreach net_name [lsort -unique [dict values $srams]] {
+foreach net_name [lsort -unique [dict values $gate_nets]] {
     dict set leaves_of $net_name [leaf_buffers [$block findNet $net_name]]
 }
-foreach {name net_name} $srams {
+foreach name [dict keys $gate_nets] {
+    set net_name [dict get $gate_nets $name]
     set inst [$block findInst $name]
     set leaves [dict get $leaves_of $net_name]
     if {[llength $leaves] == 0} {
         error "no leaf buffer under $net_name for $name"
     }
-    lassign [[$inst findITerm [lindex $cts(macro_clock_pins) 0]] getAvgXY] found pin_x pin_y
+    lassign [[$inst findITerm CLK] getAvgXY] found gate_x gate_y
     set best ""
     foreach leaf $leaves {
         lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf
             set best_distance $distance
         }
     }
     set parent [[$best findITerm A] getNet]
-    puts [format "%s: clock from the parent of %s, %.1f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
-    set loads {}
-    foreach pin $cts(macro_clock_pins) {
-        [$inst findITerm $pin] connect $parent
-        lappend loads [get_pins $name/$pin]
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "the leaf buffer [$best getName] nearest to $name has no buffer above it"
     }
-
-    # the buffer goes outside the halo, on the pin side of the macro
-    set box [$inst getBBox]
-    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-    set x [expr {double($pin_x) / $dbu + $side * ($floorplan(macro_halo) + 1.0)}]
-    set y [expr {double($pin_y) / $dbu - 1.0}]
-    set index [lsearch -exact [dict keys $srams] $name]
-    insert_buffer -buffer_cell $cts(macro_buffer) -net [$parent getName] -load_pins $loads \
-        -location [list $x $y] -buffer_name clkbuf_sram_$index -net_name clk_sram_$index
-
-    # insert_buffer appends a count to both names
-    set net [[$inst findITerm [lindex $cts(macro_clock_pins) 0]] getNet]
-    [[$net getFirstOutput] getInst] rename clkbuf_sram_$index
-    $net rename clk_sram_$index
+    set parent [[[$driver getInst] findITerm A] getNet]
+    puts [format "%s: clock from two levels above %s, %.1f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+    [$inst findITerm CLK] connect $parent
 }
+
+# the buffers under each small gate go, and its flops hang on the gate itself
+proc buffers_below {net} {
+    set buffers {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[[$load getMaster] isSequential]} {
+            lappend flops $iterm
+        } elseif {[string match BUF* [[$load getMaster] getName]]} {
+            lappend buffers $load
+            # the builder's dummy loads drive nothing
+            set output [[$load findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lassign [buffers_below $output] more_buffers more_flops
+                lappend buffers {*}$more_buffers
+                lappend flops {*}$more_flops
+            }
+        } else {
+            error "[$load getName] under a small clock gate is neither a flop nor a buffer"
+        }
+    }
+    return [list $buffers $flops]
+}
+set removed 0
+foreach name $small_gates {
+    set gate_net [[[$block findInst $name] findITerm GCLK] getNet]
+    lassign [buffers_below $gate_net] buffers flops
+    foreach iterm $flops {
+        $iterm disconnect
+        $iterm connect $gate_net
+    }
+    foreach buffer [lreverse $buffers] {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+    }
+}
+puts "cts: $removed clock buffers removed under the small gates"
+
+# the active gate of a density table entry moves onto its shadow gate's net, so
+# that the copy between them, with no logic between the flops, has a common
+# clock path down to the two gates
+set moved 0
+foreach name $small_gates {
+    set sibling [string map {u_active_gate u_shadow_gate} $name]
+    if {$sibling eq $name || $sibling ni $small_gates} {
+        continue
+    }
+    set clock [[$block findInst $name] findITerm CLK]
+    set shadow_net [[[$block findInst $sibling] findITerm CLK] getNet]
+    if {[$clock getNet] ne $shadow_net} {
+        $clock disconnect
+        $clock connect $shadow_net
+        incr moved
+    }
+}
+puts "cts: $moved active gates moved onto their shadow gate's net"
 detailed_placement
 
 # shift links by leaf buffer

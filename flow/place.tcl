@@ -15,9 +15,27 @@ foreach tie_pin $place(tie_pins) {
     repair_tie_fanout -separation 1.0 $tie_pin
 }
 
+# each SRAM clock gate stands outside the halo beside its pin, the write gate
+# a row below the read gate, and is then held there as the pin's leaf driver
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_places {}
+foreach gate [sram_clock_gates $block] {
+    lassign $gate inst sram pin
+    lassign [[$sram findITerm $pin] getAvgXY] found pin_x pin_y
+    set box [$sram getBBox]
+    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$pin_x + $side * round(($floorplan(macro_halo) + 0.5) * $dbu) - ($side < 0 ? $width : 0)}]
+    set y [expr {$pin_y - ($pin eq "wclk" ? 2 : 1) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend gate_places $inst
+}
+
 # spares go in after the tie repair, which would give every spare input a tie of its own
 source flow/spares.tcl
-set block [ord::get_db_block]
 set spare_cells [insert_spares $block]
 set spare_count [llength [lsearch -all -glob [lmap inst $spare_cells {$inst getName}] spare_*]]
 if {$spare_count != $spares(count)} {
@@ -39,6 +57,9 @@ foreach inst $spare_cells {
 puts $file [format "spare cells %d and tie cells %d, fixed; largest move in legalization %.2f um" \
     $spare_count [expr {[llength $spare_cells] - $spare_count}] $moved]
 close $file
+foreach inst $gate_places {
+    $inst setPlacementStatus FIRM
+}
 # the placer's own buffers can drive 60 to 150 loads, and in run r08 two of 74 and 83
 # loads broke the slew limit once routed. The fanout bound is set here and not in
 # the constraints, because the timing-driven global placement stops on it (RSZ-2008).

@@ -83,16 +83,20 @@ set cts(root_buffer) BUFx16f_ASAP7_75t_SL
 set cts(cluster_size) 20
 set cts(cluster_diameter) 50
 set cts(macro_clock_pins) {rclk wclk}
-set cts(macro_buffer) BUFx8_ASAP7_75t_SL
+# a clock gate of at most this many flops drives them directly, with no tree below it
+set cts(leaf_gate_fanout) 12
 set cts(trunk_width) {}
 set cts(trunk_spacing) {}
-# margins in ps over the goals of +47.5 setup at SS and +4 hold, so that the goals
-# hold with room. In run r13 the tree stage's setup estimate came within 1 ps of
-# the extracted figure and global route's read 26 ps low, so global route aims
-# lower. Hold at the tree stage misses the extraction by up to 34 ps either way
-# (run r08 at FF), so it aims just over the goal and the later stages repair more.
+# setup margins in ps over the goal of +47.5 at SS. In run r13 the tree stage's
+# setup estimate came within 1 ps of the extracted figure and global route's read
+# 26 ps low, so global route aims lower. Hold at the tree stage misses the
+# extraction by up to 34 ps either way (run r08 at FF), so the tree repairs hold
+# to the constraints alone; global route adds its own estimate error (7.4 ps at
+# the 99th percentile in run r13), and the ECO stage repairs on extracted
+# parasitics to the goal of +4 ps and 1 ps more, because r13 read 3.8 ps at SS
+# after a repair to 4
 set cts(setup_margin) 60
-set cts(hold_margin) 6
+set cts(hold_margin) 0
 set cts(max_utilization) 80
 set cts(worst_paths) 20
 
@@ -106,7 +110,7 @@ set route(congestion_iterations) 50
 set route(slew_margin) 30
 set route(cap_margin) 10
 set route(setup_margin) 30
-set route(hold_margin) 10
+set route(hold_margin) 7
 set route(max_utilization) 80
 set route(least_setup_slack) -30
 set route(antenna_iterations) 5
@@ -117,7 +121,7 @@ set route(worst_paths) 20
 set eco(slew_margin) 10
 set eco(cap_margin) 10
 set eco(setup_margin) 55
-set eco(hold_margin) 8
+set eco(hold_margin) 5
 set eco(max_utilization) 80
 set eco(worst_paths) 20
 

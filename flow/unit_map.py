@@ -20,6 +20,7 @@ colours = [
     ("u_config_", (194, 165, 207)),
 ]
 spare = (230, 0, 170)
+sram_gate = (255, 215, 0)
 other = (200, 200, 200)
 macro = (60, 60, 60)
 background = (255, 255, 255)
@@ -45,6 +46,7 @@ def fill(box, colour):
 
 
 spares = []
+gates = []
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
@@ -56,6 +58,9 @@ for inst in block.getInsts():
     if name.startswith(("spare_", "tie_spare_")):
         spares.append(inst.getBBox())
         continue
+    if name.startswith("layer_group[") and (".u_read_gate." in name or ".u_write_gate." in name):
+        gates.append(inst.getBBox())
+        continue
     colour = other
     for prefix, unit_colour in colours:
         if name.startswith(prefix):
@@ -63,10 +68,11 @@ for inst in block.getInsts():
             break
     fill(inst.getBBox(), colour)
 
-# spare clusters last and a pixel wider, so that they show at any scale
-for box in spares:
-    odb_box = odb.Rect(box.xMin() - int(1 / scale), box.yMin() - int(1 / scale), box.xMax() + int(1 / scale), box.yMax() + int(1 / scale))
-    fill(odb_box, spare)
+# spare clusters and SRAM clock gates last and a pixel wider, so that they show at any scale
+for boxes, colour in ((spares, spare), (gates, sram_gate)):
+    for box in boxes:
+        odb_box = odb.Rect(box.xMin() - int(1 / scale), box.yMin() - int(1 / scale), box.xMax() + int(1 / scale), box.yMax() + int(1 / scale))
+        fill(odb_box, colour)
 
 # png, eight-bit rgb
 raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)

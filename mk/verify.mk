@@ -14,6 +14,8 @@ endef
 PLACED_STAGES := 6_final 5_eco 5_route 4_cts 3_place 3_1_global_place
 LATEST_DB = $(firstword $(wildcard $(patsubst %,$(BUILD)/%.odb,$(PLACED_STAGES))))
 FOUR_STATE_NETLISTS ?= $(BUILD)/1_synth.v
+# the specification's bound on the repair's hold buffers
+HOLD_BUFFER_LIMIT ?= 600
 ROUTED_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_eco.odb $(BUILD)/5_route.odb))
 
 # netlist of database $$db as $(VERIFY)/scan/$$stage.v, physical cells left out
@@ -24,7 +26,7 @@ define write_netlist
 		|| { echo "scan-sim: FAIL, no netlist from $$db, see $(VERIFY)/scan/$$stage.netlist.log"; exit 1; }
 endef
 
-.PHONY: scan-sim four-state-sim measure-placed measure-cts measure-routed hold-gap verify-faults verify-view-faults check-views
+.PHONY: layout-map scan-sim four-state-sim measure-placed measure-cts measure-routed hold-gap verify-faults verify-hold-faults verify-view-faults check-views
 
 # scan shift through every chain of a placed database (DB), in Verilator
 scan-sim:
@@ -50,11 +52,11 @@ measure-placed:
 	DB=$(or $(DB),$(BUILD)/3_place.odb) MEASURE="cells vt pins" SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/measure_layout.tcl
 
 measure-cts:
-	DB=$(or $(DB),$(BUILD)/4_cts.odb) MEASURE="clock hold" SPEF=$(SPEF) SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/measure_layout.tcl
+	DB=$(or $(DB),$(BUILD)/4_cts.odb) MEASURE="clock hold" SPEF=$(SPEF) SPARE_MAP=$(SPARE_MAP) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(VERIFY_RUN) scripts/measure_layout.tcl
 
 measure-routed:
 	@test -n "$(or $(DB),$(ROUTED_DB))" || { echo "measure: FAIL, no routed database"; exit 1; }
-	DB=$(or $(DB),$(ROUTED_DB)) MEASURE="cells vt pins clock density hold" SPEF=$(SPEF) SPARE_MAP=$(SPARE_MAP) \
+	DB=$(or $(DB),$(ROUTED_DB)) MEASURE="cells vt pins clock density hold" SPEF=$(SPEF) SPARE_MAP=$(SPARE_MAP) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) \
 		$(VERIFY_RUN) scripts/measure_layout.tcl
 
 # hold slack at global route against the extracted figure, per endpoint
@@ -85,6 +87,10 @@ verify-faults:
 	$(PYTHON) tests/cases/swap_scan_inputs.py $(VERIFY)/scan/$$stage.v $$chains $(VERIFY)/faults/swapped.v; \
 	$(call expect_failure,scan_sim,SPARES_EXPECTED=$$spares SPARE_MAP=$(SPARE_MAP) $(PYTHON) scripts/scan_shift_sim.py --netlist $(VERIFY)/faults/swapped.v \
 		--chains $$chains --work $(VERIFY)/faults/swapped --threads $(VERIFY_THREADS),FAIL chain 3$(comma) simulation); \
+	$(PYTHON) tests/cases/move_flop_clock.py $(VERIFY)/scan/$$stage.v $$chains $(VERIFY)/faults/moved_clock.v; \
+	$(call expect_failure,scan_sim_moved_clock,SPARES_EXPECTED=$$spares SPARE_MAP=$(SPARE_MAP) $(PYTHON) scripts/scan_shift_sim.py \
+		--netlist $(VERIFY)/faults/moved_clock.v --chains $$chains --work $(VERIFY)/faults/moved_clock \
+		--threads $(VERIFY_THREADS),FAIL chain 8$(comma) simulation: .* with ring_clk alone running); \
 	$(PYTHON) tests/cases/remove_flop_reset.py $(BUILD)/1_synth.v $(VERIFY)/faults/no_reset.v; \
 	$(call expect_failure,four_state_sim,$(PYTHON) scripts/four_state_sim.py --netlist $(VERIFY)/faults/no_reset.v \
 		--work $(VERIFY)/faults/no_reset,^X result_valid); \
@@ -107,18 +113,30 @@ verify-faults:
 			|| failed="$$failed spare_map"; \
 		grep "^spare-faults-eco" $(VERIFY)/faults/spare_faults_eco.log || true; \
 	fi; \
-	flow_faults="extra_flop renamed_spare"; \
-	if [ -n "$(SPARE_MAP)" ]; then \
-		flow_faults=""; \
-		echo "verify-faults: SKIP flow_setup_extra_flop and flow_setup_renamed_spare, because check_constraints of the flow takes every spare_* flop as unclocked and so fails on a database with a used spare flop even without a fault"; \
-	fi; \
-	for fault in $$flow_faults; do \
-		if DB=$$db FAULT=$$fault REPORT=$(VERIFY)/faults/flow_setup_$$fault.txt $(VERIFY_RUN) tests/cases/flow_setup_check.tcl \
+	$(MAKE) --no-print-directory verify-hold-faults DB=$$db || failed="$$failed hold_limit"; \
+	for fault in extra_flop renamed_spare; do \
+		if SPARE_MAP=$(SPARE_MAP) DB=$$db FAULT=$$fault REPORT=$(VERIFY)/faults/flow_setup_$$fault.txt $(VERIFY_RUN) tests/cases/flow_setup_check.tcl \
 			> $(VERIFY)/faults/flow_setup_$$fault.log 2>&1 || ! grep -q "check_setup is not clean" $(VERIFY)/faults/flow_setup_$$fault.log; \
 		then failed="$$failed flow_setup_$$fault"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "verify-faults: a bad input was not caught:$$failed"; exit 1; fi; \
 	echo "verify-faults: every check failed on its bad input"
+
+# 700 planted hold buffers against a limit set 350 above the database's own count
+verify-hold-faults:
+	@db="$(or $(DB),$(ROUTED_DB))"; failed=""; faults=$(VERIFY)/faults; \
+	test -n "$$db" || { echo "verify-hold-faults: FAIL, no routed database"; exit 1; }; \
+	mkdir -p $$faults; \
+	count=$$(DB=$$db MEASURE=hold HOLD_BUFFER_LIMIT=1000000 SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/measure_layout.tcl \
+		| awk '$$1 == "total" {print $$2}'); \
+	test -n "$$count" || { echo "verify-hold-faults: FAIL, no hold buffer count for $$db"; exit 1; }; \
+	DB=$$db PLANT_COUNT=700 OUT=$$faults/planted_hold.odb $(VERIFY_RUN) tests/cases/plant_hold_buffers.tcl > $$faults/plant_hold_buffers.log 2>&1 \
+		|| { echo "verify-hold-faults: FAIL, tests/cases/plant_hold_buffers.tcl wrote no database, see $$faults/plant_hold_buffers.log"; exit 1; }; \
+	limit=$$((count + 350)); \
+	$(call expect_failure,measure_hold_limit,DB=$$faults/planted_hold.odb MEASURE=hold HOLD_BUFFER_LIMIT=$$limit SPARE_MAP=$(SPARE_MAP) \
+		$(VERIFY_RUN) scripts/measure_layout.tcl,measure: FAIL$(comma) $$((count + 700)) hold buffers$(comma) limit $$limit); \
+	if [ -n "$$failed" ]; then echo "verify-hold-faults: a bad input was not caught:$$failed"; exit 1; fi; \
+	echo "verify-hold-faults: the hold bound failed on $$((count + 700)) hold buffers against a limit of $$limit"
 
 # the built views with the SS Liberty from before the derates, checked in a folder of their own;
 # every setup and hold arc at SS fails, so only the count and the expected line are printed
@@ -201,3 +219,9 @@ verify-spare-faults-eco:
 		--threads $(VERIFY_THREADS),scan-sim: FAIL$(comma) .*unchained_spare.txt: 1 spare flops of .* are on no chain); \
 	if [ -n "$$failed" ]; then echo "verify-spare-faults-eco: a bad input was not caught:$$failed"; exit 1; fi; \
 	echo "verify-spare-faults-eco: every check failed on the swapped spare flop and on the chain report without it"
+
+# the README's picture of the final database, cells coloured by unit
+LAYOUT_MAP ?= runs/release_3.0_layout.png
+layout-map:
+	@test -f $(BUILD)/6_final.odb || { echo "layout-map: FAIL, no $(BUILD)/6_final.odb"; exit 1; }
+	$(OPENROAD) -python -no_splash -exit flow/unit_map.py $(BUILD)/6_final.odb $(LAYOUT_MAP) 900

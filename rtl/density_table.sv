@@ -17,61 +17,58 @@ module density_table #(
 
     logic [9:0] shadow [8][12];
     logic [9:0] active [8][12];
-    logic       active_clk;
 
-    // shadow copy, one clock gate per layer group
+    // every entry has its own shadow gate and its own active gate, so that
+    // the entries need no enable mux. The flow clocks both gates of an entry
+    // from one net of the tree, which keeps the copy from shadow to active,
+    // with no logic between the flops, off the hold repair. Each gate drives
+    // its ten flops with no buffer, over up to 60 um, so it is an ICGx4
     for (genvar g = 0; g < 8; g++) begin : write_group
-        logic        port_valid;
-        logic [5:0]  port_entry;
-        logic [9:0]  port_value;
-        logic [11:0] hit;
-        logic        group_clk;
+        logic       port_valid;
+        logic [5:0] port_entry;
+        logic [9:0] port_value;
 
         assign port_valid = (g < 4) ? front_valid : back_valid;
         assign port_entry = (g < 4) ? front_entry : back_entry;
         assign port_value = (g < 4) ? front_value : back_value;
 
-        for (genvar r = 0; r < 12; r++) begin : ring
-            assign hit[r] = port_valid & (port_entry == 6'((g % 4) * 12 + r));
-        end
-
-        clock_gate u_clock_gate (
-            .clk         (clk),
-            .enable      (|hit),
-            .test_enable (scan_en),
-            .gated_clk   (group_clk)
-        );
-
         for (genvar r = 0; r < 12; r++) begin : entry
-            logic [9:0] value;
+            logic       hit;
+            logic       shadow_clk;
+            logic       active_clk;
+            logic [9:0] shadow_value;
+            logic [9:0] active_value;
 
-            always_ff @(posedge group_clk) begin
-                if (hit[r]) begin
-                    value <= port_value;
-                end
+            assign hit = port_valid & (port_entry == 6'((g % 4) * 12 + r));
+
+            clock_gate #(
+                .DRIVE (4)
+            ) u_shadow_gate (
+                .clk         (clk),
+                .enable      (hit),
+                .test_enable (scan_en),
+                .gated_clk   (shadow_clk)
+            );
+
+            clock_gate #(
+                .DRIVE (4)
+            ) u_active_gate (
+                .clk         (clk),
+                .enable      (load),
+                .test_enable (scan_en),
+                .gated_clk   (active_clk)
+            );
+
+            always_ff @(posedge shadow_clk) begin
+                shadow_value <= port_value;
             end
-
-            assign shadow[g][r] = value;
-        end
-    end
-
-    // active copy
-    clock_gate u_active_gate (
-        .clk         (clk),
-        .enable      (load),
-        .test_enable (scan_en),
-        .gated_clk   (active_clk)
-    );
-
-    for (genvar g = 0; g < 8; g++) begin : active_group
-        for (genvar r = 0; r < 12; r++) begin : entry
-            logic [9:0] value;
 
             always_ff @(posedge active_clk) begin
-                value <= shadow[g][r];
+                active_value <= shadow_value;
             end
 
-            assign active[g][r] = value;
+            assign shadow[g][r] = shadow_value;
+            assign active[g][r] = active_value;
         end
     end
 

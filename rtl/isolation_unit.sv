@@ -320,6 +320,7 @@ module isolation_unit #(
 
         sram_128x64_2p u_sram (
             .clk           (clk),
+            .scan_en       (scan_en),
             .read_enable   (sram_read_enable[g]),
             .read_address  (sram_read_address[7*g +: 7]),
             .read_data     (sram_read_data[64*g +: 64]),
@@ -338,6 +339,8 @@ module isolation_unit #(
         .ENGINES (ENGINES)
     ) u_crossbar (
         .clk               (clk),
+        .reset             (core_reset),
+        .scan_en           (scan_en),
         .step_group        (step_group),
         .engine_address    (engine_address),
         .engine_read       (engine_read),

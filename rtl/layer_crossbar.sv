@@ -2,6 +2,8 @@ module layer_crossbar #(
     parameter int ENGINES = 8
 ) (
     input  logic                 clk,
+    input  logic                 reset,
+    input  logic                 scan_en,
     input  logic [2:0]           step_group,
     input  logic [7*ENGINES-1:0] engine_address,
     input  logic [ENGINES-1:0]   engine_read,
@@ -38,7 +40,27 @@ module layer_crossbar #(
         assign sram_read_enable[g] = selected[7];
         assign sram_read_address[7*g +: 7] = selected[6:0];
 
+        // the macro's output changes only after a read, so the output register
+        // is clocked only in the cycle after one
+        logic read_done;
+        logic output_clk;
+
         always_ff @(posedge clk) begin
+            if (reset) begin
+                read_done <= 1'b0;
+            end else begin
+                read_done <= sram_read_enable[g];
+            end
+        end
+
+        clock_gate u_output_gate (
+            .clk         (clk),
+            .enable      (read_done),
+            .test_enable (scan_en),
+            .gated_clk   (output_clk)
+        );
+
+        always_ff @(posedge output_clk) begin
             output_data <= sram_read_data[64*g +: 64];
         end
 

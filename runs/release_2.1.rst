@@ -73,7 +73,7 @@ signoff-eco`` then ran in the patched copy with the mapping
     four-state-sim: PASS build/isolation_unit/6_final.v, 1124 clk and 36 ring_clk samples after reset, 0 with X
     spare report: PASS, 544 spares (18 in use by eco/energy_zero_spares.tsv) and 34 tie cells in 34 clusters, 0 failures (build/isolation_unit/6_final.odb)
     floorplan check: every item passed in build/isolation_unit/6_final.odb
-    view check: every item passed in /work/s7rel/eco/views
+    view check: every item passed in eco/views
     make signoff-eco: every check passed
 
 The layout measurements (``make measure-routed``) passed too, with the

@@ -66,6 +66,20 @@ def give_up(text):
     sys.exit(1)
 
 
+# paths are printed from the project root, where make runs, so that a record
+# holds no machine path
+def shown(path):
+    absolute = os.path.abspath(path)
+    root = os.getcwd()
+    if os.path.commonpath([absolute, root]) == root:
+        return os.path.relpath(absolute, root)
+    return path
+
+
+def unreadable(path, error):
+    give_up("%s: %s" % (shown(path), error.strerror or error))
+
+
 def matches(name, patterns):
     for pattern in patterns:
         expression = re.escape(pattern).replace(r"\*", ".*")
@@ -78,10 +92,10 @@ def interface_ports(path):
     try:
         text = open(path).read()
     except OSError as error:
-        give_up(str(error))
+        unreadable(path, error)
     section = re.search(r"^Ports\n-+\n(.*?)^\S[^\n]*\n[-=~]+\n", text, re.S | re.M)
     if not section:
-        give_up("%s has no section Ports" % path)
+        give_up("%s has no section Ports" % shown(path))
     rows = re.findall(r"^   \* - (.*)\n     - (.*)\n     - (.*)\n", section.group(1), re.M)
     ports = {}
     for names, direction, bits in rows[1:]:
@@ -90,12 +104,12 @@ def interface_ports(path):
         if len(widths) == 1:
             widths = widths * len(names)
         if len(widths) != len(names) or direction not in ("in", "out"):
-            give_up("%s: row %s cannot be read" % (path, names))
+            give_up("%s: row %s cannot be read" % (shown(path), names))
         for name, width in zip(names, widths):
             for bit in range(width):
                 ports[name if width == 1 else "%s[%d]" % (name, bit)] = direction
     if not ports:
-        give_up("%s: no ports in the table" % path)
+        give_up("%s: no ports in the table" % shown(path))
     return ports
 
 
@@ -103,7 +117,7 @@ def read_lef(path):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
-        give_up(str(error))
+        unreadable(path, error)
     size = None
     pins = {}
     obstructions = {}
@@ -136,7 +150,7 @@ def read_lef(path):
         elif pin is not None and words[0] in ("DIRECTION", "USE"):
             pin[words[0].lower()] = words[1]
     if size is None:
-        give_up("%s has no SIZE" % path)
+        give_up("%s has no SIZE" % shown(path))
     return size, pins, obstructions
 
 
@@ -218,7 +232,7 @@ def read_liberty(path):
     try:
         text = open(path).read()
     except OSError as error:
-        give_up(str(error))
+        unreadable(path, error)
     pins = {}
     stack = []
     for line in text.splitlines():
@@ -229,7 +243,7 @@ def read_liberty(path):
             continue
         if line.startswith("}"):
             if not stack:
-                give_up("%s: unbalanced braces" % path)
+                give_up("%s: unbalanced braces" % shown(path))
             kind, name, attributes = stack.pop()
             if kind == "pin":
                 pins.setdefault(name, {"timing": []}).update(attributes)
@@ -353,7 +367,7 @@ def run_timing(corner, sdc, arcs, arguments):
         code = subprocess.run([arguments.openroad, "-no_init", "-no_splash", "-exit", "scripts/view_timing.tcl"],
                               stdout=file, stderr=subprocess.STDOUT, env=environment).returncode
     if code != 0 or not os.path.exists(output):
-        give_up("timing at %s ended with code %d, see %s" % (corner, code, log))
+        give_up("timing at %s ended with code %d, see %s" % (corner, code, shown(log)))
     figures = {}
     means = {}
     for line in open(output):
@@ -467,7 +481,7 @@ def main():
 
     for path in (arguments.database, arguments.spef, arguments.run_key):
         if not os.path.exists(path):
-            give_up("no %s" % path)
+            give_up("no %s" % shown(path))
     os.makedirs(arguments.work, exist_ok=True)
     run = open(arguments.run_key).read().split()[0][:12]
     ports = interface_ports(arguments.interface)
@@ -483,7 +497,7 @@ def main():
         for corner in CORNERS:
             path = os.path.join(arguments.views, "%s_%s_%s.sdc" % (DESIGN, mode, corner))
             if not os.path.exists(path):
-                result(False, "sdc", "no %s" % path)
+                result(False, "sdc", "no %s" % shown(path))
                 continue
             stated[(mode, corner)] = check_sdc(path, run)
 
@@ -515,9 +529,9 @@ def main():
         compare(corner, libraries[corner], figures, sdc_loads(sdcs[corner]), sdc_early_derate(sdcs[corner]), arguments.derated)
 
     if failures:
-        print("view check: %d failures in %s" % (failures, arguments.views))
+        print("view check: %d failures in %s" % (failures, shown(arguments.views)))
         sys.exit(1)
-    print("view check: every item passed in %s" % arguments.views)
+    print("view check: every item passed in %s" % shown(arguments.views))
 
 
 if __name__ == "__main__":

@@ -15,6 +15,12 @@ set database $::env(DB)
 set sections $::env(MEASURE)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set stage [file rootname [file tail $database]]
+
+# active copy of the density table, for the hold section
+set hold_copy_pattern *u_density_table*active*
+if {[info exists ::env(HOLD_COPY_PATTERN)] && $::env(HOLD_COPY_PATTERN) ne ""} {
+    set hold_copy_pattern $::env(HOLD_COPY_PATTERN)
+}
 foreach section $sections {
     if {$section ni {cells vt pins clock density hold}} {
         give_up "unknown section $section"
@@ -214,7 +220,32 @@ if {"vt" in $sections} {
 }
 
 # hold buffers of the repair, by what they end on
+proc reaches_copy {inst depth} {
+    global hold_copy_pattern
+    if {$depth > 8} {
+        return 0
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set name [[$load getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $name] && [[$iterm getMTerm] getName] eq "D" && [string match $hold_copy_pattern [$load getName]]} {
+            return 1
+        }
+        if {[regexp {^(BUF|INV|HB)} $name] && [reaches_copy $load [expr {$depth + 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
 proc hold_class {inst} {
+    global hold_copy_pattern
     set net [[$inst findITerm Y] getNet]
     set kind ""
     foreach iterm [$net getITerms] {
@@ -223,16 +254,24 @@ proc hold_class {inst} {
         }
         set load [$iterm getInst]
         set master [$load getMaster]
-        if {[string match hold* [$load getName]] && [string match BUF* [$master getName]]} {
+        set pin [[$iterm getMTerm] getName]
+        # the repair places HB cells as well as buffers, and either can feed the next one of a chain
+        if {[string match hold* [$load getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
             set found [hold_class $load]
         } elseif {[$master isBlock]} {
             set found sram
-        } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        } elseif {[regexp {^(SDF|DFF)} [$master getName]] && $pin eq "D" && [string match $hold_copy_pattern [$load getName]]} {
+            set found copy
+        } elseif {[regexp {^(BUF|INV)} [$master getName]] && [reaches_copy $load 0]} {
+            # the flops have QN alone, so the copy reaches the active D pins through an inverter
+            set found copy
+        } elseif {[string match SDFH* [$master getName]] && $pin eq "SI"} {
             set found scan
         } else {
             set found functional
         }
-        if {$kind eq "" || $found eq "functional" || ($found eq "sram" && $kind eq "scan")} {
+        # a buffer that feeds several classes counts in the first of copy, functional, sram, scan
+        if {$kind eq "" || [lsearch {copy functional sram scan} $found] < [lsearch {copy functional sram scan} $kind]} {
             set kind $found
         }
     }
@@ -242,8 +281,15 @@ proc hold_class {inst} {
     return $kind
 }
 if {"hold" in $sections} {
-    set counts {scan 0 functional 0 sram 0}
-    set areas {scan 0.0 functional 0.0 sram 0.0}
+    set hold_limit 600
+    if {[info exists ::env(HOLD_BUFFER_LIMIT)] && $::env(HOLD_BUFFER_LIMIT) ne ""} {
+        set hold_limit $::env(HOLD_BUFFER_LIMIT)
+    }
+    if {![string is integer -strict $hold_limit] || $hold_limit < 0} {
+        give_up "HOLD_BUFFER_LIMIT is '$hold_limit', not a cell count"
+    }
+    set counts {copy 0 scan 0 functional 0 sram 0}
+    set areas {copy 0.0 scan 0.0 functional 0.0 sram 0.0}
     foreach inst [dict get $classes logic] {
         if {![string match hold* [$inst getName]]} {
             continue
@@ -252,16 +298,22 @@ if {"hold" in $sections} {
         dict incr counts $kind
         dict set areas $kind [expr {[dict get $areas $kind] + [area [$inst getMaster]]}]
     }
-    set lines [list [format "%-22s %8s %11s" "hold buffers ending on" count area_um2]]
+    set lines [list [format "%-24s %8s %11s" "hold buffers ending on" count area_um2]]
     set total 0
     set total_area 0.0
-    foreach {kind label} {scan "scan inputs (SI)" functional "functional inputs" sram "SRAM inputs"} {
-        lappend lines [format "%-22s %8d %11.1f" $label [dict get $counts $kind] [dict get $areas $kind]]
+    foreach {kind label} {copy "active copy inputs (D)" scan "scan inputs (SI)" functional "functional inputs" sram "SRAM inputs"} {
+        lappend lines [format "%-24s %8d %11.1f" $label [dict get $counts $kind] [dict get $areas $kind]]
         incr total [dict get $counts $kind]
         set total_area [expr {$total_area + [dict get $areas $kind]}]
     }
-    lappend lines [format "%-22s %8d %11.1f" total $total $total_area]
+    lappend lines [format "%-24s %8d %11.1f" total $total $total_area]
+    lappend lines ""
+    lappend lines "active copy: the D pins of flops named $hold_copy_pattern"
+    lappend lines [format "limit %d hold buffers: %s" $hold_limit [expr {$total <= $hold_limit ? "within" : "over"}]]
     write_table hold $lines
+    if {$total > $hold_limit} {
+        give_up "$total hold buffers, limit $hold_limit"
+    }
 }
 
 # pin edges

@@ -9,6 +9,7 @@ import sys
 
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 VT_NAMES = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+CLOCKS = ("clk", "ring_clk")
 MACRO_PINS = {
     "fakeregfile_128x64": {"rdata_out": "output"},
 }
@@ -454,13 +455,17 @@ def main():
             problems.append((chain["index"], "netlist: %s" % error))
 
     # length, inversion and clock of every chain
+    for chain in report:
+        if chain["clock"] not in CLOCKS:
+            print("scan-sim: FAIL, %s: chain %d is on clock %s, which the simulation does not drive" % (
+                arguments.chains, chain["index"], chain["clock"]))
+            return 1
     settings = os.path.join(arguments.work, "chains.txt")
     with open(settings, "w") as file:
         for chain in report:
             trace = traced[chain["index"]]
             inverting = (trace[1] if trace else chain["length"]) % 2
-            clock = 1 if chain["clock"] == "ring_clk" else 0
-            file.write("%d %d %d\n" % (chain["length"], inverting, clock))
+            file.write("%d %d %d\n" % (chain["length"], inverting, CLOCKS.index(chain["clock"])))
 
     binary = os.path.join(arguments.work, "obj", "Vscan_shift_tb")
     build_log = os.path.join(arguments.work, "build.log")
@@ -481,10 +486,14 @@ def main():
     with open(sim_log) as file:
         lines = file.read().splitlines()
     results = {}
+    pulses = {}
     for line in lines:
-        match = re.fullmatch(r"CHAIN (\d+) checked (\d+) misses (\d+) first (-?\d+)", line.strip())
+        match = re.fullmatch(r"CHAIN (\d+) checked (\d+) misses (\d+) first (-?\d+) moved (\d+)", line.strip())
         if match:
-            results[int(match.group(1))] = tuple(int(value) for value in match.group(2, 3, 4))
+            results[int(match.group(1))] = tuple(int(value) for value in match.group(2, 3, 4, 5))
+        match = re.fullmatch(r"CLOCK (\w+) pulses (\d+)", line.strip())
+        if match:
+            pulses[match.group(1)] = int(match.group(2))
     for line in lines:
         if line.startswith("SCAN ERROR"):
             problems.append((None, "simulation: %s" % line[len("SCAN ERROR "):]))
@@ -492,7 +501,9 @@ def main():
         problems.append((None, "simulation ended with status %d, see %s" % (status, sim_log)))
 
     # one line per chain
-    print("chain  clock     length  inverting  bits  misses  netlist order")
+    print("clk and ring_clk run one at a time: %s" % ", then ".join(
+        "%s %s pulses" % (clock, pulses.get(clock, "no")) for clock in CLOCKS))
+    print("chain  clock     length  inverting  bits  misses  moved  netlist order")
     for chain in report:
         index = chain["index"]
         trace = traced[index]
@@ -504,13 +515,18 @@ def main():
             order = "differs (%d flops traced)" % len(trace[0])
             problems.append((index, "netlist: traced chain differs from %s" % arguments.chains))
         inverting = "yes" if (trace[1] if trace else chain["length"]) % 2 else "no"
+        other = CLOCKS[1 - CLOCKS.index(chain["clock"])]
         if index in results:
-            checked, misses, first = results[index]
+            checked, misses, first, moved = results[index]
             if misses or checked != arguments.bits:
-                problems.append((index, "simulation: %d of %d bits wrong, first at clock %d" % (misses, checked, first)))
-            bits = "%5d  %6d" % (checked, misses)
+                problems.append((index, "simulation: %d of %d bits wrong with %s alone running, first at clock %d" % (
+                    misses, checked, chain["clock"], first)))
+            if moved:
+                problems.append((index, "simulation: scan_out[%d] changed %d time%s while %s ran and %s was held" % (
+                    index, moved, "" if moved == 1 else "s", other, chain["clock"])))
+            bits = "%5d  %6d  %5d" % (checked, misses, moved)
         else:
-            bits = "    -       -"
+            bits = "    -       -      -"
             problems.append((index, "simulation: no result"))
         print("%5d  %-8s  %6d  %-9s  %s  %s" % (index, chain["clock"], chain["length"], inverting, bits, order))
 

@@ -50,8 +50,9 @@ module scan_shift_tb #(
     bit running = 0;
     bit done [CHAINS];
 
-    always #(period / 2) clk = ~clk;
-    always #(period / 2) ring_clk = ~ring_clk;
+    // the two clocks run one after the other, never together, so that a flop
+    // on the wrong clock stops its chain while the chain's own clock runs
+    int phase = -1;
 
     // each chain takes a new bit at every falling edge of its clock and
     // compares the bit that left it, its length in clocks earlier
@@ -60,6 +61,7 @@ module scan_shift_tb #(
     int checked [CHAINS];
     int misses [CHAINS];
     int first [CHAINS];
+    int moved [CHAINS];
     logic [CHAINS-1:0] data_in = '0;
 
     assign scan_in = data_in;
@@ -68,6 +70,13 @@ module scan_shift_tb #(
         logic chain_clock;
 
         assign chain_clock = on_ring[i] ? ring_clk : clk;
+
+        // scan_out while its clock is held
+        always @(scan_out[i]) begin
+            if (phase >= 0 && phase != int'(on_ring[i])) begin
+                moved[i]++;
+            end
+        end
 
         always @(negedge chain_clock) begin
             if (running && !done[i]) begin
@@ -130,6 +139,7 @@ module scan_shift_tb #(
             checked[i] = 0;
             misses[i] = 0;
             first[i] = -1;
+            moved[i] = 0;
             if (length[i] > longest) begin
                 longest = length[i];
             end
@@ -138,24 +148,42 @@ module scan_shift_tb #(
 
         #(period);
         running = 1;
-        fork
-            begin
-                do begin
-                    #(period);
-                    all_done = 1;
-                    for (int i = 0; i < CHAINS; i++) begin
+
+        // clk alone, then ring_clk alone
+        for (int ring = 0; ring < 2; ring++) begin
+            int pulses;
+            string name;
+            pulses = 0;
+            name = ring ? "ring_clk" : "clk";
+            phase = ring;
+            forever begin
+                #(period / 2);
+                all_done = 1;
+                for (int i = 0; i < CHAINS; i++) begin
+                    if (on_ring[i] == ring[0]) begin
                         all_done &= done[i];
                     end
-                end while (!all_done);
+                end
+                if (all_done) begin
+                    break;
+                end
+                if (pulses == longest + bits + 20) begin
+                    $display("SCAN ERROR watchdog on %s", name);
+                    break;
+                end
+                if (ring) ring_clk = 1; else clk = 1;
+                #(period / 2);
+                if (ring) ring_clk = 0; else clk = 0;
+                pulses++;
             end
-            begin
-                #(period * (longest + bits + 20));
-                $display("SCAN ERROR watchdog");
-            end
-        join_any
+            #(period);
+            $display("CLOCK %s pulses %0d", name, pulses);
+        end
+        phase = -1;
 
         foreach (done[i]) begin
-            $display("CHAIN %0d checked %0d misses %0d first %0d", i, checked[i], misses[i], first[i]);
+            $display("CHAIN %0d checked %0d misses %0d first %0d moved %0d", i, checked[i], misses[i], first[i],
+                     moved[i]);
         end
         $display("SCAN DONE");
         $finish;

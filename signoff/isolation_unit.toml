@@ -1,19 +1,71 @@
-include = "signoff/isolation_unit.common.toml"
+include = "signoff/isolation_unit.limits.toml"
 design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan ports in functional operation, half the period of each chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after floorplan, and the RTL ties the scan outputs low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and each enters a two-stage synchronizer in its own domain; ring_rst_n also enters u_ring_state_sync in the core domain, whose output only blocks configuration copies"
+
+# configuration from ring_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.load_toggle*"]
+reason = "each load toggles this register, and u_toggle_sync takes the toggle into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.holding*"]
+reason = "the holding register and its valid bit are still when the core samples them, enabled by the synchronized toggle"
+
+# reload request from clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.reload_request*"]
+reason = "after a core reset the request level is taken into the ring domain by u_request_sync"
+
+[power]
+workload = "test=workload"
 
 [files]
 synth = "build/isolation_unit/1_synth.v"
 odb = "build/isolation_unit/6_final.odb"
 gds = "build/isolation_unit/6_final.gds"
 
-# release 2.0 is a new layout on the frame of release 1.1, which make frame wrote
-# from the 1.1 database; cells_added and nets_rerouted count the whole layout
+# each base layout since 2.0 is a new layout on the frame of release 1.1, which make
+# frame wrote from the 1.1 database; cells_added and nets_rerouted count the whole layout
 [frozen]
 start = "floorplan/isolation_unit_frame.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "release 2.0 replaces 1.1 in the die that places six copies, so the die, the pins and the SRAM places stay those of 1.1"
+reason = "release 3.0 replaces 2.1 in the die that places six copies, so the die, the pins and the SRAM places stay those of 1.1"
 
-# the block's own margins, met with room by the repair from the clock tree on
+# the block's own margins
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.0475
@@ -21,6 +73,16 @@ min = 0.0475
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.004
+
+# power at the workload after the SRAM clock gating (2.0: 87.48 mW), within the
+# cell area of the die's budget (2.0: 6,541 um2)
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6600.0
 
 # hand-off views, written by make views from the final database
 [[rebuilt]]
