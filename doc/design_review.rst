@@ -19,7 +19,8 @@ the plan for release 2.0, a new base layout with spare cells on the frame of
 release 1.1. The release 2.0 build is run r15. Row R18 is the change of
 function in release 2.1, and rows P1 to P4 come from the reading of the plan
 for release 2.1, a metal-only ECO on the routed database of release 2.0 that
-uses its spare cells. The release 2.1 build is run r16.
+uses its spare cells. The release 2.1 build is run r16. Rows Q1 to Q5 come
+from the reading of the plan for release 3.0 (section Release 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -439,3 +440,98 @@ four cells fits 18 bits. Reads of event N end before event N+2 first writes the
 same SRAM half. The core is about 161 by 107 um at 50% utilization, and the
 SRAM row of four facing pairs fits in 127 um with its pins on horizontal M4.
 The stage delays at SS fit the 864 ps left after setup uncertainty.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout that recovers power. It gates the clock pins
+of the SRAMs, gives each shadow and active entry of the density table a clock
+gate of its own (two banks were tried and dropped for their area), and returns
+hold repair to the scheme of run r13. Rows Q1 to Q5 come from the reading of the plan for release 3.0. No
+build of release 3.0 has been recorded, so every covering test below is still
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - Q1
+     - An ``ICGx1`` as the leaf driver of a 25 fF SRAM clock pin takes about
+       110 to 124 ps at SS (the kit's SLVT table at 23 fF), against about
+       55 ps for the ``BUFx8`` leaf buffer of release 2.0. The 16 SRAM pins
+       move from 287 to 296 ps (run r15) to about 355 to 400 ps, over the
+       specification's limit of 350 ps, and the clock slew at TT is about
+       170 ps. The later
+       macro clock also cuts hold on the SRAM inputs at FF, where the worst
+       hold path of run r13 was ``wdata_in[36]`` at +4.0 ps.
+     - serious
+     - The SRAM gates are SLVT ``ICGx4`` or stronger (about 41 ps into 23 fF
+       at SS), chosen by the parameter ``DRIVE`` of ``clock_gate``. Insertion
+       delay, clock slew and hold on the SRAM inputs are watched from the
+       clock tree on.
+     - ``make measure-cts`` and ``make measure-routed`` on all 16 SRAM pins
+       at SS. Sign-off ``clocks`` for the clock slew. Hold at FF on the SRAM
+       inputs, with their hold buffer count. Open.
+   * - Q2
+     - Two banks chosen by the frame parity, which turns at frame cycle 0,
+       take the medians of event N that arrive up to cycle 15 of frame N+1
+       into the bank of event N+1. Event N is then processed with older
+       densities on its late rings.
+     - serious
+     - The bank bit ``write_bank`` turns with the load at frame cycle 16.
+       Both write ports use it, and the shared read select uses its inverse.
+     - Bench run ``paced`` (late rings, seeds on ring 11). Open.
+   * - Q3
+     - Aiming at the goal plus the estimate error at each stage raises the
+       early hold aims, because the tree's estimate misses the extraction by
+       up to 34 ps (11.7 ps at the 99th percentile, read on the database of
+       run r08 for run r12). Run r12 aimed at 12 ps after the tree and added
+       1,421 hold buffers there. Only 579 of the 1,140 functional hold buffers
+       of r12 end on the table, so the plan's bound of 400 leaves no room.
+     - serious
+     - Hold repair returns to the scheme of run r13: no margin at the tree,
+       the measured estimate error (7 ps) at global route, and the goal of
+       +4 ps and 1 ps more on extracted parasitics in the ECO stage. The bound
+       is 600 hold buffers. A flop-to-flop copy that a new gate creates keeps
+       its launch and capture under one gate.
+     - A run through global route with the hold buffers counted by cause at
+       each stage, before the full build. ``make measure-routed``. Open.
+   * - Q4
+     - Gating a median unit by beats or rings stops its 13-stage delay line,
+       so the last median of a frame waits for the beats of the next event
+       and misses the load at frame cycle 16.
+     - minor
+     - The enable of a median unit's gate is the OR of its own valid bits, as
+       on the engines. Release 3.0 gates no median unit, and the rule applies
+       when one is gated.
+     - Bench run ``paced``. Open.
+   * - Q5
+     - Two banks with an enable multiplexer on every entry bit and read
+       selects add about 1,920 multiplexers (170 to 250 um2, ``AO22x1`` at
+       0.131 um2), against 59 um2 of room under the plan's cell area goal and
+       about 90 um2 freed by fewer hold buffers.
+     - minor
+     - Each entry of each bank has its own clock gate in place of the enable
+       multiplexers (192 ``ICGx1``). Keeping the copy, with a later clock on
+       the shadow gates by construction, would also answer the case and was
+       not taken.
+     - The table's placed area at the first placement, from the density
+       section of the layout measurement. Sign-off's ``cell_area_um2``
+       figure, for which the sign-off configuration sets no goal yet. Open.
+
+The reading worked these cases through without a fault. The SRAM view gives
+its energy in pJ, so 1.345 pJ on both edges of 16 pins at 1.122 GHz is
+48.3 mW. Gating at 9.5% writes and 50% reads leaves about 14 mW of SRAM clock
+power and a total near 54 mW, and sign-off's power run counts the gated clock
+pins. ``wen_in`` is registered, and ``ren_in`` is a select of registered bits.
+Read data held between reads is never used unmasked, no read is issued in the
+first cycle after reset, the gates pass the clock in scan shift, and the
+netlist simulations model the gate. The locked testbench equals that of
+release 2.1 and has 12 runs. The reading did not check the routed slack of the
+gate enables or of a two-bank read select, nor the hold buffers of release 2.0
+by cause beyond the splits of runs r12 and r13.

@@ -47,8 +47,8 @@ Units
      - 7,000
    * - ``density_table``
      - 1
-     - 96 shadow and 96 active 10-bit entries, two write ports, ``ENGINES``
-       read ports of 96 to 1
+     - 96 shadow and 96 active 10-bit entries with a clock gate each, two
+       write ports, ``ENGINES`` read ports of 96 to 1
      - 9,500
    * - ``seed_buffer``
      - 1
@@ -112,7 +112,7 @@ Memories
      - one write per beat into the half of the event's parity, one read per
        cycle for the engine it serves from the other half
    * - density table
-     - flip-flops and multiplexers
+     - flip-flops, clock gates and multiplexers
      - 96 shadow and 96 active entries of 10 bits, by layer group and ring
      - shadow written by the front (groups 0 to 3) and back (4 to 7) median
        units, active loaded from shadow at frame cycle 16, read by each engine
@@ -129,11 +129,33 @@ Memories
        (``clk``)
      - see Clocks
 
-Both SRAM clock pins (``rclk`` and ``wclk``) are tied to ``clk`` in the
-wrapper. The macro registers its read address and enable itself. Reads of the
+In the wrapper each SRAM clock pin has its own clock gate on ``clk``, which
+passes only the edges of a read (``rclk``) or a write (``wclk``) (see Clock
+gating). The macro registers its read address and enable itself. Reads of the
 event of frame N and writes of the event of frame N+1 go to different halves,
 and the half that event N+2 writes is first written at frame N+2 cycle 0,
 after the last read of event N in cycle 355 of frame N+1.
+
+The median units write the shadow entries of the density table. At frame
+cycle 16 (the table load) every active entry is loaded from its shadow entry,
+and the read ports read the active entries. Every read port closes at the full
+clock with no multicycle path or other exception. An entry that an event does
+not write keeps the value of the event before. Only an event with a stream
+error leaves entries unwritten, and its sums are not specified.
+
+Each shadow entry and each active entry has a clock gate, and the two gates of
+an entry are clocked from one leaf net (see Clock gating). The copy from shadow
+to active is 960 flip-flop to flip-flop paths with no logic. In release 2.0 the
+shadow and active entries sat on leaf buffers of two different gates' trees, so
+at FF with 5% OCV and 8 ps of hold uncertainty each copy path needed hold
+delay. Of the 1,303 hold buffers of run r15, 524 end on the active copy.
+
+Two banks exchanged at frame cycle 16 would have no copy at all. In run r17
+they synthesized to 2,023.8 um2 for the table, with 960 bank selects and 192
+gates, against 1,898.9 um2 in release 2.0. That raised the starting
+utilization on the unchanged die to 51.3%, more than one point over the
+specified 50% (see Floorplan), while the copy with a gate per entry
+synthesized to 1,752.9 um2. Two banks were therefore dropped.
 
 Engine schedule
 ---------------
@@ -216,8 +238,9 @@ From release 2.1 ``relative_pass`` is also cleared when the seed's cluster
 energy is 0 (interface document, Pass bits). The zero detect of
 ``seed_field[3][15:0]`` is registered in ``energy_zero_4``, loaded beside
 ``seed_field[4]``, so its gates stay off the relative compare path that ends at
-the output register. Release 2.1 is made in the metal layers alone, from the
-spare cells of 2.0 (integration notes, Release 2.1).
+the output register. Release 2.1 made the change in the metal layers from
+spare cells of 2.0 (integration notes, Release 2.1). From release 3.0 it is
+part of the RTL.
 
 Frame schedule and latency
 --------------------------
@@ -293,6 +316,9 @@ Clocks
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks, with 5%
 OCV. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. The two
 clocks are asynchronous, and every path between them passes a synchronizer.
+The insertion delay of ``clk`` at SS must not exceed 350 ps to any flip-flop
+or to any of the 16 SRAM clock pins, which are measured behind their clock
+gates.
 
 .. list-table::
    :header-rows: 1
@@ -413,9 +439,10 @@ in the interface document (Resets).
 Clock gating
 ------------
 
-Every gate is a ``clock_gate`` (``ICGx1`` in SLVT) whose test enable is
-``scan_en``. Each enable is also asserted while its domain is in reset, so that
-the synchronous reset reaches the gated control registers.
+Every gate is a ``clock_gate`` in SLVT whose test enable is ``scan_en``. The
+gates are ``ICGx1``, except the SRAM gates, which are ``ICGx4`` (parameter
+``DRIVE`` of 4). The gates of registers with a synchronous reset also pass the
+clock while their domain is in reset, so that the reset reaches them.
 
 .. list-table::
    :header-rows: 1
@@ -423,16 +450,22 @@ the synchronous reset reaches the gated control registers.
    * - gate
      - registers
      - enabled
+   * - two per SRAM (``u_read_gate``, ``u_write_gate``)
+     - the macro's read port on ``rclk`` or write port on ``wclk``
+     - when ``ren_in`` or ``wen_in`` of the macro is asserted
+   * - one per SRAM output register (``u_output_gate``)
+     - the 64-bit output register beside the macro
+     - in the cycle after a read of the macro
    * - one per engine
      - pipeline stages 1 to 7 of the engine
      - from step 0 of a round in which the engine holds a seed to its last
        accumulate
-   * - two shadow write groups
-     - the 48 shadow entries of the front or back layer groups
-     - in the cycle of a median write
-   * - active copy
-     - the 96 active entries
-     - frame cycle 16
+   * - one per density table shadow entry (``u_shadow_gate``, 96)
+     - the entry's 10 flip-flops
+     - in the cycle of a median write to the entry
+   * - one per density table active entry (``u_active_gate``, 96)
+     - the entry's 10 flip-flops
+     - at the table load, frame cycle 16
    * - one per seed bank
      - the bank's entries
      - when a seed is written into the bank
@@ -442,6 +475,51 @@ the synchronous reset reaches the gated control registers.
    * - holding register (``ring_clk``)
      - holding register and valid bit
      - ``ring_load``
+
+Each SRAM gate is enabled by the macro's own ``ren_in`` or ``wen_in`` for that
+edge. The macro still sees a clock edge at every read and write, and the ports
+of the unit and the read and write timing at the SRAM pins do not change.
+Because ``wen_in`` comes from a register of the cell input and ``ren_in`` from
+a select of registers in the crossbar, the setup check at each gate's enable
+closes at the full clock. The kit's view of the SRAM charges 1.345 pJ on each
+edge of both clock pins, 48.3 mW for the 16 ungated pins of release 2.0 (run
+r15). In the workload a macro is written in 48 cycles of each 504 and read in
+about half of the frame, and most of that power is saved.
+
+Each SRAM gate is the leaf driver of a 25 fF clock pin (see Floorplan). At SS
+an ``ICGx1`` would take about 110 ps into that load, which would put the SRAM
+pins over the insertion delay limit and the clock slew limit. An ``ICGx4``
+takes about 41 ps.
+
+The macro's output changes only after a read, so the output register beside
+it is clocked only in the cycle after one. Its gate is enabled by
+``read_done``, which holds the macro's read enable of the previous cycle and is
+cleared by the core reset.
+
+The density table entries need no enable multiplexer, because each entry has
+a gate for its shadow flip-flops and another for its active ones, 192 in all.
+Release 2.0 had one gate per layer group for the shadow entries, with an
+enable multiplexer on every bit, and one gate for all 960 active flip-flops.
+
+A gate of at most 12 flip-flops (``cts(leaf_gate_fanout)``), in this design a
+density table gate, drives them directly. Before the clock tree is built its
+flip-flops are taken off it, so the tree builder clocks the gate as a sink of
+the register tree, at the level of the flip-flops, and builds no buffers below
+it. After the tree the flip-flops return to the gate. The active gate of each
+table entry is then moved onto the leaf net of the entry's shadow gate. The
+copy from shadow to active thus has a common clock path down to the two gates,
+which are the same cell with the same load.
+
+Gating of further registers was weighed on the power budget of release 2.0 (run
+r15) and not added. The median units have a valid bit in flight in most cycles
+of the workload, because a ring completes about every 11 cycles
+(``select_valid`` is high in 9.2% of cycles) and each result then stays 13
+cycles in the delay line. An enable made from the OR of their valid bits would
+be on nearly always. The table's read port pipelines work in every step of both
+rounds, 336 of 504 cycles, so they are idle only a third of the frame. The cell
+input registers take a beat in 37% of cycles, but their enable would be the
+stream's ``tvalid``, an input port with 445 ps of input delay, and they draw
+0.5 mW.
 
 Scan
 ----
@@ -473,6 +551,15 @@ and both pin edges face a 15 um channel between them. M4 runs horizontally,
 so the macros are never rotated by 90 degrees. Each channel holds the write
 and output registers of its two SRAMs and the hold buffers on their inputs.
 The ring pins pass through the gap between the second and third pair.
+
+The channel also holds the two clock gates of each SRAM. The placement stage
+places each gate just outside the halo beside the SRAM's clock pins, the read
+gate one row below them and the write gate one row lower, and fixes it there
+after legalization. The gates are taken off the clock net before the clock
+tree is built. After it, each gate is joined to the parent net of the leaf
+buffer nearest to it, so that the gate is the leaf driver of its SRAM pin, at
+the level of the flip-flops. The gates replace the ``BUFx8`` leaf buffers
+(``clkbuf_sram_*``) that release 2.0 gave each SRAM.
 
 The 512-bit spine runs west to east in a band under the SRAM row. The
 standard cells are arranged by timing-driven global placement inside this

@@ -90,11 +90,12 @@ proc leaf_buffers {net} {
     return $leaves
 }
 
-# each SRAM gate is clocked from two levels above the leaf buffer nearest to it,
-# because its pin would otherwise be clocked about 30 ps after the flops that
-# write it, and each wdata_in bit then took three to four hold buffers. The
-# leaves are found before any gate is joined, since a gate would otherwise count
-# as a leaf itself
+# each SRAM gate is clocked from a few levels above the leaf buffer nearest to it,
+# so that its pin, behind the gate's own delay, is clocked with the flops that
+# write it. The macro asks for 50 ps of hold on every input, and each ps that
+# its clock comes later costs hold buffers on 142 write nets. The leaves are
+# found before any gate is joined, since a gate would otherwise count as a leaf
+# itself
 set leaves_of {}
 foreach net_name [lsort -unique [dict values $gate_nets]] {
     dict set leaves_of $net_name [leaf_buffers [$block findNet $net_name]]
@@ -117,12 +118,14 @@ foreach name [dict keys $gate_nets] {
         }
     }
     set parent [[$best findITerm A] getNet]
-    set driver [$parent getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        error "the leaf buffer [$best getName] nearest to $name has no buffer above it"
+    for {set level 1} {$level < $cts(sram_gate_levels)} {incr level} {
+        set driver [$parent getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            error "the leaf buffer [$best getName] nearest to $name has no buffer $level levels above it"
+        }
+        set parent [[[$driver getInst] findITerm A] getNet]
     }
-    set parent [[[$driver getInst] findITerm A] getNet]
-    puts [format "%s: clock from two levels above %s, %.1f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+    puts [format "%s: clock from %d levels above %s, %.1f um away" $name $cts(sram_gate_levels) [$best getName] [expr {double($best_distance) / $dbu}]]
     [$inst findITerm CLK] connect $parent
 }
 
@@ -189,6 +192,36 @@ foreach name $small_gates {
     }
 }
 puts "cts: $moved active gates moved onto their shadow gate's net"
+
+# the tree builder timed each small gate with the buffers below it, so the gates
+# on each leaf net get part of that delay back from a buffer in front of them, or
+# their flops would be clocked about 50 ps early at SS and pull the mean clock
+# arrival, from which the ports are timed, early with them. Two buffers put them
+# 26 ps late (run r17)
+set delay_buffers 0
+set leaf_nets {}
+foreach name $small_gates {
+    set clock [[$block findInst $name] findITerm CLK]
+    dict lappend leaf_nets [[$clock getNet] getName] $name
+}
+foreach {net_name names} $leaf_nets {
+    set x 0
+    set y 0
+    foreach name $names {
+        lassign [[$block findInst $name] getLocation] gate_x gate_y
+        incr x $gate_x
+        incr y $gate_y
+    }
+    set location [list [expr {double($x) / [llength $names] / $dbu}] [expr {double($y) / [llength $names] / $dbu}]]
+    set loads [lmap name $names {get_pins $name/CLK}]
+    for {set stage 0} {$stage < $cts(small_gate_buffers)} {incr stage} {
+        set net [[[[$block findInst [lindex $names 0]] findITerm CLK] getNet] getName]
+        insert_buffer -buffer_cell $cts(small_gate_buffer) -net $net -load_pins $loads -location $location \
+            -buffer_name clkbuf_gates_$delay_buffers -net_name clk_gates_$delay_buffers
+        incr delay_buffers
+    }
+}
+puts "cts: $delay_buffers buffers in front of the small gates on [dict size $leaf_nets] leaf nets"
 detailed_placement
 
 # shift links by leaf buffer

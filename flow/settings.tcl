@@ -85,6 +85,10 @@ set cts(cluster_diameter) 50
 set cts(macro_clock_pins) {rclk wclk}
 # a clock gate of at most this many flops drives them directly, with no tree below it
 set cts(leaf_gate_fanout) 12
+set cts(small_gate_buffer) BUFx4_ASAP7_75t_SL
+set cts(small_gate_buffers) 1
+# the SRAM gates hang this many levels above the nearest leaf buffer
+set cts(sram_gate_levels) 3
 set cts(trunk_width) {}
 set cts(trunk_spacing) {}
 # setup margins in ps over the goal of +47.5 at SS. In run r13 the tree stage's
