@@ -447,9 +447,9 @@ Release 3.0
 Release 3.0 is a new base layout that recovers power. It gates the clock pins
 of the SRAMs, gives each shadow and active entry of the density table a clock
 gate of its own (two banks were tried and dropped for their area), and returns
-hold repair to the scheme of run r13. Rows Q1 to Q5 come from the reading of the plan for release 3.0. No
-build of release 3.0 has been recorded, so every covering test below is still
-open.
+hold repair to the scheme of run r13. Rows Q1 to Q5 come from the reading of
+the plan for release 3.0, and run r17 (``runs/r17_power_recovery.rst``) is
+their build.
 
 .. list-table::
    :header-rows: 1
@@ -474,9 +474,10 @@ open.
        at SS), chosen by the parameter ``DRIVE`` of ``clock_gate``. Insertion
        delay, clock slew and hold on the SRAM inputs are watched from the
        clock tree on.
-     - ``make measure-cts`` and ``make measure-routed`` on all 16 SRAM pins
-       at SS. Sign-off ``clocks`` for the clock slew. Hold at FF on the SRAM
-       inputs, with their hold buffer count. Open.
+     - ``make measure-routed`` on all 16 SRAM pins at SS: 292 to 330 ps
+       (run r17). Sign-off ``clocks``: worst clock slew 50.5 ps against 60.
+       Hold at FF on the SRAM inputs: 2 hold buffers end there (15 in 2.0),
+       and sign-off hold at FF is +5.6 ps over all paths.
    * - Q2
      - Two banks chosen by the frame parity, which turns at frame cycle 0,
        take the medians of event N that arrive up to cycle 15 of frame N+1
@@ -485,7 +486,9 @@ open.
      - serious
      - The bank bit ``write_bank`` turns with the load at frame cycle 16.
        Both write ports use it, and the shared read select uses its inverse.
-     - Bench run ``paced`` (late rings, seeds on ring 11). Open.
+     - Bench run ``paced`` (late rings, seeds on ring 11), which passes
+       (run r17). The table built has no banks, and its copy stays at frame
+       cycle 16.
    * - Q3
      - Aiming at the goal plus the estimate error at each stage raises the
        early hold aims, because the tree's estimate misses the extraction by
@@ -499,8 +502,11 @@ open.
        +4 ps and 1 ps more on extracted parasitics in the ECO stage. The bound
        is 600 hold buffers. A flop-to-flop copy that a new gate creates keeps
        its launch and capture under one gate.
-     - A run through global route with the hold buffers counted by cause at
-       each stage, before the full build. ``make measure-routed``. Open.
+     - Hold buffers by stage in run r17: 640 at the tree, 115 at global
+       route and 5 in the ECO stage. ``make measure-routed`` counts 760 by
+       cause (none on the active copy) and fails against the bound of 600.
+       The case is answered, and the bound is missed for the port
+       registers (README, Open items).
    * - Q4
      - Gating a median unit by beats or rings stops its 13-stage delay line,
        so the last median of a frame waits for the beats of the next event
@@ -509,7 +515,8 @@ open.
      - The enable of a median unit's gate is the OR of its own valid bits, as
        on the engines. Release 3.0 gates no median unit, and the rule applies
        when one is gated.
-     - Bench run ``paced``. Open.
+     - Bench run ``paced``, which passes (run r17). No median unit is
+       gated.
    * - Q5
      - Two banks with an enable multiplexer on every entry bit and read
        selects add about 1,920 multiplexers (170 to 250 um2, ``AO22x1`` at
@@ -517,12 +524,12 @@ open.
        about 90 um2 freed by fewer hold buffers.
      - minor
      - Each entry of each bank has its own clock gate in place of the enable
-       multiplexers (192 ``ICGx1``). Keeping the copy, with a later clock on
+       multiplexers (192 ``ICGx4``). Keeping the copy, with a later clock on
        the shadow gates by construction, would also answer the case and was
        not taken.
-     - The table's placed area at the first placement, from the density
-       section of the layout measurement. Sign-off's ``cell_area_um2``
-       figure, for which the sign-off configuration sets no goal yet. Open.
+     - The table's routed area, 1,924.5 um2 against 2,103 in 2.0, from the
+       density section of ``make measure-routed``. Sign-off's
+       ``cell_area_um2``, 6,341 um2 against the goal of 6,600 (run r17).
 
 The reading worked these cases through without a fault. The SRAM view gives
 its energy in pJ, so 1.345 pJ on both edges of 16 pins at 1.122 GHz is

@@ -6,15 +6,108 @@ phi wedge. Each copy is the same hard macro with the same views. It is placed
 as a block with signal pins on all four edges and supply pins on M9, and the
 die times it through its Liberty views.
 
-The sections Release 2.1, Release 2.0 and Release 1.1 give the figures of
-runs r16, r15 and r14. Every section from Views on gives those of run r13
-(release 1.0), and each of its tables names that run and its report, since
-the later releases keep the block's outline, pins, supplies and clocks. The
-README's table of targets gives the figures of releases 2.0 and 2.1.
+The sections Release 3.0, Release 2.1, Release 2.0 and Release 1.1 give the
+figures of runs r17, r16, r15 and r14, and the section Power those of run
+r17. The other sections from Views on give those of run r13 (release 1.0),
+and each of their tables names that run and its report, since the later
+releases keep the block's outline, pins, supplies and clocks. The README's
+table of targets gives the figures of releases 3.0 and 2.0.
 Each table names the run and the report it is read from, so that the figures
 can be renewed from a later run. Report paths are relative to
 ``build/isolation_unit/``, and sign-off figures are read from
 ``build/signoff/isolation_unit/report.json``. Limits are the specification's.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout of the RTL on main that draws 50.9 mW at the
+workload against 87.5 mW in release 2.0 (sign-off ``power``, TT, runs r17 and
+r15). It replaces release 2.1 in the die with the same abstract: the die,
+rows, signal pin shapes, SRAM places, supply pins and 34 spare clusters are
+those of 2.0, and ``views/isolation_unit.lef`` is byte-identical to that of
+2.0 and 1.1. The function is that of release 2.1, whose zero-energy rule is
+now part of the RTL, so the result words do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 2.1 (commit 86856c5)
+     - release 3.0
+   * - abstract
+     - ``views/isolation_unit.lef``
+     - the same file
+   * - Liberty, SS and FF
+     - ``eco/views/isolation_unit_ss.lib``, ``_ff.lib``
+     - ``views/isolation_unit_ss.lib``, ``_ff.lib``, new arc values, with the
+       derates in the setup and hold arcs
+   * - constraints, by mode and corner
+     - ``eco/views/isolation_unit_*_*.sdc``
+     - ``views/isolation_unit_*_*.sdc``, the same constraints with the mean
+       clock arrivals of the 3.0 database
+   * - GDS, netlist, SPEF
+     - ``build/eco/build/isolation_unit/``
+     - ``build/isolation_unit/``, recorded by checksums in
+       ``runs/release_3.0.rst``
+
+Each SRAM clock pin now has its own clock gate, so the macros draw clock
+power only in the cycles in which they are read or written. The supply
+current of a copy therefore follows the frame. The table below gives the
+clock gate enables by frame cycle on the bench's workload (``make
+frame-activity``, 18 frames) and the power of each phase, estimated from the
+frame means of the sign-off power run of r17. Each SRAM read in a cycle adds
+3.02 mW, and the engines' 2.86 mW fall in the 343 cycles in which their gates
+are open (4.2 mW while open). The other 39.4 mW, the SRAM writes among them,
+are taken as flat over the frame, so the phase figures are estimates.
+
+.. list-table:: Power over the frame, run r17 (TT, 0.7 V)
+   :header-rows: 1
+
+   * - frame cycles
+     - SRAMs read a cycle
+     - SRAMs written a cycle
+     - engine gates open
+     - power (mW)
+     - current (mA)
+   * - 0 to 17
+     - 0
+     - 0.8
+     - 0, and 6 in cycles 16 and 17
+     - 39
+     - 56
+   * - 18 to 353
+     - 4.4 to 4.8, and 6 in cycles 90 to 105 and 259 to 273
+     - 0.8
+     - 6
+     - 57 to 58, and 62 with six reads
+     - 81 to 83, and 88 with six reads
+   * - 354 to 358
+     - 0
+     - 0.8
+     - 6
+     - 44
+     - 62
+   * - 359 to 503
+     - 0
+     - 0.8
+     - 0
+     - 39
+     - 56
+
+The six copies on the die run the same frame, so their currents step up
+together by about 155 mA at frame cycle 18 and down again at 354, once every
+504 cycles (449 ns). In release 2.0 the current of a copy was flat at about
+125 mA. The static drop of a copy at its mean power is 1.05% (sign-off ``ir``,
+run r17). The drop at the step is not analysed, because sign-off's analysis
+is static.
+
+Inside the block the insertion delay at SS is 260 to 336 ps to the
+flip-flops and 292 to 330 ps to the 16 SRAM clock pins, behind their gates
+(``make measure-routed``). The mean clock arrival that the port budgets count
+from, without a driver at the clock pin, moves from 194.3 to 220.9 ps at SS
+and from 131.4 to 150.2 ps at FF (the views' constraints of releases 2.0 and
+3.0), so the top's tree must take the later figures from the new views. The
+port budgets themselves are unchanged.
 
 Release 2.1
 -----------
@@ -1340,28 +1433,46 @@ constraints' port driver and derates.
 Power
 -----
 
-.. list-table:: Power at the workload, run r13 (sign-off ``power``, bench ``test=workload``, mode ``func``, TT)
+.. list-table:: Power at the workload, runs r17 and r15 (sign-off ``power``, bench ``test=workload``, mode ``func``, TT)
    :header-rows: 1
 
    * - part
-     - power (mW)
-   * - SRAMs, with 3 mW added to each
-     - 73.41
+     - release 3.0, r17 (mW)
+     - release 2.0, r15 (mW)
+   * - SRAM clock pins
+     - 10.88
+     - 48.31
+   * - SRAMs otherwise, with 3 mW added to each
+     - 24.08
+     - 24.07
    * - sequential cells
-     - 5.96
+     - 5.62
+     - 5.93
    * - combinational cells
-     - 4.15
-   * - clock tree
+     - 4.12
+     - 4.10
+   * - clock tree and clock gates
+     - 5.08
      - 3.92
-   * - total
-     - 87.45
-   * - leakage, included above
+   * - hold buffers
+     - 0.04
+     - 0.04
+   * - leakage
      - 1.12
+     - 1.12
+   * - total
+     - 50.93
+     - 87.48
 
-The SRAMs take 84% of the power of a copy, and six copies take 524.7 mW
-(run r13). The activity comes from a simulation without cell delays over the
-9,325 ns of the workload, so glitch power is left out. Power is computed at TT
-alone, and no figure at SS or FF has been measured.
+``scripts/power_budget.py`` splits sign-off's power run into these classes
+(``runs/r17_power_budget.txt``, ``runs/r15_power_budget.txt``). The SRAMs
+take 35.0 of the 50.9 mW of a copy, and six copies take 305.6 mW (run r17).
+Each SRAM read clock pin now toggles in 36% of the clock's edges and each
+write clock pin in 9%. The clock tree draws 1.2 mW more than in 2.0, for the
+207 added gates. The activity comes from a simulation without cell delays
+over the 9,325 ns of the workload, so glitch power is left out. Power is
+computed at TT alone, and no figure at SS or FF has been measured. Section
+Release 3.0 gives the power over the frame.
 
 Estimates
 ---------
@@ -1373,8 +1484,8 @@ the cells. The following figures rest on it and are estimates.
 * Setup and hold of every path that starts or ends at an SRAM, and the
   SRAM clock pins' minimum period.
 * The power, because the SRAM's power is what its Liberty view gives, with
-  3 mW added to each of the eight (the specification's figure). In run r13,
-  73.41 of the 87.45 mW are SRAM power.
+  3 mW added to each of the eight (the specification's figure). In run r17,
+  34.96 of the 50.93 mW are SRAM power.
 * The static drop, which follows from that power and is worst at an SRAM.
 
 Limits of the checks

@@ -440,8 +440,10 @@ Clock gating
 ------------
 
 Every gate is a ``clock_gate`` in SLVT whose test enable is ``scan_en``. The
-gates are ``ICGx1``, except the SRAM gates, which are ``ICGx4`` (parameter
-``DRIVE`` of 4). The gates of registers with a synchronous reset also pass the
+gates are ``ICGx1``, except the SRAM gates and the density table's entry
+gates, which are ``ICGx4`` (parameter ``DRIVE`` of 4). A table gate drives its
+ten flip-flops with no buffer, and an ``ICGx1`` across the entry's spread of up
+to 57 um clocked one of them at 561 ps at SS (run r17). The gates of registers with a synchronous reset also pass the
 clock while their domain is in reset, so that the reset reaches them.
 
 .. list-table::
@@ -458,8 +460,8 @@ clock while their domain is in reset, so that the reset reaches them.
      - in the cycle after a read of the macro
    * - one per engine
      - pipeline stages 1 to 7 of the engine
-     - from step 0 of a round in which the engine holds a seed to its last
-       accumulate
+     - in the cycle of each round's load, one before step 0, and from there
+       to the last accumulate of a round in which the engine holds a seed
    * - one per density table shadow entry (``u_shadow_gate``, 96)
      - the entry's 10 flip-flops
      - in the cycle of a median write to the entry
@@ -484,7 +486,8 @@ a select of registers in the crossbar, the setup check at each gate's enable
 closes at the full clock. The kit's view of the SRAM charges 1.345 pJ on each
 edge of both clock pins, 48.3 mW for the 16 ungated pins of release 2.0 (run
 r15). In the workload a macro is written in 48 cycles of each 504 and read in
-about half of the frame, and most of that power is saved.
+about 197, all between frame cycles 18 and 353 (``make frame-activity``), so
+most of that power is saved.
 
 Each SRAM gate is the leaf driver of a 25 fF clock pin (see Floorplan). At SS
 an ``ICGx1`` would take about 110 ps into that load, which would put the SRAM
@@ -508,7 +511,11 @@ the register tree, at the level of the flip-flops, and builds no buffers below
 it. After the tree the flip-flops return to the gate. The active gate of each
 table entry is then moved onto the leaf net of the entry's shadow gate. The
 copy from shadow to active thus has a common clock path down to the two gates,
-which are the same cell with the same load.
+which are the same cell with the same load. The tree builder timed each gate
+with the buffers that it had put below it, so every leaf net that carries
+table gates gets one ``BUFx4`` in front of them. Without it their flip-flops
+were clocked about 50 ps before the others at SS. With it the 1,920 table
+flip-flops lie within 3 ps of the mean clock arrival at SS and FF (run r17).
 
 Gating of further registers was weighed on the power budget of release 2.0 (run
 r15) and not added. The median units have a valid bit in flight in most cycles

@@ -259,10 +259,13 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $spare_flops spare flops set aside"
 
-# port budgets now count from the tree
+# port budgets now count from the tree. The constraints pick the register
+# nearest the mean clock arrival as they are read, so the parasitics come first:
+# read before them, the pick was 10 ps early at FF (run r17), and the inputs got
+# that much more hold delay than sign-off asks for
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_constraints
 check_constraints $reports/4_check_setup.txt
 
 # setup, then hold at both corners

@@ -4,11 +4,13 @@ file mkdir $reports
 
 load_design $build/5_route.odb
 set ::clock_tree_built 1
-read_constraints
 source $platform/setRC.tcl
 foreach scene {ss ff} {
     read_spef -corner $scene $build/5_route.spef
 }
+# read after the parasitics, so that the register nearest the mean clock
+# arrival, from which the ports are timed, is picked as sign-off picks it
+read_constraints
 
 proc report_eco_timing {file} {
     global eco

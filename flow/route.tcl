@@ -4,7 +4,6 @@ file mkdir $reports
 
 load_design $build/4_cts.odb
 set ::clock_tree_built 1
-read_constraints
 source $platform/setRC.tcl
 
 proc write_timing {file} {
@@ -50,6 +49,10 @@ pin_access
 global_route -congestion_iterations $route(congestion_iterations) \
     -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# the constraints pick the register nearest the mean clock arrival as they are
+# read, from which the ports are timed, so they follow the global routes' parasitics
+read_constraints
 
 # timing repair on the global routes
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin) \

@@ -26,7 +26,7 @@ define write_netlist
 		|| { echo "scan-sim: FAIL, no netlist from $$db, see $(VERIFY)/scan/$$stage.netlist.log"; exit 1; }
 endef
 
-.PHONY: layout-map scan-sim four-state-sim measure-placed measure-cts measure-routed hold-gap verify-faults verify-hold-faults verify-view-faults check-views
+.PHONY: layout-map frame-activity scan-sim four-state-sim measure-placed measure-cts measure-routed hold-gap verify-faults verify-hold-faults verify-view-faults check-views
 
 # scan shift through every chain of a placed database (DB), in Verilator
 scan-sim:
@@ -225,3 +225,9 @@ LAYOUT_MAP ?= runs/release_3.0_layout.png
 layout-map:
 	@test -f $(BUILD)/6_final.odb || { echo "layout-map: FAIL, no $(BUILD)/6_final.odb"; exit 1; }
 	$(OPENROAD) -python -no_splash -exit flow/unit_map.py $(BUILD)/6_final.odb $(LAYOUT_MAP) 900
+
+# clock gate enables by frame cycle, on the RTL and the bench's workload run
+frame-activity:
+	@mkdir -p $(VERIFY)
+	$(PYTHON) scripts/frame_activity.py --work $(VERIFY)/frame_activity --threads $(VERIFY_THREADS) > $(VERIFY)/frame_activity.txt
+	@sed -n '/^cycles/,$$p' $(VERIFY)/frame_activity.txt

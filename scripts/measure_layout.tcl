@@ -135,7 +135,8 @@ if {"clock" in $sections || "density" in $sections} {
         give_up "port clk has no net"
     }
     set ::clock_tree_built [expr {[llength [$clock_net getITerms]] <= 64}]
-    read_constraints
+    # the parasitics come before the constraints, which pick the register
+    # nearest the mean clock arrival as they are read
     if {$spef ne ""} {
         read_spef $spef
     } else {
@@ -143,6 +144,7 @@ if {"clock" in $sections || "density" in $sections} {
         set_wire_rc -clock -layer $place(clock_wire_layer)
         estimate_parasitics -placement
     }
+    read_constraints
     report_wns > /dev/null
 }
 

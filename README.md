@@ -9,74 +9,80 @@ six engines, sending one 64-bit result per seed. A register ring on its own
 50 MHz clock carries the cone and core radii and the two thresholds. The trigger
 processor die carries six of these macros, one per phi wedge.
 
-![routed layout of release 2.0, cells coloured by unit](runs/release_2.0_layout.png)
+![routed layout of release 3.0, cells coloured by unit, SRAM clock gates in gold](runs/release_3.0_layout.png)
 
-Final layout of run r15 (release 2.0), drawn by `flow/unit_map.py`: SRAMs in
-dark grey along the north edge, engines red, density table blue, median units
-green, seed buffer purple, result stage orange, and the 34 spare clusters in
-magenta. The layout of release 3.0 is pending (run r17).
+Final layout of run r17 (release 3.0), drawn by `flow/unit_map.py` (`make
+layout-map`): SRAMs in dark grey along the north edge with their 16 clock
+gates in gold beside the clock pins, engines red, density table blue, median
+units green, seed buffer purple, result stage orange, and the 34 spare
+clusters in magenta.
 
 ## Release 3.0
 
-Release 3.0 is a new base layout of the RTL on main that recovers power. In
-2.0 the 16 SRAM clock pins took every edge of `clk` and drew 48.3 of the
-87.5 mW. In 3.0 each SRAM clock pin has its own clock gate (`ICGx4` in SLVT),
-enabled by the macro's `ren_in` or `wen_in`, placed beside the pin and made
-its leaf driver in place of the `BUFx8` leaf buffer of 2.0. The crossbar
-clocks each SRAM's output register only in the cycle after a read. The
-density table keeps its shadow and active entries, but each entry has a
-shadow gate and an active gate of its own (192 `ICGx4`), so the entries need
-no enable mux. The flow clocks both gates of an entry from one net, so that
-the 960 copy paths, which needed hold delay at FF in 2.0, have a common clock
-path down to the gates (*Specification of the isolation unit*, Memories and
-Clock gating). A two-bank table was tried first and dropped for its area. The zero-energy rule of 2.1
-is part of the RTL. Hold is repaired as in run r13: to the constraints at the
-clock tree, 7 ps over them at global route, and 5 ps over them on the
-extracted parasitics in the ECO stage. The die, pins and SRAM places stay
-those of release 1.1, and the 34 spare clusters stay. Run r17 (working
-builds of the clock tree stage, not recorded in runs/ yet) has not closed:
-the hold buffers of the clock tree and global route came to 709 to 928
-against the bound of 600, mostly on the cell stream port registers and the
-SRAM write inputs, and 3.0 is not built to GDS or signed off.
+Release 3.0 is a new base layout of the RTL on main that draws 50.9 mW at the
+workload against 87.5 mW in release 2.0. In 2.0 the 16 SRAM clock pins took
+every edge of `clk` and drew 48.3 mW. In 3.0 each SRAM clock pin has its own
+clock gate (`ICGx4` in SLVT), enabled by the macro's `ren_in` or `wen_in`,
+placed beside the pin and made its leaf driver, and the pins draw 10.9 mW.
+The crossbar clocks each SRAM's output register only in the cycle after a
+read. The density table keeps its shadow and active entries, but each entry
+has a shadow gate and an active gate of its own (192 `ICGx4`), so the entries
+need no enable mux. The flow clocks both gates of an entry from one net, so
+the 960 copy paths, which took 524 hold buffers in 2.0, need none
+(*Specification of the isolation unit*, Memories and Clock gating). A
+two-bank table was tried first and dropped for its area. The zero-energy rule
+of 2.1 is part of the RTL. Hold is repaired as in run r13: to the
+constraints at the clock tree, 7 ps over them at global route, and 5 ps over
+them on the extracted parasitics in the ECO stage. The die, pins, SRAM places
+and the 34 spare clusters are those of 2.0, and the abstract is the same
+file. The run record is `runs/r17_power_recovery.rst`.
+
+Sign-off passes on the working build of run r17 with every goal met. One
+target of the release is missed: the final database holds 760 hold buffers
+against the bound of 600, so `make measure-routed`, and with it `make
+signoff`, fails. 347 of them are two a bit on the cell stream, seed and event
+number port registers, whose inputs have a hold budget of 0 ps from the mean
+clock arrival while the registers stand at the west edge, about 23 ps after
+the mean at FF. Attempts to clock those registers earlier are in the run
+record.
 
 ## Targets
 
-Figures of release 2.0 are those of run r15, from sign-off on the build of
-commit 05e8811 and the project's checks on it, which the release build
-repeated (`runs/release_2.0.rst`). Paths through the SRAMs are timed with the
-kit's typical-only SRAM view and a 10% derate, so every figure that rests on
-them is an estimate, as are the power and the IR drop, which include 3 mW per
-SRAM on top of its Liberty view.
+Figures of release 3.0 are those of run r17, from sign-off on the working
+build of the flow of the release commit and the project's checks on it.
+Figures of release 2.0 are those of run r15 (`runs/release_2.0.rst`). Paths
+through the SRAMs are timed with the kit's typical-only SRAM view and a 10%
+derate, so every figure that rests on them is an estimate, as are the power
+and the IR drop, which include 3 mW per SRAM on top of its Liberty view.
 
-| target | required | release 3.0 | release 2.0 (run r15) |
+| target | required | release 3.0 (run r17) | release 2.0 (run r15) |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | pending (run r17) | +62.7 ps in `func`, +694.9 ps in `shift` (sign-off); at TT +204.2 and +751.7, at FF +258.2 and +783.3 ps |
-| hold at SS, TT and FF | slack >= 0 | pending (run r17) | +24.8 ps at SS, +14.9 ps at TT, +8.1 ps at FF, the same in both modes (sign-off) |
-| margins | setup at SS at least +47.5 ps, hold at least +4.0 ps | pending (run r17) | +62.7 and +8.1 ps (goals of `signoff/isolation_unit.toml`) |
-| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | pending (run r17) | in the constraints, checked by sign-off's `sdc` |
-| clock insertion delay at SS | <= 350 ps to every flop and to all 16 SRAM clock pins | pending (run r17) | flops 243 to 280 ps, SRAM clock pins 287 to 296 ps behind their `BUFx8` leaf buffers (`make measure-routed`) |
-| hold buffers | at most 600 (`make measure-routed`) | pending (run r17) | 1,303, 132.8 um2, ending on 168 scan inputs, 1,120 functional inputs and 15 SRAM inputs |
-| power | at most 60.0 mW at the workload (sign-off's goal, TT) | pending (run r17) | 87.5 mW (sign-off), of which 73.4 mW in the SRAMs and 48.3 mW on their clock pins (`runs/r15_power_budget.txt`) |
-| cell area | at most 6,600 um2 (sign-off's goal) | pending (run r17) | 6,541 um2 |
-| SLVT share | <= 32% of cells | pending (run r17) | 1.51% of cells |
-| outline | rectangle 1.5:1, 50% starting utilization; die area at most 16,900 um2 | pending (run r17) | the frame of 1.1: core 153.8 x 101.5 um, 1.515:1, 50.5% at the floorplan; die 158.1 x 105.8 um, 16,735 um2 (sign-off's `frozen` and goals) |
-| placed cells | about 50,000 | pending (run r17) | 48,275, taps and fill aside, of which 544 spares; 57.0% utilization with taps |
-| latency | every result within 900 cycles of its frame start | pending (run r17) | 872 cycles (bench `test=workload`) |
-| engines, seeds per event | 6 to 8, seeds = 2 x engines | pending (run r17) | 6 engines, 12 results a frame (bench) |
-| pins | streams and seeds west, results east, ring north | pending (run r17) | those of 1.1, LEF byte-identical (`make check-floorplan-routed`, `make check-views`, sign-off's `frozen`) |
-| layers | signals M2 to M7, power M8 and M9 | pending (run r17) | as specified (sign-off's `routing`) |
-| static IR drop | <= 3% per rail, 3 mW per SRAM | pending (run r17) | 1.61% on VDD, 1.83% on VSS (sign-off, TT, 0.7 V) |
-| density table | cell area and each read port's slack from the routed database | pending (run r17) | 2,103 um2; every read port at +202.1 ps or better, with no exception |
-| ECO bounds | no cell moved, at most 100 added, at most 2% of the nets rerouted | no ECO, a new layout | no ECO, a new layout |
-| timing views | setup and hold arcs with OCV | pending (run r17) | derates in every setup and hold arc of `views/`, clock-to-output without (`make check-views`) |
-| spare cells | 34 clusters of 16, inputs tied, outputs open | pending (run r17) | 544 spares and 34 tie cells; every type within 35.5 um of every standard cell, 99% within 25.6 um (`make spare-report`) |
-| wire length, DRC markers | recorded; no class beyond a stock block's | pending (run r17) | 304,401 um; 25,668 stock markers in 15 rules, `GATE.S.1` (11) new in the list (`make drc-classes`) |
+| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | +55.4 ps in `func`, +706.7 ps in `shift` (sign-off); at TT +175.7 and +759.0, at FF +229.8 and +788.4 ps | +62.7 ps in `func`, +694.9 ps in `shift` (sign-off); at TT +204.2 and +751.7, at FF +258.2 and +783.3 ps |
+| hold at SS, TT and FF | slack >= 0 | +25.5 ps at SS, +13.0 ps at TT, +5.6 ps at FF, the same in both modes (sign-off) | +24.8 ps at SS, +14.9 ps at TT, +8.1 ps at FF, the same in both modes (sign-off) |
+| margins | setup at SS at least +47.5 ps, hold at least +4.0 ps | +55.4 and +5.6 ps (goals of `signoff/isolation_unit.toml`) | +62.7 and +8.1 ps |
+| uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` | the same |
+| clock insertion delay at SS | <= 350 ps to every flop and to all 16 SRAM clock pins | flops 260 to 336 ps, SRAM clock pins 292 to 330 ps behind their `ICGx4` gates (`make measure-routed`) | flops 243 to 280 ps, SRAM clock pins 287 to 296 ps behind their `BUFx8` leaf buffers |
+| hold buffers | at most 600 (`make measure-routed`) | **missed**: 760, 77.6 um2, ending on 143 scan inputs, 615 other functional inputs, 2 SRAM inputs and no active copy | 1,303, 132.8 um2, ending on 168 scan inputs, 596 other functional inputs, 15 SRAM inputs and 524 active copy inputs |
+| power | at most 60.0 mW at the workload (sign-off's goal, TT) | 50.9 mW (sign-off), of which 35.0 mW in the SRAMs and 10.9 mW on their clock pins (`runs/r17_power_budget.txt`) | 87.5 mW, of which 73.4 mW in the SRAMs and 48.3 mW on their clock pins (`runs/r15_power_budget.txt`) |
+| cell area | at most 6,600 um2 (sign-off's goal) | 6,341 um2 | 6,541 um2 |
+| SLVT share | <= 32% of cells | 1.93% of cells | 1.51% of cells |
+| outline | rectangle 1.5:1, 50% starting utilization; die area at most 16,900 um2 | the frame of 1.1: core 153.8 x 101.5 um, 1.515:1; die 158.1 x 105.8 um, 16,735 um2 (sign-off's `frozen` and goals) | the same |
+| placed cells | about 50,000 | 45,808, taps and fill aside, of which 544 spares; 55.7% utilization with taps | 48,275, of which 544 spares; 57.0% |
+| latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) | 872 cycles |
+| engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame (bench) | the same |
+| pins | streams and seeds west, results east, ring north | those of 1.1, LEF byte-identical (`make check-floorplan-routed`, `make check-views`, sign-off's `frozen`) | the same |
+| layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) | the same |
+| static IR drop | <= 3% per rail, 3 mW per SRAM | 1.05% on the worse rail (sign-off, TT, 0.7 V) | 1.61% on VDD, 1.83% on VSS |
+| density table | cell area and each read port's slack from the routed database | 1,924.5 um2; every read port at +106.1 ps or better, with no exception | 2,103 um2; +202.1 ps or better |
+| timing views | setup and hold arcs with OCV | derates in every setup and hold arc of `views/`, clock-to-output without (`make check-views`) | the same |
+| spare cells | 34 clusters of 16, inputs tied, outputs open | 544 spares and 34 tie cells (`make spare-report`) | the same; every type within 35.5 um of every standard cell |
+| wire length, DRC markers | recorded; no class beyond a stock block's | 305,443 um; 26,565 stock markers in 14 rules (sign-off `drc`) | 304,401 um; 25,668 stock markers in 15 rules |
 
 ## Releases
 
 | release | commit | run | status |
 |---|---|---|---|
-| 3.0 | main | r17 | in progress, every figure pending (run r17) |
+| 3.0 | main | r17 | SIGNOFF PASS on the working build; the hold-buffer bound of 600 missed (760); release build pending |
 | 2.1 | 86856c5 | r16 | SIGNOFF PASS with `--release`; the zero-energy rule as a metal-only ECO from 18 spares of 2.0 |
 | 2.0 | 1138cd6 | r15 | SIGNOFF PASS with `--release`; a new base layout on the frame of 1.1, with 544 spare cells |
 | 1.1 | 6f92a0e | r14 | SIGNOFF PASS with `--release`; the pass-bit rule as an ECO on the routed database of 1.0 |
@@ -88,13 +94,12 @@ Nothing is pending in `signoff/pending`.
 
 ## Hand-off views
 
-`views/` holds the views of release 2.0 (run r15), written by `make views`
-from the final database: the abstract `isolation_unit.lef` (that of 1.1),
-Liberty at SS and FF with the arcs of both modes and the derates in every
-setup and hold arc, and an SDC for each mode and corner. Sign-off's
-`[[rebuilt]]` compares them with the build's, so run r17 must write and commit
-those of 3.0. The GDS, netlist and SPEF stay in the build, and the release
-records give their checksums. `make check-views` checks the views against the
+`views/` holds the views of release 3.0 (run r17), written by `make views`
+from the final database: the abstract `isolation_unit.lef` (that of 1.1 and
+2.0, byte for byte), Liberty at SS and FF with the arcs of both modes and the
+derates in every setup and hold arc, and an SDC for each mode and corner.
+Sign-off's `[[rebuilt]]` compares them with the build's. The GDS, netlist
+and SPEF stay in the build, and the release records give their checksums. `make check-views` checks the views against the
 pin table of *Interface of the isolation unit* and the routed port timing.
 *Integration notes* are written for the die that places the six copies.
 
@@ -123,7 +128,8 @@ the three view faults need the final database and its SPEF.
 `four-state-sim`, `measure-routed`, `check-views`, `spare-report` and
 `check-floorplan-routed`. Each stage has its own target (`make synth` to
 `make views`), and so do `measure-placed`, `measure-cts`, `hold-gap`,
-`drc-classes` and `frame`. `make verify-faults`, `make verify-drc-classes`
+`drc-classes`, `frame`, `layout-map` (the picture above) and
+`frame-activity` (clock gate enables by frame cycle on the RTL). `make verify-faults`, `make verify-drc-classes`
 and `make spare-faults` plant a bad input for each check and expect it to fail
 with its own message.
 
@@ -162,12 +168,12 @@ generated file.
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
 | `flow/` | Tcl flow, one script per stage, settings by stage |
 | `mk/` | make targets of the checks, verification, spares, DRC classes, frame and derated views |
-| `scripts/` | scan shift and four-state simulation, measurements, floorplan, view and spare checks, DRC classes, power budget |
+| `scripts/` | scan shift and four-state simulation, measurements, floorplan, view and spare checks, DRC classes, power budget, frame activity |
 | `signoff/` | sign-off configuration `isolation_unit.toml`, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes, release notes |
-| `views/` | hand-off LEF, Liberty and SDC of release 2.0, written by `make views` |
+| `views/` | hand-off LEF, Liberty and SDC of release 3.0, written by `make views` |
 | `floorplan/` | the frame of release 1.1 that the floorplan reads, written by `make frame` |
-| `runs/` | run table, run and release records, the power budget of r15, layout pictures |
+| `runs/` | run table, run and release records, the power budgets of r15 and r17, the frame activity of r17, layout pictures |
 | `tests/` | inputs and planted faults of the project's checks, `cases/plant_hold_buffers.tcl` and `cases/move_flop_clock.py` among them |
 
 The ECO sources of releases 1.1 and 2.1 (`eco/`, `mk/eco.mk`,
@@ -176,8 +182,17 @@ are no longer on main.
 
 ## Closed
 
-These items were closed on main up to commit afd2ffd. The RTL and flow
-changes of release 3.0 are not among them.
+These items were closed on main up to the release commit of 3.0.
+
+- Release 3.0 (run r17): SRAM clock gates, per-entry table gates and output
+  register gates, with sign-off passing on the working build at 50.9 mW,
+  6,341 um2, +55.4 ps setup and +5.6 ps hold, and every SRAM pin within
+  the 350 ps insertion limit. Rows Q1, Q2, Q4 and Q5 of *Design review of the
+  isolation unit* are covered, and Q3 is answered with its bound missed.
+- The flow reads its constraints after the stage's parasitics, so the
+  register from which the ports are timed is picked as sign-off picks it.
+- `make frame-activity` gives the clock gate enables over the frame on the
+  bench's workload (`runs/r17_frame_activity.txt`).
 
 - Specification, interface and design review table (`doc/`), with R15 found
   by gate-level simulation from a random start and fixed in the RTL.
@@ -206,14 +221,27 @@ changes of release 3.0 are not among them.
 
 ## Open items
 
-- Every figure of release 3.0 is pending (run r17), and so are the covering
-  tests of rows Q1 to Q5 of *Design review of the isolation unit*.
-- `tests/cases/move_flop_clock.py` moves one flop of a netlist onto the clock
-  of another chain, for the scan shift simulation. No make target runs it yet.
+- The hold-buffer bound of release 3.0 is missed: 760 against 600 (run r17),
+  so `make measure-routed` and `make signoff` fail. Two buffers a bit end on
+  the cell stream, seed and event number port registers (347). Clocking
+  those registers from a buffer of their own one level up the tree saved
+  about 80 at the tree stage and was not carried into the build, because it
+  would still leave about 680 (`runs/r17_power_recovery.rst`).
+- The specification counts the frame from two origins. Its schedule table
+  puts the last accumulate at cycle 359 and the results at 195 to 200 and 363
+  to 368, one cycle after the RTL's frame counter (358, 194 to 199, 362 to
+  367), which starts one cycle after the first beat reaches the port. The
+  load at cycle 16 and step 0 at cycle 17 agree with the counter. The bench
+  passes, so the timing at the ports is right and the table needs one origin.
+- The power over the frame in *Integration notes* (Release 3.0) is estimated
+  from frame means and the gate activity of `make frame-activity`; sign-off's
+  drop analysis is static, so the drop at the current step of about 155 mA
+  for six copies is not analysed.
 - Sign-off's mutant draw does not reach the line that release 1.1 changed,
-  and the two pass-bit faults stand in for it. The two faults of the
-  zero-energy rule were caught on the patched RTL of 2.1, and sign-off's
-  `faults` check has not yet run on them on main.
+  and the two pass-bit faults stand in for it. The four faults of the result
+  stage were caught by the bench on main in run r17 (`faults` 8 of 8), after
+  the patch of `relative_pass_without_stream_error` was made again on the
+  line of 2.1.
 - In the bench run `zero_energy`, the one seed with zero energy and a sum
   above 0 in each event sits last in its round, and no seed with nonzero
   energy there has a sum above 0.
@@ -235,8 +263,18 @@ changes of release 3.0 are not among them.
   grid's via stacks and 10% on routed wires, where the router works to the
   technology LEF, which lacks those rules (`runs/r13_closure.rst`). The 11
   `GATE.S.1` markers that joined the list in r15 were not traced to cells.
-- Four mutants survive, the same four on release 1.0 and on main. None of
-  them changes a port in any cycle, so no test at the ports can catch them.
+- Five mutants survive on main, the four of release 1.0 and one in the logic
+  of release 3.0. None of them changes a port in any cycle, so no test at the
+  ports can catch them.
+  - `layer_crossbar.sv` line 50, `read_done` of layer group 1 set to 1
+    instead of 0 in reset. The gate of that SRAM's output register then opens
+    during the reset and in the cycle after it, and the register, which has
+    no reset, loads the macro's output before any read. The engines take the
+    register only in the cycle after a read of the macro, which reloads it
+    first, so the mutant costs only the power of those clock pulses.
+    A bench that counted the pulses of each output register's gated clock
+    against the reads of its macro would catch it, but the bench of this
+    release is locked.
   - `seed_buffer.sv` line 131, `engine_present` stuck at 1. An engine without
     a seed runs a round, and the one specified effect is that its clock gate
     opens (*Specification of the isolation unit*, Clock gating), which a bench
