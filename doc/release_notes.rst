@@ -7,8 +7,9 @@ of it. Each release is a commit whose build from a clean checkout passed
 ``signoff run ... --release`` with SIGNOFF PASS and then the project's own
 checks. Every release keeps the die of 158.112 by 105.84 um, the signal pins
 and the eight SRAM places of release 1.0, and the abstract
-``isolation_unit.lef`` of all four releases is the same file (SHA-256
-52a2652368c99b4a). Release 3.0 is being built on main as run r17.
+``isolation_unit.lef`` of all five releases is the same file (SHA-256
+52a2652368c99b4a). Release 3.0 passed sign-off but misses one target of its
+own, the bound on hold buffers, so one of the project's checks fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +19,14 @@ and the eight SRAM places of release 1.0, and the abstract
      - run
      - change
      - sign-off configuration
+   * - 3.0
+     - f3dcfac
+     - r17
+     - a new base layout with clock gates on the SRAM clock pins, the density
+       table's entries and the SRAM output registers, and the zero-energy
+       rule in the RTL
+     - ``signoff/isolation_unit.toml``, ``[frozen]`` on the frame of 1.1,
+       with goals on power, cell area, setup and hold
    * - 2.1
      - 86856c5
      - r16
@@ -60,51 +69,86 @@ taps and fill.
      - 1.1 (run r14)
      - 2.0 (run r15)
      - 2.1 (run r16)
+     - 3.0 (run r17)
    * - setup, ``func``, SS and FF
      - +52.5, +257.6 ps
      - +52.3, +257.6 ps
      - +62.7, +258.2 ps
      - +62.7, +258.1 ps
+     - +55.4, +229.8 ps
    * - setup, ``shift``, SS and FF
      - +714.9, +792.8 ps
      - +714.9, +792.8 ps
      - +694.9, +783.3 ps
      - +694.9, +783.3 ps
+     - +706.7, +788.4 ps
    * - hold, SS and FF
      - +21.4, +4.009 ps
      - +21.4, +4.009 ps
      - +24.8, +8.1 ps
      - +23.0, +8.1 ps
+     - +25.5, +5.6 ps
    * - power at the workload, TT
      - 87.45 mW
      - 87.45 mW
      - 87.48 mW
      - 87.48 mW
+     - 50.93 mW
    * - cell area
      - 6,435 um2
      - 6,435 um2
      - 6,541 um2
      - 6,541 um2
+     - 6,341 um2
    * - placed cells, taps and fill aside
      - 47,381
      - 47,385
      - 48,275, of which 544 spares
      - 48,275, of which 18 spares in use
+     - 45,808, of which 544 spares
    * - hold buffers (``make measure-routed``)
      - 974
      - 974
      - 1,303
      - those of 2.0, since the ECO adds and removes no cell
+     - 760, over the bound of 600
    * - static drop, VDD and VSS (TT)
      - 1.61%, 1.84%
      - 1.61%, 1.84%
      - 1.61%, 1.83%
      - 1.61%, 1.83%
+     - 0.89%, 1.05%
    * - wire length
      - 304,109 um
      - 304,153 um
      - 304,401 um
      - 304,769 um
+     - 305,443 um
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout of the RTL on main that recovers power. Each
+SRAM clock pin has a clock gate of its own (``ICGx4``), enabled by the macro's
+read or write enable and placed beside the pin as its leaf driver. Each
+density table entry has a shadow gate and an active gate in place of the
+enable multiplexers, and each SRAM output register is clocked only in the
+cycle after a read. The zero-energy rule of 2.1 is part of the RTL. The
+frame, pins, grid, SRAM places and 34 spare clusters are those of 2.0, and the
+abstract is the same file. Power at the workload falls from 87.48 to
+50.93 mW, the SRAM clock pins from 48.3 to 10.9 mW, and the hold buffers from
+1,303 to 760, none of them on the table's copy.
+
+The release is commit f3dcfac. Its build is run r17
+(``runs/r17_power_recovery.rst``), and the release build was a clean clone of
+that commit with an empty build folder, which ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` (``runs/release_3.0.rst``). Sign-off's goals of
+``power_mw`` at most 60.0, ``cell_area_um2`` at most 6,600, setup at SS of at
+least +47.5 ps and hold of at least +4.0 ps are met. The project's bound of
+600 hold buffers is not: ``make measure-routed`` counts 760 and fails, and
+with it ``make signoff``. Two buffers a bit end on the port registers of the
+cell streams, seeds and event numbers, whose inputs have no hold budget from
+the mean clock arrival.
 
 Release 2.1
 -----------

@@ -563,9 +563,11 @@ The channel also holds the two clock gates of each SRAM. The placement stage
 places each gate just outside the halo beside the SRAM's clock pins, the read
 gate one row below them and the write gate one row lower, and fixes it there
 after legalization. The gates are taken off the clock net before the clock
-tree is built. After it, each gate is joined to the parent net of the leaf
-buffer nearest to it, so that the gate is the leaf driver of its SRAM pin, at
-the level of the flip-flops. The gates replace the ``BUFx8`` leaf buffers
+tree is built. After it, each gate is joined to the net three buffer levels
+above the leaf buffer nearest to it (``cts(sram_gate_levels)``), so that the
+gate is the leaf driver of its SRAM pin and, with its own delay, clocks the
+pin at the level of the flip-flops (292 to 330 ps at SS against 260 to 336 ps,
+run r17). The gates replace the ``BUFx8`` leaf buffers
 (``clkbuf_sram_*``) that release 2.0 gave each SRAM.
 
 The 512-bit spine runs west to east in a band under the SRAM row. The

@@ -264,9 +264,10 @@ among its ends, against 647.5 for the tree as built:
 
 The new buffers drove long wires from nets that were already loaded, so the
 registers gained 7 to 14 ps at FF at best. The best change saved about 80 at
-the tree, mostly on the seed registers, and would have left the final count
-near 680, over the bound, with the latest flip-flop 7 ps later. It was not
-carried into the build. The data register and its copy ``write_data`` have no
+the tree, mostly on the seed registers. Tried again with the constraints read
+after the parasitics, it added 570 hold buffers at the tree against 640, but
+230 at global route against 115, 800 in all against 755, with the latest
+flip-flop at 350.7 ps. It was not carried into the build. The data register and its copy ``write_data`` have no
 logic between them, and ``write_data`` drives the SRAM write inputs, so a
 larger skew given to one register of the chain returns as hold delay on the
 next. Smaller clusters (12 flip-flops, 30 um) saved 19 hold buffers at the
@@ -288,7 +289,10 @@ Sign-off on the working build passed every check but two. The fault
 still had the line of release 2.0, and ``record`` held the figures of 2.0.
 The patch was made again on the current line and caught by the bench
 (``faults`` 8 of 8), and the record was renewed with ``--record``. The
-project's own checks passed except ``make measure-routed``.
+project's own checks passed except ``make measure-routed``, and ``make
+verify-faults`` on the working build ended with ``verify-faults: every check
+failed on its bad input``, the hold bound among them (1,460 planted against a
+limit of 1,110).
 
 Not checked
 -----------

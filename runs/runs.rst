@@ -192,11 +192,23 @@ and FF. Area is the standard-cell area without taps and fill.
      - 0
      - 48,275 (18 spares in use)
      - 6,541
+   * - r17, release 3.0, SRAM and table entry clock gates
+     - f3dcfac
+     - sign-off, every check passed; ``make measure-routed`` fails on 760
+       hold buffers against 600
+     - +55.4 (sign-off)
+     - 0
+     - +5.6 (FF, sign-off)
+     - 0
+     - 0
+     - 45,808
+     - 6,341
 
-``signoff.csv`` holds the main figures of the release 2.0 build (run r15) and,
+``signoff.csv`` holds the main figures of the release 3.0 build (run r17) and,
 under the name ``isolation_unit_eco``, of the release 2.1 ECO (run r16),
 written by ``signoff run ... --record`` on the working build. The sign-off's
-record check compares later runs with them. The figures of run r14, under the same name
+record check compares later runs with them. The figures of run r15 are in the
+file of commit 1138cd6, and those of run r14, under the same name
 ``isolation_unit_eco``, are in the file of commit 6f92a0e.
 
 Records
@@ -220,6 +232,11 @@ Records
   same flow without fences for comparison (r10).
 * ``r11_slew_margin.rst``: slew margins before routing, and the ECO route of
   the arranged layout that stopped again.
+* ``r17_power_recovery.rst``: release 3.0, the power and hold budgets of
+  2.0 and 3.0 side by side, the forms of the density table and the clock
+  tree, and the tries at the port registers' hold buffers.
+  ``r17_power_budget.txt`` and ``r17_frame_activity.txt`` are the outputs of
+  ``scripts/power_budget.py`` and ``make frame-activity`` for that run.
 * ``r16_eco_spares.rst``: release 2.1, the spare mapping, the route of the
   changed nets with every other net held, its keep-outs, the layers and
   timing before and after, and the DRC draws over the changed windows.

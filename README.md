@@ -37,8 +37,10 @@ them on the extracted parasitics in the ECO stage. The die, pins, SRAM places
 and the 34 spare clusters are those of 2.0, and the abstract is the same
 file. The run record is `runs/r17_power_recovery.rst`.
 
-Sign-off passes on the working build of run r17 with every goal met. One
-target of the release is missed: the final database holds 760 hold buffers
+The release build, one `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
+a clean clone of commit f3dcfac, passed sign-off (SIGNOFF PASS, 32 checks,
+nothing pending) with every goal met (`runs/release_3.0.rst`). One target of
+the release is missed: the final database holds 760 hold buffers
 against the bound of 600, so `make measure-routed`, and with it `make
 signoff`, fails. 347 of them are two a bit on the cell stream, seed and event
 number port registers, whose inputs have a hold budget of 0 ps from the mean
@@ -48,8 +50,9 @@ record.
 
 ## Targets
 
-Figures of release 3.0 are those of run r17, from sign-off on the working
-build of the flow of the release commit and the project's checks on it.
+Figures of release 3.0 are those of run r17, from sign-off and the project's
+checks on the release build of commit f3dcfac, which equals the working build
+byte for byte (`runs/release_3.0.rst`).
 Figures of release 2.0 are those of run r15 (`runs/release_2.0.rst`). Paths
 through the SRAMs are timed with the kit's typical-only SRAM view and a 10%
 derate, so every figure that rests on them is an estimate, as are the power
@@ -72,7 +75,7 @@ and the IR drop, which include 3 mW per SRAM on top of its Liberty view.
 | engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame (bench) | the same |
 | pins | streams and seeds west, results east, ring north | those of 1.1, LEF byte-identical (`make check-floorplan-routed`, `make check-views`, sign-off's `frozen`) | the same |
 | layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) | the same |
-| static IR drop | <= 3% per rail, 3 mW per SRAM | 1.05% on the worse rail (sign-off, TT, 0.7 V) | 1.61% on VDD, 1.83% on VSS |
+| static IR drop | <= 3% per rail, 3 mW per SRAM | 0.89% on VDD, 1.05% on VSS (sign-off, TT, 0.7 V) | 1.61% on VDD, 1.83% on VSS |
 | density table | cell area and each read port's slack from the routed database | 1,924.5 um2; every read port at +106.1 ps or better, with no exception | 2,103 um2; +202.1 ps or better |
 | timing views | setup and hold arcs with OCV | derates in every setup and hold arc of `views/`, clock-to-output without (`make check-views`) | the same |
 | spare cells | 34 clusters of 16, inputs tied, outputs open | 544 spares and 34 tie cells (`make spare-report`) | the same; every type within 35.5 um of every standard cell |
@@ -82,7 +85,7 @@ and the IR drop, which include 3 mW per SRAM on top of its Liberty view.
 
 | release | commit | run | status |
 |---|---|---|---|
-| 3.0 | main | r17 | SIGNOFF PASS on the working build; the hold-buffer bound of 600 missed (760); release build pending |
+| 3.0 | f3dcfac | r17 | SIGNOFF PASS with `--release`; the hold-buffer bound of 600 missed (760), so `make measure-routed` fails |
 | 2.1 | 86856c5 | r16 | SIGNOFF PASS with `--release`; the zero-energy rule as a metal-only ECO from 18 spares of 2.0 |
 | 2.0 | 1138cd6 | r15 | SIGNOFF PASS with `--release`; a new base layout on the frame of 1.1, with 544 spare cells |
 | 1.1 | 6f92a0e | r14 | SIGNOFF PASS with `--release`; the pass-bit rule as an ECO on the routed database of 1.0 |
@@ -185,7 +188,7 @@ are no longer on main.
 These items were closed on main up to the release commit of 3.0.
 
 - Release 3.0 (run r17): SRAM clock gates, per-entry table gates and output
-  register gates, with sign-off passing on the working build at 50.9 mW,
+  register gates, with sign-off passing on the release build at 50.9 mW,
   6,341 um2, +55.4 ps setup and +5.6 ps hold, and every SRAM pin within
   the 350 ps insertion limit. Rows Q1, Q2, Q4 and Q5 of *Design review of the
   isolation unit* are covered, and Q3 is answered with its bound missed.
@@ -193,6 +196,8 @@ These items were closed on main up to the release commit of 3.0.
   register from which the ports are timed is picked as sign-off picks it.
 - `make frame-activity` gives the clock gate enables over the frame on the
   bench's workload (`runs/r17_frame_activity.txt`).
+- `.ci/run` on a clean clone of f3dcfac with an empty `HOME` passed
+  `check: 5 passed, 0 failed` in 543 s, beside the release build.
 
 - Specification, interface and design review table (`doc/`), with R15 found
   by gate-level simulation from a random start and fixed in the RTL.
@@ -224,9 +229,9 @@ These items were closed on main up to the release commit of 3.0.
 - The hold-buffer bound of release 3.0 is missed: 760 against 600 (run r17),
   so `make measure-routed` and `make signoff` fail. Two buffers a bit end on
   the cell stream, seed and event number port registers (347). Clocking
-  those registers from a buffer of their own one level up the tree saved
-  about 80 at the tree stage and was not carried into the build, because it
-  would still leave about 680 (`runs/r17_power_recovery.rst`).
+  those registers from a buffer of their own one level up the tree saved 70
+  at the tree stage but added 115 more at global route, and was not carried
+  into the build (`runs/r17_power_recovery.rst`).
 - The specification counts the frame from two origins. Its schedule table
   puts the last accumulate at cycle 359 and the results at 195 to 200 and 363
   to 368, one cycle after the RTL's frame counter (358, 194 to 199, 362 to
