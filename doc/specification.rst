@@ -320,6 +320,38 @@ The insertion delay of ``clk`` at SS must not exceed 350 ps to any flip-flop
 or to any of the 16 SRAM clock pins, which are measured behind their clock
 gates.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the south edge and runs north up the middle of the core
+through a trunk of ``BUFx16f`` delay buffers to the root of the register tree;
+the clock gates have a tree of their own from the same port. The inputs are
+timed from the mean clock arrival at the registers with a hold budget of 0
+ps, and the SRAMs ask for 50 ps of hold on every write input. The chain from
+an input port through its port register and the register that copies it
+(``write_data`` of the cell streams, ``store_seed`` of the seed buffer) to the
+SRAM write inputs has no logic, so a skew on one link only moves the hold
+delay to the next. The flow therefore clocks the whole chain early:
+
+* the 180 port registers of the cell streams, ``seed_valid`` and
+  ``seed_data``, and the 156 registers that copy them, hang on a branch of
+  their own (``clkbuf_early_*``: leaf buffers of at most 20 flip-flops, branch
+  buffers, and a root beside the trunk). The flow taps it from the trunk net
+  whose arrival comes nearest to 25 ps before the mean at SS
+  (``cts(early_offset)``). Sign-off holds port registers within 44.55 ps of
+  the mean.
+* the eight SRAM write gates are tapped from the trunk as well, through
+  ``clkbuf_sram_write_*``, at the net nearest to 35 ps before that branch
+  (``cts(sram_write_offset)``), so that the write inputs keep their 50 ps of
+  hold from the flops' clock-to-output delay.
+
+In run r18 this took the hold buffers from 760 (run r17) to 486, with the
+latest flip-flop at 339.7 ps at SS. The port registers still take one hold
+buffer a bit, against two in run r17: the register from which the ports are
+timed lies on the gates' tree, so the whole of both clock paths is derated,
+and a branch early enough for none would take the port registers past
+sign-off's bound on their skew.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 18 56
@@ -536,7 +568,12 @@ after synthesis. Chains 0 to 7 hold the ``clk`` registers, about 925 each, and
 chain 8 holds the ``ring_clk`` registers, 127. The chains are stitched by
 location after global placement and stitched again after the clock tree, so
 that flip-flops on the same leaf buffer of the tree follow each other and a
-shift link rarely spans two leaves. A synchronizer's first stage is always
+shift link rarely spans two leaves. A link between two leaves needs hold delay
+when it captures later than it launches, so inside each chain's column the
+leaves run from the latest clock arrival to the earliest, in bands of 12 ps
+(``cts(scan_arrival_band)``), each band up or down the column. In run r18
+56 hold buffers end on scan inputs, against 143 in run r17 with the leaves in
+the order of their place. A synchronizer's first stage is always
 followed by its second, so no chain ends on it. The kit's scan flip-flop
 has an inverting output, so a chain may invert the data that it shifts. The
 scan ports are declared in the RTL with ``scan_out`` tied low until insertion
@@ -563,11 +600,13 @@ The channel also holds the two clock gates of each SRAM. The placement stage
 places each gate just outside the halo beside the SRAM's clock pins, the read
 gate one row below them and the write gate one row lower, and fixes it there
 after legalization. The gates are taken off the clock net before the clock
-tree is built. After it, each gate is joined to the net three buffer levels
+tree is built. After it, each read gate is joined to the net three buffer levels
 above the leaf buffer nearest to it (``cts(sram_gate_levels)``), so that the
 gate is the leaf driver of its SRAM pin and, with its own delay, clocks the
-pin at the level of the flip-flops (292 to 330 ps at SS against 260 to 336 ps,
-run r17). The gates replace the ``BUFx8`` leaf buffers
+pin at the level of the flip-flops. The write gates are tapped from the trunk
+ahead of the early branch (Clocks, Clock tree). In run r18 the read pins are
+clocked at 292.4 to 315.9 ps at SS and the write pins at 237.3 to 243.0 ps,
+against 249.1 to 339.7 ps at the flip-flops. The gates replace the ``BUFx8`` leaf buffers
 (``clkbuf_sram_*``) that release 2.0 gave each SRAM.
 
 The 512-bit spine runs west to east in a band under the SRAM row. The

@@ -224,7 +224,309 @@ foreach {net_name names} $leaf_nets {
 puts "cts: $delay_buffers buffers in front of the small gates on [dict size $leaf_nets] leaf nets"
 detailed_placement
 
-# shift links by leaf buffer
+# port budgets now count from the tree. The constraints pick the register
+# nearest the mean clock arrival as they are read, so the parasitics come first:
+# read before them, the pick was 10 ps early at FF (run r17), and the inputs got
+# that much more hold delay than sign-off asks for. The shift links below are
+# ordered by these arrivals too
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+
+# The inputs are timed from the mean clock arrival with a hold budget of 0 ps,
+# and the SRAMs ask for 50 ps of hold on their write inputs. The registers of the
+# input ports, and the registers that copy them with no logic between (the SRAM
+# write data, the stored seed), hang on a branch of their own that is tapped
+# from the register tree's trunk, so that they are clocked cts(early_offset) ps
+# from the mean arrival at SS. The SRAM write gates are tapped from the trunk
+# as well, cts(sram_write_offset) ps from that branch, so that the chain from
+# the input ports through both registers to the SRAM write inputs keeps its
+# skew where the flops' clock-to-output delay covers it (run r18)
+
+# flops whose D pin a net reaches through buffers and inverters only
+proc flops_behind {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[flops_behind [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# the nets from the clock port down to a pin, through buffers only; empty when a
+# clock gate stands between
+proc clock_path {iterm} {
+    set nets {}
+    while {1} {
+        set net [$iterm getNet]
+        set nets [linsert $nets 0 $net]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $nets
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return {}
+        }
+        set iterm [$inst findITerm A]
+    }
+}
+
+# late rising arrival at SS, in ps, averaged over pins
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# instances split at the median of their wider extent until each part has at
+# most size members
+proc split_by_place {insts size} {
+    if {[llength $insts] <= $size} {
+        return [list $insts]
+    }
+    set points {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend points [list $x $y $inst]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set points [lsort -integer -index $index $points]
+    set half [expr {[llength $points] / 2}]
+    set low [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 2}]
+    set high [lmap point [lrange $points $half end] {lindex $point 2}]
+    return [concat [split_by_place $low $size] [split_by_place $high $size]]
+}
+
+proc centroid {insts} {
+    global dbu
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    return [list [expr {double($x) / [llength $insts] / $dbu}] [expr {double($y) / [llength $insts] / $dbu}]]
+}
+
+# buffers in front of groups of pins on one net, each at its group's centroid
+proc buffer_groups {net_name groups cell prefix} {
+    set buffers {}
+    set index 0
+    foreach group $groups {
+        set loads [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        set name ${prefix}_$index
+        set made [insert_buffer -buffer_cell $cell -net $net_name -load_pins $loads \
+            -location [centroid [lmap iterm $group {$iterm getInst}]] -buffer_name $name -net_name ${name}_net]
+        lappend buffers [[ord::get_db_block] findInst [get_full_name $made]]
+        incr index
+    }
+    return $buffers
+}
+
+# a tree of leaf, branch and root buffers under the clock pins of insts, all on
+# the net tap_name to begin with; returns the root
+proc build_branch {insts pin tap_name leaf_size branch_size prefix} {
+    global cts
+    set clock_pins [lmap inst $insts {$inst findITerm $pin}]
+    set by_inst {}
+    foreach inst $insts iterm $clock_pins {
+        dict set by_inst [$inst getName] $iterm
+    }
+    set groups {}
+    foreach part [split_by_place $insts $leaf_size] {
+        lappend groups [lmap inst $part {dict get $by_inst [$inst getName]}]
+    }
+    set leaves [buffer_groups $tap_name $groups $cts(early_leaf_buffer) ${prefix}_leaf]
+    set groups {}
+    foreach part [split_by_place $leaves $branch_size] {
+        lappend groups [lmap inst $part {$inst findITerm A}]
+    }
+    set branches [buffer_groups $tap_name $groups $cts(early_branch_buffer) ${prefix}_branch]
+    set root [lindex [buffer_groups $tap_name [list [lmap inst $branches {$inst findITerm A}]] \
+        $cts(early_root_buffer) ${prefix}_root] 0]
+    return $root
+}
+
+# a root stands beside the driver of the trunk net that it taps, so that the
+# trunk carries only its input pin and the long wire is the root's own
+proc place_beside_driver {root net} {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    $root setLocation $x $y
+}
+
+# the root's input moves along the candidate nets to the one whose arrival at
+# the pins comes nearest the target; returns that arrival
+proc choose_tap {root candidates pins target label} {
+    set best ""
+    set input [$root findITerm A]
+    foreach net $candidates {
+        $input disconnect
+        $input connect $net
+        place_beside_driver $root $net
+        estimate_parasitics -placement
+        set arrival [mean_arrival $pins]
+        puts [format "%s: tap %s gives %.1f ps, target %.1f" $label [$net getName] $arrival $target]
+        if {$best eq "" || abs($arrival - $target) < $best_error} {
+            set best $net
+            set best_error [expr {abs($arrival - $target)}]
+            set best_arrival $arrival
+        }
+    }
+    $input disconnect
+    $input connect $best
+    place_beside_driver $root $best
+    estimate_parasitics -placement
+    puts [format "%s: tapped from %s, %.1f ps against %.1f" $label [$best getName] $best_arrival $target]
+    return $best_arrival
+}
+
+if {$cts(early_offset) ne ""} {
+    # every register clock pin, for the mean arrival
+    set register_pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master getName] eq $common(macro) || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set sta_pin [get_pins [$inst getName]/CLK]
+        if {[llength [get_property $sta_pin clocks]] == 1} {
+            lappend register_pins $sta_pin
+        }
+    }
+    set mean [mean_arrival $register_pins]
+
+    # port registers and their copies
+    set port_flops {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        foreach pattern $cts(early_ports) {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend port_flops {*}[flops_behind [$bterm getNet]]
+                break
+            }
+        }
+    }
+    set early [dict create]
+    foreach inst $port_flops {
+        dict set early [$inst getName] $inst
+    }
+    set copies 0
+    foreach inst $port_flops {
+        foreach output {Q QN} {
+            set iterm [$inst findITerm $output]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach copy [flops_behind [$iterm getNet]] {
+                if {![dict exists $early [$copy getName]]} {
+                    dict set early [$copy getName] $copy
+                    incr copies
+                }
+            }
+        }
+    }
+    set flops [dict values $early]
+    set path [clock_path [[lindex $flops 0] findITerm CLK]]
+    foreach inst $flops {
+        if {[clock_path [$inst findITerm CLK]] eq {}} {
+            error "[$inst getName] is behind a clock gate and cannot join the early branch"
+        }
+    }
+    puts "cts: [llength $port_flops] port registers and $copies copies on an early branch"
+
+    # the candidate taps: the trunk from below the port down to its first fork
+    set candidates {}
+    foreach net [lrange $path 1 end] {
+        lappend candidates $net
+        if {[llength [$net getITerms]] > 2} {
+            break
+        }
+    }
+
+    # off their leaves, and leaves left with no load go
+    set tap [lindex $path 1]
+    foreach inst $flops {
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $tap
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf_* [$inst getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [llength [$output getITerms]] != 1 || [llength [$output getBTerms]] != 0} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            set changed 1
+        }
+    }
+    estimate_parasitics -placement
+    set root [build_branch $flops CLK [$tap getName] $cts(cluster_size) $cts(early_branch_fanout) clkbuf_early]
+    set pins [lmap inst $flops {get_pins [$inst getName]/CLK}]
+    set early_arrival [choose_tap $root $candidates $pins [expr {$mean + $cts(early_offset)}] "early branch"]
+
+    # the SRAM write gates
+    set write_gates {}
+    foreach gate [sram_clock_gates $block] {
+        if {[lindex $gate 2] eq "wclk"} {
+            lappend write_gates [lindex $gate 0]
+        }
+    }
+    foreach inst $write_gates {
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $tap
+    }
+    estimate_parasitics -placement
+    set groups {}
+    foreach part [split_by_place $write_gates $cts(sram_write_fanout)] {
+        lappend groups [lmap inst $part {$inst findITerm CLK}]
+    }
+    set drivers [buffer_groups [$tap getName] $groups $cts(early_branch_buffer) clkbuf_sram_write]
+    set root [lindex [buffer_groups [$tap getName] [list [lmap inst $drivers {$inst findITerm A}]] \
+        $cts(early_root_buffer) clkbuf_sram_write_root] 0]
+    set sram_pins {}
+    foreach gate [sram_clock_gates $block] {
+        if {[lindex $gate 2] eq "wclk"} {
+            lappend sram_pins [get_pins [[lindex $gate 1] getName]/wclk]
+        }
+    }
+    choose_tap $root $candidates $sram_pins [expr {$early_arrival + $cts(sram_write_offset)}] "SRAM write gates"
+    puts [format "cts: mean arrival %.1f ps at SS, early branch %.1f" [mean_arrival $register_pins] $early_arrival]
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# shift links by leaf buffer, from the latest leaves to the earliest
 source flow/scan_order.tcl
 set removed [restitch_chains $block $reports/scan_chains.txt $reports/4_cts_scan_chains.txt]
 puts "scan: chains restitched by leaf buffer, $removed buffers of the old links removed"
@@ -259,13 +561,8 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $spare_flops spare flops set aside"
 
-# port budgets now count from the tree. The constraints pick the register
-# nearest the mean clock arrival as they are read, so the parasitics come first:
-# read before them, the pick was 10 ps early at FF (run r17), and the inputs got
-# that much more hold delay than sign-off asks for
-set ::clock_tree_built 1
+# the new shift links get their parasitics
 estimate_parasitics -placement
-read_constraints
 check_constraints $reports/4_check_setup.txt
 
 # setup, then hold at both corners

@@ -79,6 +79,49 @@ proc chain_groups {block flops} {
     return $groups
 }
 
+# mean late clock arrival of a leaf group's flops, in ps. The clock tree must be
+# built and its clocks propagated
+proc group_arrival {items} {
+    set sum 0.0
+    set count 0
+    foreach item $items {
+        foreach inst [lindex $item 2] {
+            set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+            if {$arrival eq "" || $arrival == 0} {
+                error "[$inst getName] has no propagated clock arrival"
+            }
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+# the order of a column's leaf groups. A shift link between two leaves has no
+# common clock path below their branch, so a capture clocked later than its
+# launch needs hold delay. The groups therefore run from the latest clock to the
+# earliest, in bands of cts(scan_arrival_band) ps; a link within a band is covered by
+# the flop's clock-to-output delay. Each band runs up or down the column, the
+# other way from the band before it, to keep the links short
+proc column_order {column} {
+    global cts
+    set bands {}
+    foreach entry $column {
+        dict lappend bands [expr {int(floor([lindex $entry 4] / $cts(scan_arrival_band)))}] $entry
+    }
+    set ordered {}
+    set upward 1
+    foreach band [lsort -integer -decreasing [dict keys $bands]] {
+        if {$upward} {
+            lappend ordered {*}[lsort -integer -index 1 [dict get $bands $band]]
+        } else {
+            lappend ordered {*}[lsort -integer -decreasing -index 1 [dict get $bands $band]]
+        }
+        set upward [expr {!$upward}]
+    }
+    return $ordered
+}
+
 # leaf groups into columns of equal flop count, each run up its west half and down
 # its east half as before; inside a group the nearest item comes next
 proc order_groups {block groups count} {
@@ -94,7 +137,8 @@ proc order_groups {block groups count} {
             set sum_y [expr {$sum_y + [lindex $item 1]}]
         }
         incr total $size
-        lappend entries [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}] $size $items]
+        lappend entries [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}] $size $items \
+            [group_arrival $items]]
     }
 
     set columns {}
@@ -112,13 +156,10 @@ proc order_groups {block groups count} {
 
     set chains {}
     foreach column $columns {
-        set half [expr {[llength $column] / 2}]
-        set west [lsort -integer -index 1 [lrange $column 0 [expr {$half - 1}]]]
-        set east [lsort -integer -decreasing -index 1 [lrange $column $half end]]
         set chain {}
         set last_x [lindex $column 0 0]
         set last_y 0
-        foreach entry [concat $west $east] {
+        foreach entry [column_order $column] {
             set items [lindex $entry 3]
             while {[llength $items]} {
                 set best 0

@@ -87,8 +87,23 @@ set cts(macro_clock_pins) {rclk wclk}
 set cts(leaf_gate_fanout) 12
 set cts(small_gate_buffer) BUFx4_ASAP7_75t_SL
 set cts(small_gate_buffers) 1
-# the SRAM gates hang this many levels above the nearest leaf buffer
+# the SRAM gates hang this many levels above the nearest leaf buffer; the write
+# gates are then tapped from the trunk (below)
 set cts(sram_gate_levels) 3
+# shift links run from the latest leaves to the earliest in bands of this many ps
+set cts(scan_arrival_band) 12
+# the registers of these input ports and their copies hang on an early branch,
+# clocked this many ps from the mean arrival at SS (empty: no branch); sign-off
+# holds port registers within 44.55 ps of the mean
+set cts(early_ports) {cell_front_* cell_back_* seed_valid seed_data*}
+set cts(early_offset) -25
+# the SRAM write pins, this many ps from the early branch at SS
+set cts(sram_write_offset) -35
+set cts(early_leaf_buffer) BUFx8_ASAP7_75t_SL
+set cts(early_branch_buffer) BUFx12f_ASAP7_75t_SL
+set cts(early_root_buffer) BUFx16f_ASAP7_75t_SL
+set cts(early_branch_fanout) 6
+set cts(sram_write_fanout) 4
 set cts(trunk_width) {}
 set cts(trunk_spacing) {}
 # setup margins in ps over the goal of +47.5 at SS. In run r13 the tree stage's
