@@ -448,8 +448,8 @@ Release 3.0 is a new base layout that recovers power. It gates the clock pins
 of the SRAMs, gives each shadow and active entry of the density table a clock
 gate of its own (two banks were tried and dropped for their area), and returns
 hold repair to the scheme of run r13. Rows Q1 to Q5 come from the reading of
-the plan for release 3.0, and run r17 (``runs/r17_power_recovery.rst``) is
-their build.
+the plan for release 3.0, and runs r17 (``runs/r17_power_recovery.rst``)
+and r18 (``runs/r18_hold_chain.rst``) are its builds.
 
 .. list-table::
    :header-rows: 1
@@ -475,9 +475,14 @@ their build.
        delay, clock slew and hold on the SRAM inputs are watched from the
        clock tree on.
      - ``make measure-routed`` on all 16 SRAM pins at SS: 292 to 330 ps
-       (run r17). Sign-off ``clocks``: worst clock slew 50.5 ps against 60.
-       Hold at FF on the SRAM inputs: 2 hold buffers end there (15 in 2.0),
-       and sign-off hold at FF is +5.6 ps over all paths.
+       (run r17), and in run r18, with the write gates tapped from the trunk,
+       read pins 292 to 316 ps and write pins 237 to 243 ps. Sign-off
+       ``clocks``: worst clock slew 50.5 ps (r17) and 44.9 ps (r18) against
+       60. Hold at FF on the SRAM inputs: ``make measure-routed`` finds 2 hold
+       buffers that drive an SRAM input in r17 and none in r18 (15 in 2.0).
+       Traced through the inverters in front of the pins, 123 (r17) and 102
+       (r18) reach the write data inputs. Sign-off hold at FF is +5.3 ps over
+       all paths (r18).
    * - Q2
      - Two banks chosen by the frame parity, which turns at frame cycle 0,
        take the medians of event N that arrive up to cycle 15 of frame N+1
@@ -503,10 +508,10 @@ their build.
        is 600 hold buffers. A flop-to-flop copy that a new gate creates keeps
        its launch and capture under one gate.
      - Hold buffers by stage in run r17: 640 at the tree, 115 at global
-       route and 5 in the ECO stage. ``make measure-routed`` counts 760 by
-       cause (none on the active copy) and fails against the bound of 600.
-       The case is answered, and the bound is missed for the port
-       registers (README, Open items).
+       route and 5 in the ECO stage, 760 in all (none on the active copy),
+       over the bound of 600. In run r18, with the input chain clocked early
+       (``runs/r18_hold_chain.rst``): 306, 173 and 7, and ``make
+       measure-routed`` counts 486, within the bound.
    * - Q4
      - Gating a median unit by beats or rings stops its 13-stage delay line,
        so the last median of a frame waits for the beats of the next event
@@ -529,7 +534,8 @@ their build.
        not taken.
      - The table's routed area, 1,924.5 um2 against 2,103 in 2.0, from the
        density section of ``make measure-routed``. Sign-off's
-       ``cell_area_um2``, 6,341 um2 against the goal of 6,600 (run r17).
+       ``cell_area_um2``, 6,341 um2 against the goal of 6,600 (run r17),
+       and 1,919.6 and 6,321 um2 in run r18.
 
 The reading worked these cases through without a fault. The SRAM view gives
 its energy in pJ, so 1.345 pJ on both edges of 16 pins at 1.122 GHz is

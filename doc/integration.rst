@@ -7,8 +7,8 @@ as a block with signal pins on all four edges and supply pins on M9, and the
 die times it through its Liberty views.
 
 The sections Release 3.0, Release 2.1, Release 2.0 and Release 1.1 give the
-figures of runs r17, r16, r15 and r14, and the section Power those of run
-r17. The other sections from Views on give those of run r13 (release 1.0),
+figures of runs r18 (with r17 where named), r16, r15 and r14, and the section
+Power those of run r18. The other sections from Views on give those of run r13 (release 1.0),
 and each of their tables names that run and its report, since the later
 releases keep the block's outline, pins, supplies and clocks. The README's
 table of targets gives the figures of releases 3.0 and 2.0.
@@ -20,8 +20,8 @@ can be renewed from a later run. Report paths are relative to
 Release 3.0
 -----------
 
-Release 3.0 is a new base layout of the RTL on main that draws 50.9 mW at the
-workload against 87.5 mW in release 2.0 (sign-off ``power``, TT, runs r17 and
+Release 3.0 is a new base layout of the RTL on main that draws 51.4 mW at the
+workload against 87.5 mW in release 2.0 (sign-off ``power``, TT, runs r18 and
 r15). It replaces release 2.1 in the die with the same abstract: the die,
 rows, signal pin shapes, SRAM places, supply pins and 34 spare clusters are
 those of 2.0, and ``views/isolation_unit.lef`` is byte-identical to that of
@@ -97,17 +97,21 @@ are taken as flat over the frame, so the phase figures are estimates.
 The six copies on the die run the same frame, so their currents step up
 together by about 155 mA at frame cycle 18 and down again at 354, once every
 504 cycles (449 ns). In release 2.0 the current of a copy was flat at about
-125 mA. The static drop of a copy at its mean power is 1.05% (sign-off ``ir``,
-run r17). The drop at the step is not analysed, because sign-off's analysis
+125 mA. The static drop of a copy at its mean power is 1.04% (sign-off ``ir``,
+run r18). The drop at the step is not analysed, because sign-off's analysis
 is static.
 
-Inside the block the insertion delay at SS is 260 to 336 ps to the
-flip-flops and 292 to 330 ps to the 16 SRAM clock pins, behind their gates
-(``make measure-routed``). The mean clock arrival that the port budgets count
-from, without a driver at the clock pin, moves from 194.3 to 220.9 ps at SS
-and from 131.4 to 150.2 ps at FF (the views' constraints of releases 2.0 and
-3.0), so the top's tree must take the later figures from the new views. The
-port budgets themselves are unchanged.
+Inside the block the insertion delay at SS is 249 to 340 ps to the
+flip-flops, 292 to 316 ps to the eight SRAM read clock pins and 237 to 243 ps
+to the eight write clock pins, behind their gates (``make measure-routed``,
+run r18). The mean clock arrival that the port budgets count from, without a
+driver at the clock pin, moves from 194.3 to 220.2 ps at SS and from 131.4 to
+150.0 ps at FF (the views' constraints of releases 2.0 and 3.0), so the top's
+tree must take the later figures from the new views. The port budgets
+themselves are unchanged. The registers of the cell stream and seed inputs
+are clocked about 25 ps before that mean at SS, so the Liberty views of 3.0
+ask less hold and more setup of those inputs than the views of 2.0, by about
+that amount, within the budgets.
 
 Release 2.1
 -----------
@@ -1433,11 +1437,11 @@ constraints' port driver and derates.
 Power
 -----
 
-.. list-table:: Power at the workload, runs r17 and r15 (sign-off ``power``, bench ``test=workload``, mode ``func``, TT)
+.. list-table:: Power at the workload, runs r18 and r15 (sign-off ``power``, bench ``test=workload``, mode ``func``, TT)
    :header-rows: 1
 
    * - part
-     - release 3.0, r17 (mW)
+     - release 3.0, r18 (mW)
      - release 2.0, r15 (mW)
    * - SRAM clock pins
      - 10.88
@@ -1446,30 +1450,31 @@ Power
      - 24.08
      - 24.07
    * - sequential cells
-     - 5.62
+     - 5.63
      - 5.93
    * - combinational cells
-     - 4.12
+     - 4.13
      - 4.10
    * - clock tree and clock gates
-     - 5.08
+     - 5.49
      - 3.92
    * - hold buffers
-     - 0.04
+     - 0.02
      - 0.04
    * - leakage
      - 1.12
      - 1.12
    * - total
-     - 50.93
+     - 51.36
      - 87.48
 
 ``scripts/power_budget.py`` splits sign-off's power run into these classes
-(``runs/r17_power_budget.txt``, ``runs/r15_power_budget.txt``). The SRAMs
-take 35.0 of the 50.9 mW of a copy, and six copies take 305.6 mW (run r17).
+(``runs/r18_power_budget.txt``, ``runs/r15_power_budget.txt``). The SRAMs
+take 35.0 of the 51.4 mW of a copy, and six copies take 308.2 mW (run r18).
 Each SRAM read clock pin now toggles in 36% of the clock's edges and each
-write clock pin in 9%. The clock tree draws 1.2 mW more than in 2.0, for the
-207 added gates. The activity comes from a simulation without cell delays
+write clock pin in 9%. The clock tree draws 1.6 mW more than in 2.0, for the
+207 added gates and, since run r18, the early branch of the input registers
+(0.4 mW). The activity comes from a simulation without cell delays
 over the 9,325 ns of the workload, so glitch power is left out. Power is
 computed at TT alone, and no figure at SS or FF has been measured. Section
 Release 3.0 gives the power over the frame.
@@ -1484,8 +1489,8 @@ the cells. The following figures rest on it and are estimates.
 * Setup and hold of every path that starts or ends at an SRAM, and the
   SRAM clock pins' minimum period.
 * The power, because the SRAM's power is what its Liberty view gives, with
-  3 mW added to each of the eight (the specification's figure). In run r17,
-  34.96 of the 50.93 mW are SRAM power.
+  3 mW added to each of the eight (the specification's figure). In run r18,
+  34.96 of the 51.36 mW are SRAM power.
 * The static drop, which follows from that power and is worst at an SRAM.
 
 Limits of the checks

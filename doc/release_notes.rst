@@ -8,8 +8,7 @@ of it. Each release is a commit whose build from a clean checkout passed
 checks. Every release keeps the die of 158.112 by 105.84 um, the signal pins
 and the eight SRAM places of release 1.0, and the abstract
 ``isolation_unit.lef`` of all five releases is the same file (SHA-256
-52a2652368c99b4a). Release 3.0 passed sign-off but misses one target of its
-own, the bound on hold buffers, so one of the project's checks fails on it.
+52a2652368c99b4a).
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +19,8 @@ own, the bound on hold buffers, so one of the project's checks fails on it.
      - change
      - sign-off configuration
    * - 3.0
-     - f3dcfac
-     - r17
+     - 67dc77d
+     - r18
      - a new base layout with clock gates on the SRAM clock pins, the density
        table's entries and the SRAM output registers, and the zero-energy
        rule in the RTL
@@ -69,61 +68,61 @@ taps and fill.
      - 1.1 (run r14)
      - 2.0 (run r15)
      - 2.1 (run r16)
-     - 3.0 (run r17)
+     - 3.0 (run r18)
    * - setup, ``func``, SS and FF
      - +52.5, +257.6 ps
      - +52.3, +257.6 ps
      - +62.7, +258.2 ps
      - +62.7, +258.1 ps
-     - +55.4, +229.8 ps
+     - +58.4, +271.3 ps
    * - setup, ``shift``, SS and FF
      - +714.9, +792.8 ps
      - +714.9, +792.8 ps
      - +694.9, +783.3 ps
      - +694.9, +783.3 ps
-     - +706.7, +788.4 ps
+     - +704.9, +787.3 ps
    * - hold, SS and FF
      - +21.4, +4.009 ps
      - +21.4, +4.009 ps
      - +24.8, +8.1 ps
      - +23.0, +8.1 ps
-     - +25.5, +5.6 ps
+     - +24.0, +5.3 ps
    * - power at the workload, TT
      - 87.45 mW
      - 87.45 mW
      - 87.48 mW
      - 87.48 mW
-     - 50.93 mW
+     - 51.36 mW
    * - cell area
      - 6,435 um2
      - 6,435 um2
      - 6,541 um2
      - 6,541 um2
-     - 6,341 um2
+     - 6,321 um2
    * - placed cells, taps and fill aside
      - 47,381
      - 47,385
      - 48,275, of which 544 spares
      - 48,275, of which 18 spares in use
-     - 45,808, of which 544 spares
+     - 45,573, of which 544 spares
    * - hold buffers (``make measure-routed``)
      - 974
      - 974
      - 1,303
      - those of 2.0, since the ECO adds and removes no cell
-     - 760, over the bound of 600
+     - 486, within the bound of 600
    * - static drop, VDD and VSS (TT)
      - 1.61%, 1.84%
      - 1.61%, 1.84%
      - 1.61%, 1.83%
      - 1.61%, 1.83%
-     - 0.89%, 1.05%
+     - 0.89%, 1.04%
    * - wire length
      - 304,109 um
      - 304,153 um
      - 304,401 um
      - 304,769 um
-     - 305,443 um
+     - 307,917 um
 
 Release 3.0
 -----------
@@ -136,19 +135,26 @@ enable multiplexers, and each SRAM output register is clocked only in the
 cycle after a read. The zero-energy rule of 2.1 is part of the RTL. The
 frame, pins, grid, SRAM places and 34 spare clusters are those of 2.0, and the
 abstract is the same file. Power at the workload falls from 87.48 to
-50.93 mW, the SRAM clock pins from 48.3 to 10.9 mW, and the hold buffers from
-1,303 to 760, none of them on the table's copy.
+51.36 mW, the SRAM clock pins from 48.3 to 10.9 mW, and the hold buffers from
+1,303 to 486, none of them on the table's copy.
 
-The release is commit f3dcfac. Its build is run r17
-(``runs/r17_power_recovery.rst``), and the release build was a clean clone of
+The release is commit 67dc77d. Its build is run r18
+(``runs/r18_hold_chain.rst``), and the release build was a clean clone of
 that commit with an empty build folder, which ran ``make signoff THREADS=8
 SIGNOFF_ARGS=--release`` (``runs/release_3.0.rst``). Sign-off's goals of
 ``power_mw`` at most 60.0, ``cell_area_um2`` at most 6,600, setup at SS of at
-least +47.5 ps and hold of at least +4.0 ps are met. The project's bound of
-600 hold buffers is not: ``make measure-routed`` counts 760 and fails, and
-with it ``make signoff``. Two buffers a bit end on the port registers of the
-cell streams, seeds and event numbers, whose inputs have no hold budget from
-the mean clock arrival.
+least +47.5 ps and hold of at least +4.0 ps are met, and so is the project's
+bound of 600 hold buffers.
+
+The first build of 3.0, run r17 at commit f3dcfac
+(``runs/r17_power_recovery.rst``), passed sign-off with ``--release`` but held
+760 hold buffers, so ``make measure-routed`` failed on it. Two buffers a bit
+ended on the port registers of the cell streams and seeds, whose inputs have
+no hold budget from the mean clock arrival, and about half of the SRAM write
+data bits took one. Run r18 changes only the clock tree stage: the port
+registers and the registers that copy them hang on an early branch tapped
+from the trunk, the SRAM write gates are tapped from the trunk ahead of it,
+and the shift links run from the latest leaves to the earliest.
 
 Release 2.1
 -----------

@@ -203,11 +203,23 @@ and FF. Area is the standard-cell area without taps and fill.
      - 0
      - 45,808
      - 6,341
+   * - r18, release 3.0, the input chain clocked early
+     - 67dc77d
+     - sign-off, every check passed; ``make signoff``: every check passed,
+       486 hold buffers
+     - +58.4 (sign-off)
+     - 0
+     - +5.3 (FF, sign-off)
+     - 0
+     - 0
+     - 45,573
+     - 6,321
 
-``signoff.csv`` holds the main figures of the release 3.0 build (run r17) and,
+``signoff.csv`` holds the main figures of the release 3.0 build (run r18) and,
 under the name ``isolation_unit_eco``, of the release 2.1 ECO (run r16),
 written by ``signoff run ... --record`` on the working build. The sign-off's
-record check compares later runs with them. The figures of run r15 are in the
+record check compares later runs with them. The figures of run r17 are in the
+file of commit f3dcfac, those of run r15 in the
 file of commit 1138cd6, and those of run r14, under the same name
 ``isolation_unit_eco``, are in the file of commit 6f92a0e.
 
@@ -232,6 +244,11 @@ Records
   same flow without fences for comparison (r10).
 * ``r11_slew_margin.rst``: slew margins before routing, and the ECO route of
   the arranged layout that stopped again.
+* ``r18_hold_chain.rst``: release 3.0 as released, the chain from the input
+  ports through their registers to the SRAM write inputs clocked early, the
+  shift links ordered by clock arrival, and the hold buffers by cause and
+  stage against r17. ``r18_power_budget.txt`` is the output of
+  ``scripts/power_budget.py`` for that run.
 * ``r17_power_recovery.rst``: release 3.0, the power and hold budgets of
   2.0 and 3.0 side by side, the forms of the density table and the clock
   tree, and the tries at the port registers' hold buffers.

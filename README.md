@@ -11,7 +11,7 @@ processor die carries six of these macros, one per phi wedge.
 
 ![routed layout of release 3.0, cells coloured by unit, SRAM clock gates in gold](runs/release_3.0_layout.png)
 
-Final layout of run r17 (release 3.0), drawn by `flow/unit_map.py` (`make
+Final layout of run r18 (release 3.0), drawn by `flow/unit_map.py` (`make
 layout-map`): SRAMs in dark grey along the north edge with their 16 clock
 gates in gold beside the clock pins, engines red, density table blue, median
 units green, seed buffer purple, result stage orange, and the 34 spare
@@ -19,7 +19,7 @@ clusters in magenta.
 
 ## Release 3.0
 
-Release 3.0 is a new base layout of the RTL on main that draws 50.9 mW at the
+Release 3.0 is a new base layout of the RTL on main that draws 51.4 mW at the
 workload against 87.5 mW in release 2.0. In 2.0 the 16 SRAM clock pins took
 every edge of `clk` and drew 48.3 mW. In 3.0 each SRAM clock pin has its own
 clock gate (`ICGx4` in SLVT), enabled by the macro's `ren_in` or `wen_in`,
@@ -33,59 +33,61 @@ the 960 copy paths, which took 524 hold buffers in 2.0, need none
 two-bank table was tried first and dropped for its area. The zero-energy rule
 of 2.1 is part of the RTL. Hold is repaired as in run r13: to the
 constraints at the clock tree, 7 ps over them at global route, and 5 ps over
-them on the extracted parasitics in the ECO stage. The die, pins, SRAM places
-and the 34 spare clusters are those of 2.0, and the abstract is the same
-file. The run record is `runs/r17_power_recovery.rst`.
+them on the extracted parasitics in the ECO stage. The chain from the input
+ports through their registers and the registers that copy them to the SRAM
+write inputs has no logic, so the clock tree stage hangs those 336 registers
+on a branch of their own, clocked about 25 ps before the mean at SS, and taps
+the SRAM write gates from the trunk ahead of it. The shift links between
+leaves run from the latest clock to the earliest. That took the hold buffers
+from 760 (run r17, the first build of 3.0, which missed the project's bound of
+600) to 486 (*Specification of the isolation unit*, Clocks). The die, pins,
+SRAM places and the 34 spare clusters are those of 2.0, and the abstract is
+the same file. The run records are `runs/r17_power_recovery.rst` and
+`runs/r18_hold_chain.rst`.
 
 The release build, one `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
-a clean clone of commit f3dcfac, passed sign-off (SIGNOFF PASS, 32 checks,
-nothing pending) with every goal met (`runs/release_3.0.rst`). One target of
-the release is missed: the final database holds 760 hold buffers
-against the bound of 600, so `make measure-routed`, and with it `make
-signoff`, fails. 347 of them are two a bit on the cell stream, seed and event
-number port registers, whose inputs have a hold budget of 0 ps from the mean
-clock arrival while the registers stand at the west edge, about 23 ps after
-the mean at FF. Attempts to clock those registers earlier are in the run
-record.
+a clean clone of commit 67dc77d, passed sign-off (SIGNOFF PASS, 32 checks,
+nothing pending) with every goal met, and then every project check (`make
+signoff: every check passed`, 69.7 minutes; `runs/release_3.0.rst`).
 
 ## Targets
 
-Figures of release 3.0 are those of run r17, from sign-off and the project's
-checks on the release build of commit f3dcfac, which equals the working build
-byte for byte (`runs/release_3.0.rst`).
+Figures of release 3.0 are those of run r18, from sign-off and the project's
+checks on the working build of commit 67dc77d (`runs/r18_hold_chain.rst`),
+which the release build equals byte for byte (`runs/release_3.0.rst`).
 Figures of release 2.0 are those of run r15 (`runs/release_2.0.rst`). Paths
 through the SRAMs are timed with the kit's typical-only SRAM view and a 10%
 derate, so every figure that rests on them is an estimate, as are the power
 and the IR drop, which include 3 mW per SRAM on top of its Liberty view.
 
-| target | required | release 3.0 (run r17) | release 2.0 (run r15) |
+| target | required | release 3.0 (run r18) | release 2.0 (run r15) |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | +55.4 ps in `func`, +706.7 ps in `shift` (sign-off); at TT +175.7 and +759.0, at FF +229.8 and +788.4 ps | +62.7 ps in `func`, +694.9 ps in `shift` (sign-off); at TT +204.2 and +751.7, at FF +258.2 and +783.3 ps |
-| hold at SS, TT and FF | slack >= 0 | +25.5 ps at SS, +13.0 ps at TT, +5.6 ps at FF, the same in both modes (sign-off) | +24.8 ps at SS, +14.9 ps at TT, +8.1 ps at FF, the same in both modes (sign-off) |
-| margins | setup at SS at least +47.5 ps, hold at least +4.0 ps | +55.4 and +5.6 ps (goals of `signoff/isolation_unit.toml`) | +62.7 and +8.1 ps |
+| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | +58.4 ps in `func`, +704.9 ps in `shift` (sign-off); at TT +224.8 and +757.1, at FF +271.3 and +787.3 ps | +62.7 ps in `func`, +694.9 ps in `shift` (sign-off); at TT +204.2 and +751.7, at FF +258.2 and +783.3 ps |
+| hold at SS, TT and FF | slack >= 0 | +24.0 ps at SS, +12.0 ps at TT, +5.3 ps at FF, the same in both modes (sign-off) | +24.8 ps at SS, +14.9 ps at TT, +8.1 ps at FF, the same in both modes (sign-off) |
+| margins | setup at SS at least +47.5 ps, hold at least +4.0 ps | +58.4 and +5.3 ps (goals of `signoff/isolation_unit.toml`) | +62.7 and +8.1 ps |
 | uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` | the same |
-| clock insertion delay at SS | <= 350 ps to every flop and to all 16 SRAM clock pins | flops 260 to 336 ps, SRAM clock pins 292 to 330 ps behind their `ICGx4` gates (`make measure-routed`) | flops 243 to 280 ps, SRAM clock pins 287 to 296 ps behind their `BUFx8` leaf buffers |
-| hold buffers | at most 600 (`make measure-routed`) | **missed**: 760, 77.6 um2, ending on 143 scan inputs, 615 other functional inputs, 2 SRAM inputs and no active copy | 1,303, 132.8 um2, ending on 168 scan inputs, 596 other functional inputs, 15 SRAM inputs and 524 active copy inputs |
-| power | at most 60.0 mW at the workload (sign-off's goal, TT) | 50.9 mW (sign-off), of which 35.0 mW in the SRAMs and 10.9 mW on their clock pins (`runs/r17_power_budget.txt`) | 87.5 mW, of which 73.4 mW in the SRAMs and 48.3 mW on their clock pins (`runs/r15_power_budget.txt`) |
-| cell area | at most 6,600 um2 (sign-off's goal) | 6,341 um2 | 6,541 um2 |
-| SLVT share | <= 32% of cells | 1.93% of cells | 1.51% of cells |
+| clock insertion delay at SS | <= 350 ps to every flop and to all 16 SRAM clock pins | flops 249 to 340 ps, SRAM read clock pins 292 to 316 ps and write clock pins 237 to 243 ps behind their `ICGx4` gates (`make measure-routed`) | flops 243 to 280 ps, SRAM clock pins 287 to 296 ps behind their `BUFx8` leaf buffers |
+| hold buffers | at most 600 (`make measure-routed`) | 486, 49.6 um2, ending on 56 scan inputs, 430 other functional inputs, no SRAM input and no active copy (r17: 760) | 1,303, 132.8 um2, ending on 168 scan inputs, 596 other functional inputs, 15 SRAM inputs and 524 active copy inputs |
+| power | at most 60.0 mW at the workload (sign-off's goal, TT) | 51.4 mW (sign-off), of which 35.0 mW in the SRAMs and 10.9 mW on their clock pins (`runs/r18_power_budget.txt`) | 87.5 mW, of which 73.4 mW in the SRAMs and 48.3 mW on their clock pins (`runs/r15_power_budget.txt`) |
+| cell area | at most 6,600 um2 (sign-off's goal) | 6,321 um2 | 6,541 um2 |
+| SLVT share | <= 32% of cells | 2.02% of cells | 1.51% of cells |
 | outline | rectangle 1.5:1, 50% starting utilization; die area at most 16,900 um2 | the frame of 1.1: core 153.8 x 101.5 um, 1.515:1; die 158.1 x 105.8 um, 16,735 um2 (sign-off's `frozen` and goals) | the same |
-| placed cells | about 50,000 | 45,808, taps and fill aside, of which 544 spares; 55.7% utilization with taps | 48,275, of which 544 spares; 57.0% |
+| placed cells | about 50,000 | 45,573, taps and fill aside, of which 544 spares; 55.6% utilization with taps | 48,275, of which 544 spares; 57.0% |
 | latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) | 872 cycles |
 | engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame (bench) | the same |
 | pins | streams and seeds west, results east, ring north | those of 1.1, LEF byte-identical (`make check-floorplan-routed`, `make check-views`, sign-off's `frozen`) | the same |
 | layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) | the same |
-| static IR drop | <= 3% per rail, 3 mW per SRAM | 0.89% on VDD, 1.05% on VSS (sign-off, TT, 0.7 V) | 1.61% on VDD, 1.83% on VSS |
-| density table | cell area and each read port's slack from the routed database | 1,924.5 um2; every read port at +106.1 ps or better, with no exception | 2,103 um2; +202.1 ps or better |
+| static IR drop | <= 3% per rail, 3 mW per SRAM | 0.89% on VDD, 1.04% on VSS (sign-off, TT, 0.7 V) | 1.61% on VDD, 1.83% on VSS |
+| density table | cell area and each read port's slack from the routed database | 1,919.6 um2; every read port at +137.3 ps or better, with no exception | 2,103 um2; +202.1 ps or better |
 | timing views | setup and hold arcs with OCV | derates in every setup and hold arc of `views/`, clock-to-output without (`make check-views`) | the same |
 | spare cells | 34 clusters of 16, inputs tied, outputs open | 544 spares and 34 tie cells (`make spare-report`) | the same; every type within 35.5 um of every standard cell |
-| wire length, DRC markers | recorded; no class beyond a stock block's | 305,443 um; 26,565 stock markers in 14 rules (sign-off `drc`) | 304,401 um; 25,668 stock markers in 15 rules |
+| wire length, DRC markers | recorded; no class beyond a stock block's | 307,917 um; 26,496 stock markers in 14 rules (sign-off `drc`) | 304,401 um; 25,668 stock markers in 15 rules |
 
 ## Releases
 
 | release | commit | run | status |
 |---|---|---|---|
-| 3.0 | f3dcfac | r17 | SIGNOFF PASS with `--release`; the hold-buffer bound of 600 missed (760), so `make measure-routed` fails |
+| 3.0 | 67dc77d | r18 | SIGNOFF PASS with `--release`, and every project check passed; r17 (f3dcfac) was the first build, with 760 hold buffers against the bound of 600 |
 | 2.1 | 86856c5 | r16 | SIGNOFF PASS with `--release`; the zero-energy rule as a metal-only ECO from 18 spares of 2.0 |
 | 2.0 | 1138cd6 | r15 | SIGNOFF PASS with `--release`; a new base layout on the frame of 1.1, with 544 spare cells |
 | 1.1 | 6f92a0e | r14 | SIGNOFF PASS with `--release`; the pass-bit rule as an ECO on the routed database of 1.0 |
@@ -97,7 +99,7 @@ Nothing is pending in `signoff/pending`.
 
 ## Hand-off views
 
-`views/` holds the views of release 3.0 (run r17), written by `make views`
+`views/` holds the views of release 3.0 (run r18), written by `make views`
 from the final database: the abstract `isolation_unit.lef` (that of 1.1 and
 2.0, byte for byte), Liberty at SS and FF with the arcs of both modes and the
 derates in every setup and hold arc, and an SDC for each mode and corner.
@@ -176,7 +178,7 @@ generated file.
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `views/` | hand-off LEF, Liberty and SDC of release 3.0, written by `make views` |
 | `floorplan/` | the frame of release 1.1 that the floorplan reads, written by `make frame` |
-| `runs/` | run table, run and release records, the power budgets of r15 and r17, the frame activity of r17, layout pictures |
+| `runs/` | run table, run and release records, the power budgets of r15, r17 and r18, the frame activity of r17, layout pictures |
 | `tests/` | inputs and planted faults of the project's checks, `cases/plant_hold_buffers.tcl` and `cases/move_flop_clock.py` among them |
 
 The ECO sources of releases 1.1 and 2.1 (`eco/`, `mk/eco.mk`,
@@ -187,17 +189,21 @@ are no longer on main.
 
 These items were closed on main up to the release commit of 3.0.
 
-- Release 3.0 (run r17): SRAM clock gates, per-entry table gates and output
-  register gates, with sign-off passing on the release build at 50.9 mW,
-  6,341 um2, +55.4 ps setup and +5.6 ps hold, and every SRAM pin within
-  the 350 ps insertion limit. Rows Q1, Q2, Q4 and Q5 of *Design review of the
-  isolation unit* are covered, and Q3 is answered with its bound missed.
+- Release 3.0 (run r18): SRAM clock gates, per-entry table gates and output
+  register gates, with sign-off passing at 51.4 mW, 6,321 um2, +58.4 ps
+  setup and +5.3 ps hold, every SRAM pin within the 350 ps insertion limit,
+  and 486 hold buffers against the bound of 600. Rows Q1 to Q5 of *Design
+  review of the isolation unit* are covered.
+- The input chain clocked early (run r18): the registers of the cell stream
+  and seed ports and their copies on a branch of their own tapped from the
+  trunk, the SRAM write gates tapped ahead of it, and the shift links ordered
+  by clock arrival. Run r17 (commit f3dcfac) missed the bound with 760.
 - The flow reads its constraints after the stage's parasitics, so the
   register from which the ports are timed is picked as sign-off picks it.
 - `make frame-activity` gives the clock gate enables over the frame on the
   bench's workload (`runs/r17_frame_activity.txt`).
-- `.ci/run` on a clean clone of f3dcfac with an empty `HOME` passed
-  `check: 5 passed, 0 failed` in 543 s, beside the release build.
+- `.ci/run` on a clean clone of 67dc77d with an empty `HOME` passed
+  `check: 5 passed, 0 failed` in 508 s, beside the release build.
 
 - Specification, interface and design review table (`doc/`), with R15 found
   by gate-level simulation from a random start and fixed in the RTL.
@@ -226,12 +232,12 @@ These items were closed on main up to the release commit of 3.0.
 
 ## Open items
 
-- The hold-buffer bound of release 3.0 is missed: 760 against 600 (run r17),
-  so `make measure-routed` and `make signoff` fail. Two buffers a bit end on
-  the cell stream, seed and event number port registers (347). Clocking
-  those registers from a buffer of their own one level up the tree saved 70
-  at the tree stage but added 115 more at global route, and was not carried
-  into the build (`runs/r17_power_recovery.rst`).
+- The port registers keep one hold buffer a bit (180 of the 486) and the SRAM
+  write data inputs about 100 (run r18). A branch early enough for none would
+  take the port registers past sign-off's bound of 44.55 ps from the mean.
+  The latest port register, `u_config_sync.configuration_valid`, which the
+  flow does not move, is at 43.2 ps from the mean at SS; why it came 8 ps
+  later than the latest port register of r17 was not traced.
 - The specification counts the frame from two origins. Its schedule table
   puts the last accumulate at cycle 359 and the results at 195 to 200 and 363
   to 368, one cycle after the RTL's frame counter (358, 194 to 199, 362 to
@@ -244,7 +250,7 @@ These items were closed on main up to the release commit of 3.0.
   for six copies is not analysed.
 - Sign-off's mutant draw does not reach the line that release 1.1 changed,
   and the two pass-bit faults stand in for it. The four faults of the result
-  stage were caught by the bench on main in run r17 (`faults` 8 of 8), after
+  stage were caught by the bench on main in runs r17 and r18 (`faults` 8 of 8), after
   the patch of `relative_pass_without_stream_error` was made again on the
   line of 2.1.
 - In the bench run `zero_energy`, the one seed with zero energy and a sum
