@@ -93,7 +93,7 @@ module config_sync (
     end
 
     // reload request after a reset
-    // the request stays low for 24 cycles after the reset, at least 27 with the
+    // the request stays low for 24 cycles after the reset, at least 26 with the
     // reset itself and so longer than a ring_clk period, which lets the ring
     // side see the rise even when the request was high before the reset or two
     // resets come close together

@@ -26,6 +26,7 @@ module seed_buffer #(
     localparam int SLOT_BITS = $clog2(SLOTS);
     localparam int COUNT_BITS = $clog2(SLOTS + 1);
 
+    logic                  ready;
     logic                  taken;
     logic [31:0]           data;
     logic                  field_error;
@@ -43,16 +44,19 @@ module seed_buffer #(
     logic [28:0]           slots [2][SLOTS];
     logic [28:0]           result_entry;
 
-    // port registers
+    // port registers; the ready register is cleared only at the first edge at which the
+    // reset acts, so the synchronized reset also holds seed_ready low at that edge
     always_ff @(posedge clk) begin
         if (reset) begin
-            seed_ready <= 1'b0;
+            ready <= 1'b0;
             taken <= 1'b0;
         end else begin
-            seed_ready <= 1'b1;
+            ready <= 1'b1;
             taken <= seed_valid & seed_ready;
         end
     end
+
+    assign seed_ready = ready & ~reset;
 
     always_ff @(posedge clk) begin
         data <= seed_data;

@@ -633,7 +633,7 @@ module isolation_unit_tb;
 
         // seed_ready
         if (core_in_reset) begin
-            if (cycle >= reset_assert_cycle + 3 && seed_ready !== 1'b0) fail("seed_ready high in core reset");
+            if (cycle >= reset_assert_cycle + 2 && seed_ready !== 1'b0) fail("seed_ready high in core reset");
         end else if (cycle <= reset_release_cycle + 2) begin
             if (seed_ready !== 1'b0) fail("seed_ready high before edge E + 2");
         end else if (seed_ready !== 1'b1) begin
