@@ -54,7 +54,8 @@ Each SRAM clock pin now has its own clock gate, so the macros draw clock
 power only in the cycles in which they are read or written. The supply
 current of a copy therefore follows the frame. The table below gives the
 clock gate enables by frame cycle on the bench's workload (``make
-frame-activity``, 18 frames) and the power of each phase, estimated from the
+frame-activity``, 18 frames, whose table counts by the RTL's frame counter,
+one cycle behind the frame cycles used here) and the power of each phase, estimated from the
 frame means of the sign-off power run of r17. Each SRAM read in a cycle adds
 3.02 mW, and the engines' 2.86 mW fall in the 343 cycles in which their gates
 are open (4.2 mW while open). The other 39.4 mW, the SRAM writes among them,
@@ -69,25 +70,25 @@ are taken as flat over the frame, so the phase figures are estimates.
      - engine gates open
      - power (mW)
      - current (mA)
-   * - 0 to 17
+   * - 0 to 18
      - 0
      - 0.8
-     - 0, and 6 in cycles 16 and 17
+     - 0, and 6 in cycles 17 and 18
      - 39
      - 56
-   * - 18 to 353
-     - 4.4 to 4.8, and 6 in cycles 90 to 105 and 259 to 273
+   * - 19 to 354
+     - 4.4 to 4.8, and 6 in cycles 91 to 106 and 260 to 274
      - 0.8
      - 6
      - 57 to 58, and 62 with six reads
      - 81 to 83, and 88 with six reads
-   * - 354 to 358
+   * - 355 to 359
      - 0
      - 0.8
      - 6
      - 44
      - 62
-   * - 359 to 503
+   * - 360 to 503
      - 0
      - 0.8
      - 0
@@ -95,7 +96,7 @@ are taken as flat over the frame, so the phase figures are estimates.
      - 56
 
 The six copies on the die run the same frame, so their currents step up
-together by about 155 mA at frame cycle 18 and down again at 354, once every
+together by about 155 mA at frame cycle 19 and down again at 355, once every
 504 cycles (449 ns). In release 2.0 the current of a copy was flat at about
 125 mA. The static drop of a copy at its mean power is 1.04% (sign-off ``ir``,
 run r18). The drop at the step is not analysed, because sign-off's analysis
@@ -1102,10 +1103,10 @@ flip-flops in its own clock domain. Their behaviour at the ports is given in
   configuration in use, but a core reset before the next load leaves it with
   none, so the ring must be loaded again after every ring reset (see Register
   ring).
-* After a core reset alone, the core asks the ring side for the holding
-  register, whose copy reaches the core within 150 ``clk`` cycles and is
-  applied at the next frame cycle 16, so no reload is needed. ``seed_ready`` is low during the reset, and the
-  first event after it gives no results.
+* After a core reset alone the core takes its configuration back from the
+  holding register, so no reload is needed if ``ring_clk`` runs as *Interface
+  of the isolation unit* requires (Resets, Core reset alone). ``seed_ready``
+  is low during the reset, and the first event after it gives no results.
 * Inside the block the wire from each reset pin to the first stage of its
   synchronizer is bounded at 891 ps (``set_max_delay`` without clock latency)
   and has no hold check. The die's reset nets need no timing against the
@@ -1139,9 +1140,9 @@ A load takes three steps.
    cycle with ``ring_shift`` low, and every copy takes its ring into its
    holding register at the same edge. A load in the cycle of the last shift
    would take the ring from before that shift.
-3. Each copy applies the new configuration at its first frame cycle 16 that
-   comes 8 or more ``clk`` cycles after that edge. Until a copy has applied a
-   valid configuration, its results carry ``no_configuration``.
+3. Each copy applies the new configuration at the end of its first frame
+   cycle 17 that ends 9 or more ``clk`` cycles after that edge. Until a copy
+   has applied a valid configuration, its results carry ``no_configuration``.
 
 The fields of the 60 bits of a copy, its radii and thresholds, are listed in
 *Interface of the isolation unit*, Register ring, and each copy may carry its

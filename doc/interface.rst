@@ -75,7 +75,8 @@ synchronous to ``ring_clk``, and the two resets, which are asynchronous.
    * - ``ring_clk``
      - in
      - 1
-     - register ring clock, 50 MHz, asynchronous to ``clk``
+     - register ring clock, 50 MHz (period at most 22 ns), asynchronous to
+       ``clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -174,15 +175,17 @@ result of the event (bit 61):
 From release 1.1, ``absolute_pass``, ``relative_pass`` and ``isolated`` are 0
 in every result of an event with a stream error, so that no seed of a broken
 event is reported isolated. The sums and ``saturated`` bits of these results
-are not specified. Release 1.0 leaves their pass bits unspecified as well,
-except that they are 0 where ``seed_error`` or ``no_configuration`` is set.
+are not specified, except that the sum is 0 where ``seed_error`` or
+``no_configuration`` is set. Release 1.0 leaves their pass bits unspecified as
+well, except that they are 0 where ``seed_error`` or ``no_configuration`` is
+set.
 
 Seeds
 -----
 
 The seed stream is a valid/ready handshake. A seed is taken at each rising edge
 at which both ``seed_valid`` and ``seed_ready`` are high. ``seed_ready`` is low
-only while the core is in reset (see Resets). A seed taken in frame cycle ``c``
+only around a core reset, at the edges given under Core reset alone. A seed taken in frame cycle ``c``
 belongs to the event of the frame that holds ``c``, so a seed in frame cycle
 503 belongs to the ending frame and one in frame cycle 0 to the new one. Seeds
 taken before the first frame after a reset are dropped.
@@ -351,14 +354,15 @@ shifted in, the first of them in bit 0.
 
 Radii are expected to grow with depth. The unit does not check that.
 
-Each load is carried to the core, which takes a copy and applies it at the next
-frame cycle 16. The processing of an event uses the configuration applied at
-cycle 16 of its processing frame. The copy is applied at the first frame cycle
-16 that comes 8 or more ``clk`` cycles after the ``ring_clk`` edge that takes
-``ring_load``. For a cycle 16 that comes less than 8 ``clk`` cycles after that
-edge the order is free: the copy is applied there or at the next frame cycle
-16. Loads in consecutive ``ring_clk`` cycles are all carried, and the last one
-wins. A load during traffic changes nothing until that frame cycle 16.
+Each load is carried to the core, which takes a copy and applies it at the end
+of the next frame cycle 17. The processing of an event uses the configuration
+applied in its processing frame. The copy is applied at the end of the first
+frame cycle 17 that ends 9 or more ``clk`` cycles after the ``ring_clk`` edge
+that takes ``ring_load``. For a frame cycle 17 that ends less than 9 ``clk``
+cycles after that edge the order is free, and the copy is applied at its end or
+at the end of the next frame cycle 17. Loads in consecutive ``ring_clk`` cycles
+are all carried, and the last one wins. A load during traffic changes nothing
+until then.
 
 Until the core has applied a valid copy, results carry ``no_configuration``.
 The configuration is then all zero, so every annulus is empty and every sum
@@ -371,28 +375,31 @@ Both resets are active low and asynchronous at the pins, and each is
 synchronized by two flip-flops in its own domain. A reset must be held low for
 at least three cycles of its clock, with the clock running.
 
-Let edge ``E`` be the first rising edge of the clock at which the reset input is
-sampled high. The logic leaves reset at edge ``E + 1``, and inputs sampled at
-edge ``E + 2`` and later are taken. Inputs sampled at the first two edges
-after the reset input is sampled low may or may not be taken, and whatever they
-carry is lost with the reset.
+Let edge ``A`` be the first rising edge of the clock at which the reset input
+is sampled low, and edge ``E`` the first at which it is sampled high again. The
+logic is in reset from edge ``A + 2``. Inputs sampled at edges ``A`` and
+``A + 1`` may be taken, and whatever they carry is lost with the reset. The
+logic leaves reset at edge ``E + 1``. Inputs sampled at that edge are ignored,
+and inputs sampled at edge ``E + 2`` and later are taken.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 * The frame timing is lost and both streams are ignored until the next first
   beat, as described under Frames.
-* Stored seeds, engine sums and pending results are cleared. ``result_valid``
-  is low.
-* With ``A`` the edge that first samples ``rst_n`` low, ``seed_ready`` is
-  sampled low at edges ``A + 3`` to ``E + 2`` and high from edge ``E + 3`` on,
-  so the first seed can be taken at edge ``E + 3``.
+* Stored seeds, engine sums and pending results are cleared. A result due at
+  edge ``A``, ``A + 1`` or ``A + 2`` is still presented, and ``result_valid``
+  is low from edge ``A + 3``.
+* ``seed_ready`` is sampled low at edges ``A + 2`` to ``E + 2`` and high from
+  edge ``E + 3`` on, so the first seed can be taken at edge ``E + 3``.
 * The configuration in use and any pending copy are cleared, so results would
   carry ``no_configuration``. When the reset ends the core asks the ring side
   for its holding register again. If the holding register is valid, its copy
   reaches the core within 150 ``clk`` cycles (with ``ring_clk`` at 50 MHz) and
-  is applied at the next frame cycle 16. The ring side may also answer the
-  start of a core reset with a copy, which the reset discards.
+  is applied at the end of the next frame cycle 17. This needs ``ring_clk``
+  running from the start of the core reset until the copy has come back. The
+  ring side may also answer the start of a core reset with a copy, which the
+  reset discards.
 * The ring side is not affected.
 
 Ring reset alone
@@ -404,7 +411,9 @@ Ring reset alone
   ``ring_clk``.
 * The core takes no copy of the holding register while ``ring_rst_n`` is low,
   so the power-up state of the ring side never reaches the core, whichever
-  reset ends first.
+  reset ends first. A load whose ``ring_clk`` edge comes 8 or more ``clk``
+  cycles before ``ring_rst_n`` falls still reaches the core. A closer one may
+  be lost.
 * The configuration in use by the core does not change. A core reset that
   comes later, before any new load, leaves the core with no configuration, so
   its results carry ``no_configuration`` and report no seed as isolated.
@@ -430,7 +439,8 @@ Cases where requests meet
    * - missing or early ``tuser[0]``, streams that disagree
      - frame timing does not change, and the event carries ``stream_error``
    * - ``ring_load`` during a frame, or in consecutive ``ring_clk`` cycles
-     - applied at the next frame cycle 16 as stated above, the last load wins
+     - applied at the end of the next frame cycle 17 as stated above, and the
+       last load wins
    * - ``ring_load`` and ``ring_shift`` together
      - the holding register takes the value from before the shift
    * - engines finishing together
@@ -440,9 +450,10 @@ Cases where requests meet
      - the event of frame N is written to one half of each SRAM while the event
        of frame N-1 is read from the other half, so the two never meet
    * - reset in mid-traffic
-     - as described under Resets; the first access after the reset ends is
-       taken if it comes at edge ``E + 2`` or later (seeds at ``E + 3``, when
-       ``seed_ready`` is high)
+     - as described under Resets. The first access after the reset ends is
+       taken if it comes at edge ``E + 2`` or later, and a seed if it comes at
+       edge ``E + 3`` or later, because ``seed_ready`` is low at edges ``A + 2``
+       to ``E + 2``
 
 Scan
 ----

@@ -115,7 +115,8 @@ Memories
      - flip-flops, clock gates and multiplexers
      - 96 shadow and 96 active entries of 10 bits, by layer group and ring
      - shadow written by the front (groups 0 to 3) and back (4 to 7) median
-       units, active loaded from shadow at frame cycle 16, read by each engine
+       units, active loaded from shadow at the end of frame cycle 17, read by
+       each engine
    * - seed store
      - flip-flops
      - two banks of ``2 * ENGINES`` entries of 29 bits (seed bits 27:0 and the
@@ -136,12 +137,12 @@ event of frame N and writes of the event of frame N+1 go to different halves,
 and the half that event N+2 writes is first written at frame N+2 cycle 0,
 after the last read of event N in cycle 355 of frame N+1.
 
-The median units write the shadow entries of the density table. At frame
-cycle 16 (the table load) every active entry is loaded from its shadow entry,
-and the read ports read the active entries. Every read port closes at the full
-clock with no multicycle path or other exception. An entry that an event does
-not write keeps the value of the event before. Only an event with a stream
-error leaves entries unwritten, and its sums are not specified.
+The median units write the shadow entries of the density table. At the end of
+frame cycle 17 (the table load) every active entry is loaded from its shadow
+entry, and the read ports read the active entries. Every read port closes at
+the full clock with no multicycle path or other exception. An entry that an
+event does not write keeps the value of the event before. Only an event with a
+stream error leaves entries unwritten, and its sums are not specified.
 
 Each shadow entry and each active entry has a clock gate, and the two gates of
 an entry are clocked from one leaf net (see Clock gating). The copy from shadow
@@ -150,7 +151,7 @@ shadow and active entries sat on leaf buffers of two different gates' trees, so
 at FF with 5% OCV and 8 ps of hold uncertainty each copy path needed hold
 delay. Of the 1,303 hold buffers of run r15, 524 end on the active copy.
 
-Two banks exchanged at frame cycle 16 would have no copy at all. In run r17
+Two banks exchanged at the table load would have no copy at all. In run r17
 they synthesized to 2,023.8 um2 for the table, with 960 bank selects and 192
 gates, against 1,898.9 um2 in release 2.0. That raised the starting
 utilization on the unchanged die to 51.3%, more than one point over the
@@ -179,9 +180,14 @@ no read, so its sum is 0.
 Pipeline
 ~~~~~~~~
 
-The shared step counter is loaded with step ``t`` (0 to 335) at the edge that
-ends frame cycle ``17 + t``. Stage ``n`` of step ``t`` is evaluated in cycle
-``17 + t + n`` and its register is loaded at the edge that ends that cycle.
+Cycles here and under Frame schedule and latency are frame cycles as the
+interface document (Frames) counts them, so frame cycle 0 ends with the edge
+that takes the first beat of an event. The frame counter in ``frame_control``
+runs one cycle behind and holds ``c - 1`` in frame cycle ``c`` (503 in frame
+cycle 0). The shared step counter is loaded with step ``t`` (0 to 335) at the
+edge that ends frame cycle ``17 + t``. Stage ``n`` of step ``t`` is evaluated
+in cycle ``17 + t + n`` and its register is loaded at the edge that ends that
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -246,12 +252,16 @@ Frame schedule and latency
 --------------------------
 
 Event N is written to its SRAM half and to the shadow table during frame N. At
-frame N+1 cycle 0 the seed bank and the SRAM read half change over. Because the
-median latency is exactly 16 cycles, the table's own boundary is cycle 16. The
-last median of event N (last beat at cycle 503) is written by cycle 15 of the
-next frame, and the first median of event N+1 (first ring complete at cycle 3)
-is written at cycle 19. The active table and a pending configuration are
-loaded at cycle 16, and step 0 is issued at cycle 17.
+frame N+1 cycle 0 the seed bank and the SRAM read half change over. A median
+unit writes the density of a ring into the shadow table 16 cycles after it
+receives the ring's last beat from the port register, which is 17 cycles after
+the frame cycle of that beat, so the table's own boundary is cycle 17. The last
+median of event N (last beat at cycle 503) is written at the end of cycle 16 of
+the next frame at the latest, and the first median of event N+1 (first ring
+complete at cycle 3) at the end of cycle 20 at the earliest. The active table,
+a pending configuration and step 0 are loaded at the end of cycle 17. In the
+table below a register is loaded at the edge that ends the cycle given, and a
+result is presented in the cycle given.
 
 .. list-table::
    :header-rows: 1
@@ -263,12 +273,12 @@ loaded at cycle 16, and step 0 is issued at cycle 17.
      -
      - 503 at most
    * - last median written to the shadow table
-     - 15 at most
-     - 519
-   * - active table and configuration loaded
-     - 16
+     - 16 at most
      - 520
-   * - step 0
+   * - active table and configuration loaded
+     - 17
+     - 521
+   * - step counter loaded with step 0
      - 17
      - 521
    * - last accumulate of round 0
@@ -277,7 +287,7 @@ loaded at cycle 16, and step 0 is issued at cycle 17.
    * - results of round 0
      - 195 to 200
      - 699 to 704
-   * - last step of round 1
+   * - step counter loaded with the last step of round 1
      - 352
      - 856
    * - last accumulate of round 1
@@ -392,11 +402,14 @@ is clear is discarded, and so is every copy while ``ring_rst_n``, synchronized
 to ``clk``, is low. Until the ring side has taken its own reset, its registers
 hold power-up values that can flip the toggle with the valid bit set, and the
 pin is the only signal that is defined from power-up. A valid copy becomes the pending copy, replacing any
-earlier one, and is applied at the next frame cycle 16, which also sets the
-valid bit of the configuration in use. With the two synchronizer stages and
-the edge detector, the copy is pending five ``clk`` edges after the
-``ring_clk`` edge at the latest, inside the eight cycles that the interface
-document (Register ring) allows.
+earlier one, and is applied at the next table load, at the end of frame cycle
+17, which also sets the valid bit of the configuration in use. With the two
+synchronizer stages and the edge detector, the copy is pending five ``clk``
+edges after the ``ring_clk`` edge at the latest. The table load applies a copy
+that is pending one edge before it, so the copy is applied at the latest at the
+end of the first frame cycle 17 that ends 6 or more ``clk`` cycles after the
+``ring_clk`` edge, inside the 9 cycles that the interface document (Register
+ring) allows.
 
 The core reset clears the reload request, and the request is raised again 24
 cycles after the reset ends. With the reset's own three cycles the request is
@@ -499,7 +512,7 @@ clock while their domain is in reset, so that the reset reaches them.
      - in the cycle of a median write to the entry
    * - one per density table active entry (``u_active_gate``, 96)
      - the entry's 10 flip-flops
-     - at the table load, frame cycle 16
+     - at the table load, in frame cycle 17
    * - one per seed bank
      - the bank's entries
      - when a seed is written into the bank
@@ -518,8 +531,9 @@ a select of registers in the crossbar, the setup check at each gate's enable
 closes at the full clock. The kit's view of the SRAM charges 1.345 pJ on each
 edge of both clock pins, 48.3 mW for the 16 ungated pins of release 2.0 (run
 r15). In the workload a macro is written in 48 cycles of each 504 and read in
-about 197, all between frame cycles 18 and 353 (``make frame-activity``), so
-most of that power is saved.
+about 197, all between frame cycles 19 and 354 (``make frame-activity``, which
+counts by the frame counter, one cycle behind), so most of that power is
+saved.
 
 Each SRAM gate is the leaf driver of a 25 fF clock pin (see Floorplan). At SS
 an ``ICGx1`` would take about 110 ps into that load, which would put the SRAM

@@ -238,12 +238,6 @@ These items were closed on main up to the release commit of 3.0.
   The latest port register, `u_config_sync.configuration_valid`, which the
   flow does not move, is at 43.2 ps from the mean at SS; why it came 8 ps
   later than the latest port register of r17 was not traced.
-- The specification counts the frame from two origins. Its schedule table
-  puts the last accumulate at cycle 359 and the results at 195 to 200 and 363
-  to 368, one cycle after the RTL's frame counter (358, 194 to 199, 362 to
-  367), which starts one cycle after the first beat reaches the port. The
-  load at cycle 16 and step 0 at cycle 17 agree with the counter. The bench
-  passes, so the timing at the ports is right and the table needs one origin.
 - The power over the frame in *Integration notes* (Release 3.0) is estimated
   from frame means and the gate activity of `make frame-activity`; sign-off's
   drop analysis is static, so the drop at the current step of about 155 mA
@@ -286,7 +280,7 @@ These items were closed on main up to the release commit of 3.0.
     A bench that counted the pulses of each output register's gated clock
     against the reads of its macro would catch it, but the bench of this
     release is locked.
-  - `seed_buffer.sv` line 131, `engine_present` stuck at 1. An engine without
+  - `seed_buffer.sv` line 135, `engine_present` stuck at 1. An engine without
     a seed runs a round, and the one specified effect is that its clock gate
     opens (*Specification of the isolation unit*, Clock gating), which a bench
     cannot see, because it must not reach inside the flat netlist.
