@@ -38,8 +38,8 @@ from the reading of the plan for release 3.0 (section Release 3.0).
        N is processed there with the densities of event N-1. The plan's
        deadline for the last beat (cycle 479) is not in the requirements.
      - serious
-     - Median latency is exactly 16 cycles. The active table and the
-       configuration are loaded at frame cycle 16 and step 0 is issued at 17.
+     - Median latency is exactly 16 cycles. The active table, the
+       configuration and step 0 are loaded at the end of frame cycle 17.
        Beats may arrive up to cycle 503, and the last result leaves at cycle
        874 of 900.
      - Bench run with both streams paced to end at frame cycle 503, results
@@ -485,15 +485,15 @@ and r18 (``runs/r18_hold_chain.rst``) are its builds.
        all paths (r18).
    * - Q2
      - Two banks chosen by the frame parity, which turns at frame cycle 0,
-       take the medians of event N that arrive up to cycle 15 of frame N+1
+       take the medians of event N that arrive up to cycle 16 of frame N+1
        into the bank of event N+1. Event N is then processed with older
        densities on its late rings.
      - serious
-     - The bank bit ``write_bank`` turns with the load at frame cycle 16.
+     - The bank bit ``write_bank`` turns with the table load.
        Both write ports use it, and the shared read select uses its inverse.
      - Bench run ``paced`` (late rings, seeds on ring 11), which passes
-       (run r17). The table built has no banks, and its copy stays at frame
-       cycle 16.
+       (run r17). The table built has no banks, and its copy stays at the end
+       of frame cycle 17.
    * - Q3
      - Aiming at the goal plus the estimate error at each stage raises the
        early hold aims, because the tree's estimate misses the extraction by
@@ -515,7 +515,7 @@ and r18 (``runs/r18_hold_chain.rst``) are its builds.
    * - Q4
      - Gating a median unit by beats or rings stops its 13-stage delay line,
        so the last median of a frame waits for the beats of the next event
-       and misses the load at frame cycle 16.
+       and misses the table load.
      - minor
      - The enable of a median unit's gate is the OR of its own valid bits, as
        on the engines. Release 3.0 gates no median unit, and the rule applies

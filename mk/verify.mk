@@ -100,6 +100,13 @@ verify-faults:
 		SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/measure_layout.tcl,port seed_valid has no placed pin); \
 	$(call expect_failure,measure_clock,SPARES_EXPECTED=0 SPARE_MAP= DB=$(BUILD)/3_1_global_place.odb MEASURE=clock \
 		$(VERIFY_RUN) scripts/measure_layout.tcl,has no clock tree); \
+	DB=$$db OUT=$(VERIFY)/faults/late_clock.odb $(VERIFY_RUN) tests/cases/plant_late_clock.tcl \
+		> $(VERIFY)/faults/plant_late_clock.log 2>&1; \
+	$(call expect_failure,measure_insertion_delay,SPARES_EXPECTED=$$spares DB=$(VERIFY)/faults/late_clock.odb MEASURE=clock \
+		SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/measure_layout.tcl,measure: FAIL$(comma) clk insertion delay [0-9.]* ps at .*/CLK$(comma) limit 350 ps); \
+	DB=$$db OUT=$(VERIFY)/faults/slvt.odb $(VERIFY_RUN) tests/cases/swap_to_slvt.tcl > $(VERIFY)/faults/swap_to_slvt.log 2>&1; \
+	$(call expect_failure,measure_slvt,SPARES_EXPECTED=$$spares DB=$(VERIFY)/faults/slvt.odb MEASURE=vt \
+		SPARE_MAP=$(SPARE_MAP) $(VERIFY_RUN) scripts/measure_layout.tcl,measure: FAIL$(comma) SLVT [0-9.]* % of the cells.*limit 32 %); \
 	sed 's/(MET)$$/(MAT)/' $(BUILD)/reports/5_route_hold.txt > $(VERIFY)/faults/unread_hold.txt; \
 	$(call expect_failure,hold_gap,$(PYTHON) scripts/hold_gap.py $(BUILD)/reports/5_1_global_route_hold.txt \
 		$(VERIFY)/faults/unread_hold.txt,hold-gap: FAIL$(comma) .* cannot read); \

@@ -6,6 +6,12 @@ proc give_up {text} {
     exit 1
 }
 
+# a missed target fails the run once every section is written
+set misses {}
+proc miss {text} {
+    lappend ::misses $text
+}
+
 foreach name {DB MEASURE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         give_up "$name is not set"
@@ -216,9 +222,13 @@ if {"vt" in $sections} {
     set count_share [expr {100.0 * [dict get $counts SL] / $cells}]
     set area_share [expr {100.0 * [dict get $areas SL] / $total_area}]
     lappend lines ""
+    set slvt_over [expr {max($count_share, $area_share) > 32.0}]
     lappend lines [format "SLVT %.2f %% of the cells and %.2f %% of their area, limit 32 %%: %s" \
-        $count_share $area_share [expr {max($count_share, $area_share) <= 32.0 ? "within" : "over"}]]
+        $count_share $area_share [expr {$slvt_over ? "over" : "within"}]]
     write_table vt $lines
+    if {$slvt_over} {
+        miss [format "SLVT %.2f %% of the cells and %.2f %% of their area, limit 32 %%" $count_share $area_share]
+    }
 }
 
 # hold buffers of the repair, by what they end on
@@ -458,6 +468,7 @@ if {"clock" in $sections} {
             $latest $earliest [expr {$latest - $earliest}] $latest_pin]
         if {$clock eq "clk" && $latest > 350.0} {
             set limit_met 0
+            set clk_latest [list $latest $latest_pin]
         }
     }
     lappend lines ""
@@ -465,6 +476,9 @@ if {"clock" in $sections} {
     lappend lines "$spare_flops spare flip-flops (spare_*) set aside, unclocked by design"
     lappend lines [format "clk insertion delay limit 350 ps: %s" [expr {$limit_met ? "met" : "exceeded"}]]
     write_table clock $lines
+    if {!$limit_met} {
+        miss [format "clk insertion delay %.1f ps at %s, limit 350 ps" {*}$clk_latest]
+    }
 }
 
 # the density table is every cell named under it, with the buffers that repair
@@ -610,4 +624,11 @@ if {"density" in $sections} {
     lappend lines ""
     lappend lines "worst setup slack at SS; from_active_ps from the active entries to the port's registers"
     write_table density $lines
+}
+
+foreach text $misses {
+    puts "measure: FAIL, $text"
+}
+if {[llength $misses] > 0} {
+    exit 1
 }
