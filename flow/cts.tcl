@@ -343,8 +343,11 @@ proc buffer_groups {net_name groups cell prefix} {
     return $buffers
 }
 
-# a tree of leaf, branch and root buffers under the clock pins of insts, all on
-# the net tap_name to begin with; returns the root
+# a tree of leaf, branch, hub and root buffers under the clock pins of insts, all
+# on the net tap_name to begin with; returns the root. The hub stands at the
+# centre of the branch buffers, so that the root's long wire from the trunk has
+# one load and shifts every branch alike: with the root driving the branches
+# from beside its tap, they were 75 ps apart (run r19)
 proc build_branch {insts pin tap_name leaf_size branch_size prefix} {
     global cts
     set clock_pins [lmap inst $insts {$inst findITerm $pin}]
@@ -362,8 +365,10 @@ proc build_branch {insts pin tap_name leaf_size branch_size prefix} {
         lappend groups [lmap inst $part {$inst findITerm A}]
     }
     set branches [buffer_groups $tap_name $groups $cts(early_branch_buffer) ${prefix}_branch]
-    set root [lindex [buffer_groups $tap_name [list [lmap inst $branches {$inst findITerm A}]] \
-        $cts(early_root_buffer) ${prefix}_root] 0]
+    set hub [lindex [buffer_groups $tap_name [list [lmap inst $branches {$inst findITerm A}]] \
+        $cts(early_hub_buffer) ${prefix}_hub] 0]
+    set root [lindex [buffer_groups $tap_name [list [list [$hub findITerm A]]] \
+        [lindex $cts(early_root_buffers) 0] ${prefix}_root] 0]
     return $root
 }
 
@@ -375,29 +380,38 @@ proc place_beside_driver {root net} {
     $root setLocation $x $y
 }
 
-# the root's input moves along the candidate nets to the one whose arrival at
-# the pins comes nearest the target; returns that arrival
+# the root's input moves along the candidate nets, and the root takes each of
+# the cells cts(early_root_buffers), until the arrival at the pins comes nearest
+# the target; returns that arrival. The trunk's taps lie up to 44 ps apart
+# (run r19), and a smaller root fills the gap between two of them
 proc choose_tap {root candidates pins target label} {
+    global cts
     set best ""
     set input [$root findITerm A]
+    set db [ord::get_db]
     foreach net $candidates {
         $input disconnect
         $input connect $net
         place_beside_driver $root $net
-        estimate_parasitics -placement
-        set arrival [mean_arrival $pins]
-        puts [format "%s: tap %s gives %.1f ps, target %.1f" $label [$net getName] $arrival $target]
-        if {$best eq "" || abs($arrival - $target) < $best_error} {
-            set best $net
-            set best_error [expr {abs($arrival - $target)}]
-            set best_arrival $arrival
+        foreach cell $cts(early_root_buffers) {
+            $root swapMaster [$db findMaster $cell]
+            estimate_parasitics -placement
+            set arrival [mean_arrival $pins]
+            puts [format "%s: tap %s with %s gives %.1f ps, target %.1f" $label [$net getName] $cell $arrival $target]
+            if {$best eq "" || abs($arrival - $target) < $best_error} {
+                set best [list $net $cell]
+                set best_error [expr {abs($arrival - $target)}]
+                set best_arrival $arrival
+            }
         }
     }
+    lassign $best net cell
     $input disconnect
-    $input connect $best
-    place_beside_driver $root $best
+    $input connect $net
+    place_beside_driver $root $net
+    $root swapMaster [$db findMaster $cell]
     estimate_parasitics -placement
-    puts [format "%s: tapped from %s, %.1f ps against %.1f" $label [$best getName] $best_arrival $target]
+    puts [format "%s: tapped from %s with %s, %.1f ps against %.1f" $label [$net getName] $cell $best_arrival $target]
     return $best_arrival
 }
 
@@ -513,7 +527,7 @@ if {$cts(early_offset) ne ""} {
     }
     set drivers [buffer_groups [$tap getName] $groups $cts(early_branch_buffer) clkbuf_sram_write]
     set root [lindex [buffer_groups [$tap getName] [list [lmap inst $drivers {$inst findITerm A}]] \
-        $cts(early_root_buffer) clkbuf_sram_write_root] 0]
+        [lindex $cts(early_root_buffers) 0] clkbuf_sram_write_root] 0]
     set sram_pins {}
     foreach gate [sram_clock_gates $block] {
         if {[lindex $gate 2] eq "wclk"} {

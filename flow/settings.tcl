@@ -101,7 +101,9 @@ set cts(early_offset) -25
 set cts(sram_write_offset) -35
 set cts(early_leaf_buffer) BUFx8_ASAP7_75t_SL
 set cts(early_branch_buffer) BUFx12f_ASAP7_75t_SL
-set cts(early_root_buffer) BUFx16f_ASAP7_75t_SL
+set cts(early_hub_buffer) BUFx16f_ASAP7_75t_SL
+# root cells tried at each tap, the first one built
+set cts(early_root_buffers) {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set cts(early_branch_fanout) 6
 set cts(sram_write_fanout) 4
 set cts(trunk_width) {}
