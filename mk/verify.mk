@@ -228,7 +228,7 @@ verify-spare-faults-eco:
 	echo "verify-spare-faults-eco: every check failed on the swapped spare flop and on the chain report without it"
 
 # the README's picture of the final database, cells coloured by unit
-LAYOUT_MAP ?= runs/release_3.0_layout.png
+LAYOUT_MAP ?= runs/release_3.1_layout.png
 layout-map:
 	@test -f $(BUILD)/6_final.odb || { echo "layout-map: FAIL, no $(BUILD)/6_final.odb"; exit 1; }
 	$(OPENROAD) -python -no_splash -exit flow/unit_map.py $(BUILD)/6_final.odb $(LAYOUT_MAP) 900

@@ -2,20 +2,20 @@ name,figure,value
 isolation_unit,bench_engines,6
 isolation_unit,bench_frame_latency_cycles,872
 isolation_unit,bench_results_per_frame,12
-isolation_unit,cell_area_um2,6321.44
+isolation_unit,cell_area_um2,6282.61
 isolation_unit,core_area_um2,15613
 isolation_unit,die_area_um2,16734.6
 isolation_unit,excepted_endpoints,268
 isolation_unit,exceptions,11
-isolation_unit,hold_slack_ns,0.005292
+isolation_unit,hold_slack_ns,0.005457
 isolation_unit,max_delays_ns,0.891
 isolation_unit,period_ns,0.891
-isolation_unit,power_mw,51.3585
+isolation_unit,power_mw,51.4129
 isolation_unit,seeds_per_engine_frame,2
-isolation_unit,setup_slack_ns,0.058401
-isolation_unit,synth_cells,44262
+isolation_unit,setup_slack_ns,0.063371
+isolation_unit,synth_cells,44250
 isolation_unit,timed_endpoints,32028
-isolation_unit,wire_length_um,307917
+isolation_unit,wire_length_um,304864
 isolation_unit_eco,bench_engines,6
 isolation_unit_eco,bench_frame_latency_cycles,872
 isolation_unit_eco,bench_results_per_frame,12

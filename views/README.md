@@ -1,5 +1,5 @@
 Hand-off views of `isolation_unit`, written by `make views` from the views in `build/isolation_unit/raw_views`
-(finish key f5352d439caa) and from `build/isolation_unit/6_final.odb`. Do not edit them, run `make views` again.
+(finish key bd06b1c2d24d) and from `build/isolation_unit/6_final.odb`. Do not edit them, run `make views` again.
 
 The Liberty views are those of `flow/views.tcl` with the derates of the `func` constraints
 added to every setup and hold arc, by the difference between the routed figures with and
@@ -12,9 +12,9 @@ at most the last column.
 
 | corner | arc | values | largest added (ps) | median (ps) | least (ps) | largest at | moved at 80 ps (ps) |
 |---|---|---|---|---|---|---|---|
-| SS | setup | 400 | 146.92 | 14.64 | 10.90 | `scan_en rise to clk` | +1.84 (`cell_back_tdata[4] rise to clk`) |
-| SS | hold | 394 | 72.92 | 14.94 | 12.34 | `scan_en rise to ring_clk` | +1.84 (`scan_in[2] rise to clk`) |
-| FF | setup | 400 | 85.37 | 9.60 | 7.65 | `scan_en fall to clk` | +1.43 (`scan_in[7] fall to clk`) |
-| FF | hold | 394 | 42.86 | 9.85 | 8.18 | `scan_en fall to ring_clk` | +1.43 (`cell_back_tdata[60] fall to clk`) |
+| SS | setup | 400 | 56.22 | 13.76 | 11.39 | `scan_en rise to clk` | +1.84 (`scan_in[1] rise to clk`) |
+| SS | hold | 394 | 21.16 | 14.00 | 12.40 | `scan_in[0] fall to clk` | +1.83 (`scan_in[0] rise to clk`) |
+| FF | setup | 400 | 34.77 | 8.62 | 7.79 | `scan_en fall to clk` | +1.43 (`scan_in[1] fall to clk`) |
+| FF | hold | 394 | 12.97 | 8.79 | 8.16 | `scan_in[0] fall to clk` | +1.42 (`scan_in[1] fall to clk`) |
 
-Sign-off's port driver gives transitions up to 18.8 ps at the data inputs (`cell_back_tdata[60]`) and 206.4 ps at the clock pins (`ring_clk`) at SS, and 9.0 ps at the data inputs (`cell_back_tdata[60]`) and 91.1 ps at the clock pins (`ring_clk`) at FF.
+Sign-off's port driver gives transitions up to 19.1 ps at the data inputs (`cell_back_tdata[62]`) and 216.0 ps at the clock pins (`ring_clk`) at SS, and 9.0 ps at the data inputs (`cell_back_tdata[62]`) and 95.3 ps at the clock pins (`ring_clk`) at FF.
