@@ -449,7 +449,9 @@ of the SRAMs, gives each shadow and active entry of the density table a clock
 gate of its own (two banks were tried and dropped for their area), and returns
 hold repair to the scheme of run r13. Rows Q1 to Q5 come from the reading of
 the plan for release 3.0, and runs r17 (``runs/r17_power_recovery.rst``)
-and r18 (``runs/r18_hold_chain.rst``) are its builds.
+and r18 (``runs/r18_hold_chain.rst``) are its builds. Release 3.1 (run r19,
+``runs/r19_seed_ready.rst``) is a new layout of the same design with
+``seed_ready`` low at every edge at which the core reset acts.
 
 .. list-table::
    :header-rows: 1
@@ -476,13 +478,14 @@ and r18 (``runs/r18_hold_chain.rst``) are its builds.
        clock tree on.
      - ``make measure-routed`` on all 16 SRAM pins at SS: 292 to 330 ps
        (run r17), and in run r18, with the write gates tapped from the trunk,
-       read pins 292 to 316 ps and write pins 237 to 243 ps. Sign-off
-       ``clocks``: worst clock slew 50.5 ps (r17) and 44.9 ps (r18) against
-       60. Hold at FF on the SRAM inputs: ``make measure-routed`` finds 2 hold
-       buffers that drive an SRAM input in r17 and none in r18 (15 in 2.0).
+       read pins 292 to 316 ps and write pins 237 to 243 ps; in run r19 282
+       to 285 and 217 to 220 ps. Sign-off ``clocks``: worst clock slew 50.5
+       ps (r17), 44.9 ps (r18) and 50.6 ps (r19) against 60. Hold at FF on
+       the SRAM inputs: ``make measure-routed`` finds 2 hold buffers that
+       drive an SRAM input in r17 and none in r18 and r19 (15 in 2.0).
        Traced through the inverters in front of the pins, 123 (r17) and 102
-       (r18) reach the write data inputs. Sign-off hold at FF is +5.3 ps over
-       all paths (r18).
+       (r18) reach the write data inputs. Sign-off hold at FF is +5.3 ps
+       (r18) and +5.5 ps (r19) over all paths.
    * - Q2
      - Two banks chosen by the frame parity, which turns at frame cycle 0,
        take the medians of event N that arrive up to cycle 16 of frame N+1
@@ -511,7 +514,8 @@ and r18 (``runs/r18_hold_chain.rst``) are its builds.
        route and 5 in the ECO stage, 760 in all (none on the active copy),
        over the bound of 600. In run r18, with the input chain clocked early
        (``runs/r18_hold_chain.rst``): 306, 173 and 7, and ``make
-       measure-routed`` counts 486, within the bound.
+       measure-routed`` counts 486, within the bound. In run r19
+       (``runs/r19_seed_ready.rst``): 337, 131 and 16, 484 in all.
    * - Q4
      - Gating a median unit by beats or rings stops its 13-stage delay line,
        so the last median of a frame waits for the beats of the next event
@@ -535,7 +539,8 @@ and r18 (``runs/r18_hold_chain.rst``) are its builds.
      - The table's routed area, 1,924.5 um2 against 2,103 in 2.0, from the
        density section of ``make measure-routed``. Sign-off's
        ``cell_area_um2``, 6,341 um2 against the goal of 6,600 (run r17),
-       and 1,919.6 and 6,321 um2 in run r18.
+       1,919.6 and 6,321 um2 in run r18, and 1,910.3 and 6,283 um2 in run
+       r19.
 
 The reading worked these cases through without a fault. The SRAM view gives
 its energy in pJ, so 1.345 pJ on both edges of 16 pins at 1.122 GHz is

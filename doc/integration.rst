@@ -6,16 +6,58 @@ phi wedge. Each copy is the same hard macro with the same views. It is placed
 as a block with signal pins on all four edges and supply pins on M9, and the
 die times it through its Liberty views.
 
-The sections Release 3.0, Release 2.1, Release 2.0 and Release 1.1 give the
-figures of runs r18 (with r17 where named), r16, r15 and r14, and the section
-Power those of run r18. The other sections from Views on give those of run r13 (release 1.0),
+The sections Release 3.1, Release 3.0, Release 2.1, Release 2.0 and Release
+1.1 give the figures of runs r19, r18 (with r17 where named), r16, r15 and
+r14, and the section Power those of run r19. The other sections from Views on give those of run r13 (release 1.0),
 and each of their tables names that run and its report, since the later
 releases keep the block's outline, pins, supplies and clocks. The README's
-table of targets gives the figures of releases 3.0 and 2.0.
+table of targets gives the figures of releases 3.1 and 3.0.
 Each table names the run and the report it is read from, so that the figures
 can be renewed from a later run. Report paths are relative to
 ``build/isolation_unit/``, and sign-off figures are read from
 ``build/signoff/isolation_unit/report.json``. Limits are the specification's.
+
+Release 3.1
+-----------
+
+Release 3.1 replaces release 3.0 in the die with the same abstract, pins,
+supply pins and spare clusters. One behaviour at the ports changes:
+``seed_ready`` is low at every edge at which the core reset acts, edges
+``A + 2`` to ``E + 2`` (*Interface of the isolation unit*, Core reset alone),
+where 3.0 still took a seed at edge ``A + 2``. The port is now the ready
+register AND NOT the synchronized core reset, so its clock-to-output starts at
+the reset synchronizer. At the load of the views' constraints it is 296.8 ps
+rising at FF, against 227.6 ps in 3.0, and the die's setup budget of 360 ps
+on the port is kept (sign-off ``slack``, run r19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 3.0 (commit 67dc77d)
+     - release 3.1 (commit 987cbb1)
+   * - abstract
+     - ``views/isolation_unit.lef``
+     - the same file
+   * - Liberty, SS and FF
+     - ``views/isolation_unit_ss.lib``, ``_ff.lib`` of 67dc77d
+     - ``views/isolation_unit_ss.lib``, ``_ff.lib``, new arc values, with the
+       derates in the setup and hold arcs
+   * - constraints, by mode and corner
+     - ``views/isolation_unit_*_*.sdc`` of 67dc77d
+     - the same constraints with the mean clock arrivals of the 3.1 database
+   * - GDS, netlist, SPEF
+     - recorded by checksums in ``runs/release_3.0.rst``
+     - recorded by checksums in ``runs/release_3.1.rst``
+
+The mean clock arrival that the port budgets count from, without a driver at
+the clock pin, moves from 220.2 to 203.9 ps at SS and from 150.0 to 137.8 ps
+at FF (the views' constraints of 3.0 and 3.1), so the top's tree must take
+the figures of the new views. Inside the block the insertion delay at SS is
+239 to 314 ps to the flip-flops, 282 to 285 ps to the SRAM read clock pins and
+217 to 220 ps to the write clock pins (``make measure-routed``, run r19). The
+registers of the cell stream and seed inputs are clocked 27 to 6 ps before
+the mean at SS (the flow's timer at the tree stage).
 
 Release 3.0
 -----------
@@ -1438,40 +1480,50 @@ constraints' port driver and derates.
 Power
 -----
 
-.. list-table:: Power at the workload, runs r18 and r15 (sign-off ``power``, bench ``test=workload``, mode ``func``, TT)
+.. list-table:: Power at the workload, runs r19, r18 and r15 (sign-off ``power``, bench ``test=workload``, mode ``func``, TT)
    :header-rows: 1
 
    * - part
+     - release 3.1, r19 (mW)
      - release 3.0, r18 (mW)
      - release 2.0, r15 (mW)
    * - SRAM clock pins
      - 10.88
+     - 10.88
      - 48.31
    * - SRAMs otherwise, with 3 mW added to each
+     - 24.09
      - 24.08
      - 24.07
    * - sequential cells
+     - 5.62
      - 5.63
      - 5.93
    * - combinational cells
+     - 4.14
      - 4.13
      - 4.10
    * - clock tree and clock gates
+     - 5.55
      - 5.49
      - 3.92
    * - hold buffers
+     - 0.03
      - 0.02
      - 0.04
    * - leakage
      - 1.12
      - 1.12
+     - 1.12
    * - total
+     - 51.41
      - 51.36
      - 87.48
 
 ``scripts/power_budget.py`` splits sign-off's power run into these classes
-(``runs/r18_power_budget.txt``, ``runs/r15_power_budget.txt``). The SRAMs
-take 35.0 of the 51.4 mW of a copy, and six copies take 308.2 mW (run r18).
+(``runs/r19_power_budget.txt``, ``runs/r18_power_budget.txt``,
+``runs/r15_power_budget.txt``). The SRAMs take 35.0 of the 51.4 mW of a copy,
+and six copies take 308.5 mW (run r19).
 Each SRAM read clock pin now toggles in 36% of the clock's edges and each
 write clock pin in 9%. The clock tree draws 1.6 mW more than in 2.0, for the
 207 added gates and, since run r18, the early branch of the input registers
@@ -1490,8 +1542,8 @@ the cells. The following figures rest on it and are estimates.
 * Setup and hold of every path that starts or ends at an SRAM, and the
   SRAM clock pins' minimum period.
 * The power, because the SRAM's power is what its Liberty view gives, with
-  3 mW added to each of the eight (the specification's figure). In run r18,
-  34.96 of the 51.36 mW are SRAM power.
+  3 mW added to each of the eight (the specification's figure). In run r19,
+  34.97 of the 51.41 mW are SRAM power.
 * The static drop, which follows from that power and is worst at an SRAM.
 
 Limits of the checks

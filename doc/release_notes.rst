@@ -7,7 +7,7 @@ of it. Each release is a commit whose build from a clean checkout passed
 ``signoff run ... --release`` with SIGNOFF PASS and then the project's own
 checks. Every release keeps the die of 158.112 by 105.84 um, the signal pins
 and the eight SRAM places of release 1.0, and the abstract
-``isolation_unit.lef`` of all five releases is the same file (SHA-256
+``isolation_unit.lef`` of all six releases is the same file (SHA-256
 52a2652368c99b4a).
 
 .. list-table::
@@ -18,6 +18,12 @@ and the eight SRAM places of release 1.0, and the abstract
      - run
      - change
      - sign-off configuration
+   * - 3.1
+     - 987cbb1
+     - r19
+     - a new layout with ``seed_ready`` low at every edge at which the core
+       reset acts
+     - ``signoff/isolation_unit.toml``, as for 3.0
    * - 3.0
      - 67dc77d
      - r18
@@ -69,60 +75,97 @@ taps and fill.
      - 2.0 (run r15)
      - 2.1 (run r16)
      - 3.0 (run r18)
+     - 3.1 (run r19)
    * - setup, ``func``, SS and FF
      - +52.5, +257.6 ps
      - +52.3, +257.6 ps
      - +62.7, +258.2 ps
      - +62.7, +258.1 ps
      - +58.4, +271.3 ps
+     - +63.4, +258.8 ps
    * - setup, ``shift``, SS and FF
      - +714.9, +792.8 ps
      - +714.9, +792.8 ps
      - +694.9, +783.3 ps
      - +694.9, +783.3 ps
      - +704.9, +787.3 ps
+     - +688.3, +781.3 ps
    * - hold, SS and FF
      - +21.4, +4.009 ps
      - +21.4, +4.009 ps
      - +24.8, +8.1 ps
      - +23.0, +8.1 ps
      - +24.0, +5.3 ps
+     - +24.9, +5.5 ps
    * - power at the workload, TT
      - 87.45 mW
      - 87.45 mW
      - 87.48 mW
      - 87.48 mW
      - 51.36 mW
+     - 51.41 mW
    * - cell area
      - 6,435 um2
      - 6,435 um2
      - 6,541 um2
      - 6,541 um2
      - 6,321 um2
+     - 6,283 um2
    * - placed cells, taps and fill aside
      - 47,381
      - 47,385
      - 48,275, of which 544 spares
      - 48,275, of which 18 spares in use
      - 45,573, of which 544 spares
+     - 45,242, of which 544 spares
    * - hold buffers (``make measure-routed``)
      - 974
      - 974
      - 1,303
      - those of 2.0, since the ECO adds and removes no cell
      - 486, within the bound of 600
+     - 484, within the bound of 600
    * - static drop, VDD and VSS (TT)
      - 1.61%, 1.84%
      - 1.61%, 1.84%
      - 1.61%, 1.83%
      - 1.61%, 1.83%
      - 0.89%, 1.04%
+     - 0.92%, 1.01%
    * - wire length
      - 304,109 um
      - 304,153 um
      - 304,401 um
      - 304,769 um
      - 307,917 um
+     - 304,864 um
+
+Release 3.1
+-----------
+
+Release 3.1 is a new layout of the RTL on main that mends one fault of the
+core reset. In 3.0 ``seed_ready`` was a register that the synchronized reset
+cleared, so it was still high at the first edge at which the reset acts (edge
+A + 2, with A the first edge that samples ``rst_n`` low), and a seed offered
+there completed the handshake with logic in reset. From 3.1 the port is the
+ready register AND NOT the synchronized reset, and it is low at edges A + 2
+to E + 2 (*Interface of the isolation unit*, Core reset alone). The locked
+testbench checks the port from edge A + 2 in its runs ``core_reset`` and
+``ring_reset``, which fail on the RTL of 3.0.
+
+For the die, the port's clock-to-output now starts at the core reset
+synchronizer, 296.8 ps rising in the FF view against 227.6 ps in 3.0, and the
+views are renewed. The pins, the abstract, the frame and the spares are those
+of 3.0.
+
+The release is commit 987cbb1. Its build is run r19
+(``runs/r19_seed_ready.rst``), and the release build was a clean clone of
+that commit with an empty build folder, which ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` (``runs/release_3.1.rst``). The clock tree stage of
+r18 tapped the early branch of the input registers 14 ps late on the new
+placement, so r19 gives that branch a hub buffer at the centre of its branch
+buffers and tries five root cells at each trunk tap. Sign-off's goals and the
+project's bound of 600 hold buffers are met (484).
 
 Release 3.0
 -----------

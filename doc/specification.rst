@@ -345,19 +345,22 @@ delay to the next. The flow therefore clocks the whole chain early:
 
 * the 180 port registers of the cell streams, ``seed_valid`` and
   ``seed_data``, and the 156 registers that copy them, hang on a branch of
-  their own (``clkbuf_early_*``: leaf buffers of at most 20 flip-flops, branch
-  buffers, and a root beside the trunk). The flow taps it from the trunk net
-  whose arrival comes nearest to 25 ps before the mean at SS
-  (``cts(early_offset)``). Sign-off holds port registers within 44.55 ps of
-  the mean.
+  their own (``clkbuf_early_*``: leaf buffers of at most 20 flip-flops,
+  branch buffers, a hub at the centre of the branch buffers, and a root beside
+  the trunk that drives the hub alone, so that its long wire delays every
+  branch alike). The flow tries each trunk net with each root cell of
+  ``cts(early_root_buffers)`` and keeps the pair whose arrival comes nearest
+  to 25 ps before the mean at SS (``cts(early_offset)``). Sign-off holds port
+  registers within 44.55 ps of the mean.
 * the eight SRAM write gates are tapped from the trunk as well, through
   ``clkbuf_sram_write_*``, at the net nearest to 35 ps before that branch
   (``cts(sram_write_offset)``), so that the write inputs keep their 50 ps of
   hold from the flops' clock-to-output delay.
 
-In run r18 this took the hold buffers from 760 (run r17) to 486, with the
-latest flip-flop at 339.7 ps at SS. The port registers still take one hold
-buffer a bit, against two in run r17: the register from which the ports are
+In run r19 this gives 484 hold buffers (760 in run r17), with the latest
+flip-flop at 314.2 ps at SS and the branch's flip-flops 27 to 6 ps before the
+mean. The port registers still take about one hold buffer a bit, against two
+in run r17: the register from which the ports are
 timed lies on the gates' tree, so the whole of both clock paths is derated,
 and a branch early enough for none would take the port registers past
 sign-off's bound on their skew.
@@ -585,8 +588,8 @@ that flip-flops on the same leaf buffer of the tree follow each other and a
 shift link rarely spans two leaves. A link between two leaves needs hold delay
 when it captures later than it launches, so inside each chain's column the
 leaves run from the latest clock arrival to the earliest, in bands of 12 ps
-(``cts(scan_arrival_band)``), each band up or down the column. In run r18
-56 hold buffers end on scan inputs, against 143 in run r17 with the leaves in
+(``cts(scan_arrival_band)``), each band up or down the column. In run r19
+85 hold buffers end on scan inputs, against 143 in run r17 with the leaves in
 the order of their place. A synchronizer's first stage is always
 followed by its second, so no chain ends on it. The kit's scan flip-flop
 has an inverting output, so a chain may invert the data that it shifts. The
@@ -618,9 +621,9 @@ tree is built. After it, each read gate is joined to the net three buffer levels
 above the leaf buffer nearest to it (``cts(sram_gate_levels)``), so that the
 gate is the leaf driver of its SRAM pin and, with its own delay, clocks the
 pin at the level of the flip-flops. The write gates are tapped from the trunk
-ahead of the early branch (Clocks, Clock tree). In run r18 the read pins are
-clocked at 292.4 to 315.9 ps at SS and the write pins at 237.3 to 243.0 ps,
-against 249.1 to 339.7 ps at the flip-flops. The gates replace the ``BUFx8`` leaf buffers
+ahead of the early branch (Clocks, Clock tree). In run r19 the read pins are
+clocked at 281.8 to 285.3 ps at SS and the write pins at 217.4 to 220.4 ps,
+against 239.2 to 314.2 ps at the flip-flops. The gates replace the ``BUFx8`` leaf buffers
 (``clkbuf_sram_*``) that release 2.0 gave each SRAM.
 
 The 512-bit spine runs west to east in a band under the SRAM row. The

@@ -214,12 +214,23 @@ and FF. Area is the standard-cell area without taps and fill.
      - 0
      - 45,573
      - 6,321
+   * - r19, release 3.1, ``seed_ready`` in reset, hub on the early branch
+     - 987cbb1
+     - sign-off, every check passed; ``make signoff``: every check passed,
+       484 hold buffers
+     - +63.4 (sign-off)
+     - 0
+     - +5.5 (FF, sign-off)
+     - 0
+     - 0
+     - 45,242
+     - 6,283
 
-``signoff.csv`` holds the main figures of the release 3.0 build (run r18) and,
+``signoff.csv`` holds the main figures of the release 3.1 build (run r19) and,
 under the name ``isolation_unit_eco``, of the release 2.1 ECO (run r16),
 written by ``signoff run ... --record`` on the working build. The sign-off's
-record check compares later runs with them. The figures of run r17 are in the
-file of commit f3dcfac, those of run r15 in the
+record check compares later runs with them. The figures of run r18 are in the
+file of commit 67dc77d, those of run r17 in the file of commit f3dcfac, those of run r15 in the
 file of commit 1138cd6, and those of run r14, under the same name
 ``isolation_unit_eco``, are in the file of commit 6f92a0e.
 
@@ -244,7 +255,15 @@ Records
   same flow without fences for comparison (r10).
 * ``r11_slew_margin.rst``: slew margins before routing, and the ECO route of
   the arranged layout that stopped again.
-* ``r18_hold_chain.rst``: release 3.0 as released, the chain from the input
+* ``r19_seed_ready.rst``: release 3.1 as released, ``seed_ready`` low at
+  every edge of the core reset, the early branch's hub and root cells, and
+  the hold buffers, clocks and sign-off figures against r18.
+  ``r19_power_budget.txt`` is the output of ``scripts/power_budget.py`` for
+  that run.
+* ``release_3.1.rst`` and ``release_3.0.rst``: releases 3.1 and 3.0, the
+  release builds' sign-off summaries, the project's checks and the views with
+  their checksums.
+* ``r18_hold_chain.rst``: release 3.0, the chain from the input
   ports through their registers to the SRAM write inputs clocked early, the
   shift links ordered by clock arrival, and the hold buffers by cause and
   stage against r17. ``r18_power_budget.txt`` is the output of
