@@ -9,13 +9,36 @@ six engines, sending one 64-bit result per seed. A register ring on its own
 50 MHz clock carries the cone and core radii and the two thresholds. The trigger
 processor die carries six of these macros, one per phi wedge.
 
-![routed layout of release 3.0, cells coloured by unit, SRAM clock gates in gold](runs/release_3.0_layout.png)
+![routed layout of release 3.1, cells coloured by unit, SRAM clock gates in gold](runs/release_3.1_layout.png)
 
-Final layout of run r18 (release 3.0), drawn by `flow/unit_map.py` (`make
+Final layout of run r19 (release 3.1), drawn by `flow/unit_map.py` (`make
 layout-map`): SRAMs in dark grey along the north edge with their 16 clock
 gates in gold beside the clock pins, engines red, density table blue, median
 units green, seed buffer purple, result stage orange, and the 34 spare
 clusters in magenta.
+
+## Release 3.1
+
+Release 3.1 is a new layout of the RTL on main in which `seed_ready` is low
+at every edge at which the core reset acts, edges A + 2 to E + 1, and at
+E + 2, with A the first `clk` edge that samples `rst_n` low and E the first
+that samples it high again (*Interface of the isolation unit*, Core reset
+alone). In 3.0 the port
+was a register that the synchronized reset cleared, so it was still high at
+edge A + 2, and a seed offered there was taken by logic in reset and lost.
+The port is now the ready register AND NOT the synchronized reset, so its
+clock-to-output starts at the reset synchronizer (FF view at the
+constraints' load: 297 ps rising, against 228 ps in 3.0). The clock tree stage gives the early branch of the
+input registers a hub buffer at the centre of its branch buffers and tries
+five root cells at each trunk tap, which holds the branch 27 to 6 ps before
+the mean clock arrival at SS. The die, pins, SRAM places, spares and
+abstract are those of 3.0. The run record is `runs/r19_seed_ready.rst`.
+
+The release build, one `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
+a clean clone of commit 987cbb1, passed sign-off (SIGNOFF PASS, 32 checks,
+nothing pending) with every goal met, and then every project check (`make
+signoff: every check passed`, 55 minutes). Its netlist, views, GDS and SPEF
+equal the working build's byte for byte (`runs/release_3.1.rst`).
 
 ## Release 3.0
 
@@ -45,48 +68,47 @@ SRAM places and the 34 spare clusters are those of 2.0, and the abstract is
 the same file. The run records are `runs/r17_power_recovery.rst` and
 `runs/r18_hold_chain.rst`.
 
-The release build, one `make signoff THREADS=8 SIGNOFF_ARGS=--release` from
-a clean clone of commit 67dc77d, passed sign-off (SIGNOFF PASS, 32 checks,
-nothing pending) with every goal met, and then every project check (`make
-signoff: every check passed`, 69.7 minutes; `runs/release_3.0.rst`).
+Its release build, from a clean clone of commit 67dc77d, passed sign-off
+with `--release` and every project check (`runs/release_3.0.rst`).
 
 ## Targets
 
-Figures of release 3.0 are those of run r18, from sign-off and the project's
-checks on the working build of commit 67dc77d (`runs/r18_hold_chain.rst`),
-which the release build equals byte for byte (`runs/release_3.0.rst`).
-Figures of release 2.0 are those of run r15 (`runs/release_2.0.rst`). Paths
+Figures of release 3.1 are those of run r19, from sign-off and the project's
+checks on the working build of commit 987cbb1 (`runs/r19_seed_ready.rst`),
+which the release build equals byte for byte (`runs/release_3.1.rst`).
+Figures of release 3.0 are those of run r18 (`runs/release_3.0.rst`). Paths
 through the SRAMs are timed with the kit's typical-only SRAM view and a 10%
 derate, so every figure that rests on them is an estimate, as are the power
 and the IR drop, which include 3 mW per SRAM on top of its Liberty view.
 
-| target | required | release 3.0 (run r18) | release 2.0 (run r15) |
+| target | required | release 3.1 (run r19) | release 3.0 (run r18) |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | +58.4 ps in `func`, +704.9 ps in `shift` (sign-off); at TT +224.8 and +757.1, at FF +271.3 and +787.3 ps | +62.7 ps in `func`, +694.9 ps in `shift` (sign-off); at TT +204.2 and +751.7, at FF +258.2 and +783.3 ps |
-| hold at SS, TT and FF | slack >= 0 | +24.0 ps at SS, +12.0 ps at TT, +5.3 ps at FF, the same in both modes (sign-off) | +24.8 ps at SS, +14.9 ps at TT, +8.1 ps at FF, the same in both modes (sign-off) |
-| margins | setup at SS at least +47.5 ps, hold at least +4.0 ps | +58.4 and +5.3 ps (goals of `signoff/isolation_unit.toml`) | +62.7 and +8.1 ps |
+| core clock, setup at SS (0.63 V, 100 C) | 0.891 ns, slack >= 0 | +63.4 ps in `func`, +688.3 ps in `shift` (sign-off); at TT +206.0 and +748.5, at FF +258.8 and +781.3 ps | +58.4 ps in `func`, +704.9 ps in `shift`; at TT +224.8 and +757.1, at FF +271.3 and +787.3 ps |
+| hold at SS, TT and FF | slack >= 0 | +24.9 ps at SS, +12.9 ps at TT, +5.5 ps at FF, the same in both modes (sign-off) | +24.0, +12.0 and +5.3 ps |
+| margins | setup at SS at least +47.5 ps, hold at least +4.0 ps | +63.4 and +5.5 ps (goals of `signoff/isolation_unit.toml`) | +58.4 and +5.3 ps |
 | uncertainty, OCV | 27 ps setup, 8 ps hold, 5% derate | in the constraints, checked by sign-off's `sdc` | the same |
-| clock insertion delay at SS | <= 350 ps to every flop and to all 16 SRAM clock pins | flops 249 to 340 ps, SRAM read clock pins 292 to 316 ps and write clock pins 237 to 243 ps behind their `ICGx4` gates (`make measure-routed`) | flops 243 to 280 ps, SRAM clock pins 287 to 296 ps behind their `BUFx8` leaf buffers |
-| hold buffers | at most 600 (`make measure-routed`) | 486, 49.6 um2, ending on 56 scan inputs, 430 other functional inputs, no SRAM input and no active copy (r17: 760) | 1,303, 132.8 um2, ending on 168 scan inputs, 596 other functional inputs, 15 SRAM inputs and 524 active copy inputs |
-| power | at most 60.0 mW at the workload (sign-off's goal, TT) | 51.4 mW (sign-off), of which 35.0 mW in the SRAMs and 10.9 mW on their clock pins (`runs/r18_power_budget.txt`) | 87.5 mW, of which 73.4 mW in the SRAMs and 48.3 mW on their clock pins (`runs/r15_power_budget.txt`) |
-| cell area | at most 6,600 um2 (sign-off's goal) | 6,321 um2 | 6,541 um2 |
-| SLVT share | <= 32% of cells | 2.02% of cells | 1.51% of cells |
+| clock insertion delay at SS | <= 350 ps to every flop and to all 16 SRAM clock pins (`make measure-routed` fails above) | flops 239 to 314 ps, SRAM read clock pins 282 to 285 ps and write clock pins 217 to 220 ps behind their `ICGx4` gates | flops 249 to 340 ps, SRAM read clock pins 292 to 316 ps, write clock pins 237 to 243 ps |
+| hold buffers | at most 600 (`make measure-routed`) | 484, 49.4 um2, ending on 85 scan inputs, 399 other functional inputs, no SRAM input and no active copy | 486, 49.6 um2 |
+| power | at most 60.0 mW at the workload (sign-off's goal, TT) | 51.4 mW (sign-off), of which 35.0 mW in the SRAMs and 10.9 mW on their clock pins (`runs/r19_power_budget.txt`) | 51.4 mW (`runs/r18_power_budget.txt`) |
+| cell area | at most 6,600 um2 (sign-off's goal) | 6,283 um2 | 6,321 um2 |
+| SLVT share | <= 32% of cells (`make measure-routed` fails above) | 2.04% of cells | 2.02% of cells |
 | outline | rectangle 1.5:1, 50% starting utilization; die area at most 16,900 um2 | the frame of 1.1: core 153.8 x 101.5 um, 1.515:1; die 158.1 x 105.8 um, 16,735 um2 (sign-off's `frozen` and goals) | the same |
-| placed cells | about 50,000 | 45,573, taps and fill aside, of which 544 spares; 55.6% utilization with taps | 48,275, of which 544 spares; 57.0% |
+| placed cells | about 50,000 | 45,242, taps and fill aside, of which 544 spares; 55.3% utilization with taps | 45,573; 55.6% |
 | latency | every result within 900 cycles of its frame start | 872 cycles (bench `test=workload`) | 872 cycles |
 | engines, seeds per event | 6 to 8, seeds = 2 x engines | 6 engines, 12 results a frame (bench) | the same |
 | pins | streams and seeds west, results east, ring north | those of 1.1, LEF byte-identical (`make check-floorplan-routed`, `make check-views`, sign-off's `frozen`) | the same |
 | layers | signals M2 to M7, power M8 and M9 | as specified (sign-off's `routing`) | the same |
-| static IR drop | <= 3% per rail, 3 mW per SRAM | 0.89% on VDD, 1.04% on VSS (sign-off, TT, 0.7 V) | 1.61% on VDD, 1.83% on VSS |
-| density table | cell area and each read port's slack from the routed database | 1,919.6 um2; every read port at +137.3 ps or better, with no exception | 2,103 um2; +202.1 ps or better |
+| static IR drop | <= 3% per rail, 3 mW per SRAM | 0.92% on VDD, 1.01% on VSS (sign-off, TT, 0.7 V) | 0.89% and 1.04% |
+| density table | cell area and each read port's slack from the routed database | 1,910.3 um2; every read port at +148.5 ps or better, with no exception | 1,919.6 um2; +137.3 ps or better |
 | timing views | setup and hold arcs with OCV | derates in every setup and hold arc of `views/`, clock-to-output without (`make check-views`) | the same |
-| spare cells | 34 clusters of 16, inputs tied, outputs open | 544 spares and 34 tie cells (`make spare-report`) | the same; every type within 35.5 um of every standard cell |
-| wire length, DRC markers | recorded; no class beyond a stock block's | 307,917 um; 26,496 stock markers in 14 rules (sign-off `drc`) | 304,401 um; 25,668 stock markers in 15 rules |
+| spare cells | 34 clusters of 16, inputs tied, outputs open | 544 spares and 34 tie cells (`make spare-report`) | the same |
+| wire length, DRC markers | recorded; no class beyond a stock block's | 304,864 um; 26,023 stock markers in 14 rules (sign-off `drc`) | 307,917 um; 26,496 in 14 rules |
 
 ## Releases
 
 | release | commit | run | status |
 |---|---|---|---|
+| 3.1 | 987cbb1 | r19 | SIGNOFF PASS with `--release`, and every project check passed; `seed_ready` low at every edge of the core reset |
 | 3.0 | 67dc77d | r18 | SIGNOFF PASS with `--release`, and every project check passed; r17 (f3dcfac) was the first build, with 760 hold buffers against the bound of 600 |
 | 2.1 | 86856c5 | r16 | SIGNOFF PASS with `--release`; the zero-energy rule as a metal-only ECO from 18 spares of 2.0 |
 | 2.0 | 1138cd6 | r15 | SIGNOFF PASS with `--release`; a new base layout on the frame of 1.1, with 544 spare cells |
@@ -99,9 +121,9 @@ Nothing is pending in `signoff/pending`.
 
 ## Hand-off views
 
-`views/` holds the views of release 3.0 (run r18), written by `make views`
-from the final database: the abstract `isolation_unit.lef` (that of 1.1 and
-2.0, byte for byte), Liberty at SS and FF with the arcs of both modes and the
+`views/` holds the views of release 3.1 (run r19), written by `make views`
+from the final database: the abstract `isolation_unit.lef` (that of 1.1, 2.0
+and 3.0, byte for byte), Liberty at SS and FF with the arcs of both modes and the
 derates in every setup and hold arc, and an SDC for each mode and corner.
 Sign-off's `[[rebuilt]]` compares them with the build's. The GDS, netlist
 and SPEF stay in the build, and the release records give their checksums. `make check-views` checks the views against the
@@ -141,7 +163,12 @@ with its own message.
 The measurements count the hold buffers by what they end on and fail above
 `HOLD_BUFFER_LIMIT` (600), and `make verify-hold-faults` adds 700 of them to a
 copy of the routed database (`tests/cases/plant_hold_buffers.tcl`) against a
-limit 350 above its count. The scan shift simulation pulses `clk` alone and
+limit 350 above its count. They also fail when the latest `clk` sink, flop or
+SRAM clock pin, is over 350 ps at SS, or when SLVT cells are over 32% of the
+cells or of their area, each with its own message once every section is
+written. `make verify-faults` plants six delay cells on one flop's clock pin
+(`tests/cases/plant_late_clock.tcl`) and swaps every LVT and RVT cell that has
+an SLVT twin (`tests/cases/swap_to_slvt.tcl`). The scan shift simulation pulses `clk` alone and
 then `ring_clk` alone, so a flop on the wrong clock breaks its chain.
 `scripts/power_budget.py` splits the power of a sign-off run by class, SRAM
 clock pin, unit and flop group, and fails unless the classes add up to
@@ -176,9 +203,9 @@ generated file.
 | `scripts/` | scan shift and four-state simulation, measurements, floorplan, view and spare checks, DRC classes, power budget, frame activity |
 | `signoff/` | sign-off configuration `isolation_unit.toml`, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes, release notes |
-| `views/` | hand-off LEF, Liberty and SDC of release 3.0, written by `make views` |
+| `views/` | hand-off LEF, Liberty and SDC of release 3.1, written by `make views` |
 | `floorplan/` | the frame of release 1.1 that the floorplan reads, written by `make frame` |
-| `runs/` | run table, run and release records, the power budgets of r15, r17 and r18, the frame activity of r17, layout pictures |
+| `runs/` | run table, run and release records, the power budgets of r15, r17, r18 and r19, the frame activity of r17, layout pictures |
 | `tests/` | inputs and planted faults of the project's checks, `cases/plant_hold_buffers.tcl` and `cases/move_flop_clock.py` among them |
 
 The ECO sources of releases 1.1 and 2.1 (`eco/`, `mk/eco.mk`,
@@ -187,7 +214,30 @@ are no longer on main.
 
 ## Closed
 
-These items were closed on main up to the release commit of 3.0.
+These items were closed on main up to the release commit of 3.1.
+
+- `seed_ready` is low at every edge at which the core reset acts (release
+  3.1, run r19). The testbench equals the locked bench, whose runs
+  `core_reset` and `ring_reset` check the port from edge A + 2; both failed
+  on the RTL of 3.0 and pass now. Lock, design, bench, mutants (the five
+  survivors below) and coverage (100%) pass at commit 6f1e813.
+- The early branch has a hub at the centre of its branch buffers, and its
+  root takes one of five cells at each trunk tap (run r19): 484 hold buffers,
+  port skew 29.9 ps at SS against 44.55 (r18: 43.2).
+- `make measure-routed` fails on a clock insertion delay over 350 ps and on
+  an SLVT share over 32%, and `make verify-faults` plants both. On the
+  working build of r19 it ended with `verify-faults: every check failed on
+  its bad input`: 655.3 ps at the planted flop, 98.87% SLVT, and 1,184 hold
+  buffers against a limit of 834.
+- *Interface of the isolation unit* gives the reset edges from edge A, the
+  results still presented at a core reset, the zero sums of a stream-error
+  event, the table load at the end of frame cycle 17 with 9 `clk` cycles
+  from the `ring_clk` edge, the spacing of a ring reset after a load, and the
+  `ring_clk` period and running clock that the reload after a core reset
+  needs. The specification's frame schedule counts in the interface's frame
+  cycles.
+- `.ci/run` on a clean clone of f3bbea9 with an empty `HOME` passed
+  `check: 5 passed, 0 failed` in 478 s.
 
 - Release 3.0 (run r18): SRAM clock gates, per-entry table gates and output
   register gates, with sign-off passing at 51.4 mW, 6,321 um2, +58.4 ps
@@ -232,12 +282,10 @@ These items were closed on main up to the release commit of 3.0.
 
 ## Open items
 
-- The port registers keep one hold buffer a bit (180 of the 486) and the SRAM
-  write data inputs about 100 (run r18). A branch early enough for none would
-  take the port registers past sign-off's bound of 44.55 ps from the mean.
-  The latest port register, `u_config_sync.configuration_valid`, which the
-  flow does not move, is at 43.2 ps from the mean at SS; why it came 8 ps
-  later than the latest port register of r17 was not traced.
+- The port registers keep about one hold buffer a bit (180 of 486 in run
+  r18; the 484 of r19 were not traced to their ends). A branch early enough
+  for none would take the port registers past sign-off's bound of 44.55 ps
+  from the mean. The offsets of 25 and 35 ps were not swept.
 - The power over the frame in *Integration notes* (Release 3.0) is estimated
   from frame means and the gate activity of `make frame-activity`; sign-off's
   drop analysis is static, so the drop at the current step of about 155 mA
