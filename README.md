@@ -207,10 +207,13 @@ generated file.
 | `floorplan/` | the frame of release 1.1 that the floorplan reads, written by `make frame` |
 | `runs/` | run table, run and release records, the power budgets of r15, r17, r18 and r19, the frame activity of r17, layout pictures |
 | `tests/` | inputs and planted faults of the project's checks, `cases/plant_hold_buffers.tcl` and `cases/move_flop_clock.py` among them |
+| `eco/` | ECO sources of releases 1.1 and 2.1, which run at their release commits |
 
-The ECO sources of releases 1.1 and 2.1 (`eco/`, `mk/eco.mk`,
-`signoff/isolation_unit_eco.toml`) and `signoff/isolation_unit.common.toml`
-are no longer on main.
+The ECO sources of releases 1.1 and 2.1 (the patches, ECO scripts, `mk/eco.mk`,
+`signoff/isolation_unit_eco.toml` and `signoff/isolation_unit.common.toml`)
+are kept in `eco/release_1.1/` and `eco/release_2.1/`, outside the build and
+CI. They run at commits 6f92a0e and 86856c5, where they stand at their own
+paths (`eco/README.md`).
 
 ## Closed
 
